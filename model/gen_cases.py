@@ -1,0 +1,313 @@
+"""Writes the test cases under tests/cases, or checks the committed ones (--check)."""
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from . import fft, packer
+from . import transmitter as tx
+from .receiver import (DROP_COUNT, EXPONENT, LMS_CONFIG, PREAMBLE_COUNT, SCO_GAIN, SCO_SLOPE,
+                       SCO_TRACK_GAIN, STATUS, SYMBOL_COUNT, Receiver)
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+CHANNEL_A = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
+             tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
+CHANNEL_B = [tx.Channel([(0, 0.6), (1, 0.35), (3, -0.2), (7, 0.08)]),
+             tx.Channel([(0, 0.9), (3, -0.3), (6, 0.1)])]
+CHANNEL_C = [tx.Channel([(0, 1.0), (4, -0.2)]),
+             tx.Channel([(0, 0.5), (2, 0.4), (5, 0.15)])]
+
+QPSK = 4
+BPSK = 2
+
+
+@dataclass
+class Symbol:
+    preamble: bool
+    ports: list
+    dropped: bool = False
+
+
+@dataclass
+class Case:
+    symbols: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
+    snapshots: list = field(default_factory=list)
+
+
+class Frame:
+    """Preambles then data symbols of one frame, sharing a channel and a clock offset."""
+
+    def __init__(self, case, source, channels, offset):
+        self.case = case
+        self.source = source
+        self.channels = channels
+        self.offset = offset
+        self.data_count = 0
+
+    def preambles(self, count):
+        for index in range(count):
+            drift = tx.preamble_drift(self.offset, index, count)
+            self.case.symbols.append(Symbol(True, tx.preamble(self.channels, drift, self.source)))
+        self.data_count = 0
+
+    def data(self, order=QPSK, orders=None, dropped=False):
+        if orders is not None:
+            points = tx.mapped_points(self.source, orders)
+        else:
+            points = tx.constellation_points(self.source, 2047, order)
+        drift = tx.data_drift(self.offset, self.data_count)
+        ports = tx.data_symbol(self.channels, points, drift, self.source)
+        self.case.symbols.append(Symbol(False, ports, dropped))
+        self.data_count += 1
+
+
+# Cases
+
+def workload():
+    case = Case()
+    frame = Frame(case, tx.Source(101), CHANNEL_A, 20e-6)
+    frame.preambles(2)
+    for _ in range(6):
+        frame.data()
+    return case
+
+
+def overflow():
+    case = Case()
+    frame = Frame(case, tx.Source(102), CHANNEL_B, 60e-6)
+    frame.preambles(2)
+    for number in range(7):
+        frame.data(dropped=number in (4, 5))
+    return case
+
+
+def mixed():
+    # BPSK over the whole frame, so every kept data symbol updates the table and the tracker
+    case = Case(writes=[(LMS_CONFIG, 0x0073FF00), (SCO_TRACK_GAIN, 1024)])
+    source = tx.Source(103)
+
+    early = Frame(case, source, CHANNEL_C, 0.0)
+    early.data(order=BPSK)
+
+    frame = Frame(case, source, CHANNEL_A, 30e-6)
+    frame.preambles(2)
+    frame.data(order=BPSK)
+    frame.data(order=BPSK)
+
+    frame = Frame(case, source, CHANNEL_B, -25e-6)
+    frame.preambles(1)
+    frame.data(order=BPSK)
+    frame.data(order=BPSK)
+
+    frame = Frame(case, source, CHANNEL_C, 40e-6)
+    frame.preambles(3)
+    frame.data(order=BPSK)
+    return case
+
+
+def tonemap():
+    case = Case(writes=[(LMS_CONFIG, 0x00620201)])
+    source = tx.Source(104)
+    frame = Frame(case, source, CHANNEL_A, 20e-6)
+    frame.preambles(2)
+    frame.data()
+    frame.data()
+    case.snapshots.append(len(case.symbols) - 1)
+    orders = tx.tone_map(source, 2047)
+    for _ in range(3):
+        frame.data(orders=orders)
+    return case
+
+
+def fullscale():
+    case = Case()
+    source = tx.Source(105)
+    full = [tx.Channel([(0, 1.0)]), tx.Channel([(0, -1.0)])]
+
+    def random_rails():
+        return [np.where(source.integers(4096, 2) == 1, 2047, -2048) for _ in range(2)]
+
+    # clipped preamble, then saturating and silent data
+    case.symbols.append(Symbol(True, tx.preamble(full, 0.0, source, amplitude=400.0, clip=True)))
+    case.symbols.append(Symbol(False, random_rails()))
+    case.symbols.append(Symbol(False, [np.zeros(4096, dtype=np.int64)] * 2))
+
+    # silent preamble: every entry takes the zero code
+    case.symbols.append(Symbol(True, [np.zeros(512, dtype=np.int64)] * 2))
+    case.snapshots.append(len(case.symbols) - 1)
+    case.symbols.append(Symbol(False, random_rails()))
+
+    # constant preamble: only the DC bin is non-zero
+    case.symbols.append(Symbol(True, [np.full(512, 2047, dtype=np.int64), np.full(512, -2048, dtype=np.int64)]))
+    frame = Frame(case, source, CHANNEL_A, 0.0)
+    frame.data()
+    return case
+
+
+SYMBOL_CASES = {
+    "workload": workload,
+    "overflow": overflow,
+    "mixed": mixed,
+    "tonemap": tonemap,
+    "fullscale": fullscale,
+}
+
+
+# FFT unit cases, stored input and output images of one buffer
+
+def fft_inputs():
+    source = tx.Source(201)
+
+    def rails(points, low, high):
+        span = high - low + 1
+        return source.integers(points, span) + low, source.integers(points, span) + low
+
+    def tone(points, bin_index, amplitude):
+        n = np.arange(points)
+        angle = 2 * np.pi * bin_index * n / points
+        return (np.floor(amplitude * np.cos(angle) + 0.5).astype(np.int64),
+                np.floor(amplitude * np.sin(angle) + 0.5).astype(np.int64))
+
+    impulse = np.zeros(4096, dtype=np.int64)
+    impulse[0] = -32768
+    packed = rails(4096, -2048, 2047)
+    short_packed = rails(512, -2048, 2047)
+    return {
+        "fft_4096_random": (4096, rails(4096, -32768, 32767)),
+        "fft_4096_packed": (4096, (packed[0] * 8, packed[1] * 8)),
+        "fft_4096_small": (4096, rails(4096, -3, 3)),
+        "fft_4096_max": (4096, (np.full(4096, -32768, dtype=np.int64), np.full(4096, 32767, dtype=np.int64))),
+        "fft_4096_impulse": (4096, (impulse, impulse.copy())),
+        "fft_4096_tone": (4096, tone(4096, 1234, 32000.0)),
+        "fft_512_random": (512, rails(512, -32768, 32767)),
+        "fft_512_packed": (512, (short_packed[0] * 8, short_packed[1] * 8)),
+        "fft_512_max": (512, (np.full(512, 32767, dtype=np.int64), np.full(512, -32768, dtype=np.int64))),
+        "fft_512_tone": (512, tone(512, 77, 32000.0)),
+    }
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_memory(path, words):
+    write_lines(path, [f"{words[bank][row]:032x}" for bank in range(packer.BANKS) for row in range(packer.ROWS)])
+
+
+def write_fft_case(folder, points, real, imag):
+    folder.mkdir(parents=True, exist_ok=True)
+    mask = packer.headroom_mask(real, imag)
+    out_re, out_im, exponent, shifts = fft.transform(real, imag, mask, points)
+    write_memory(folder / "input.hex", packer.to_memory(real, imag, points))
+    write_memory(folder / "output.hex", packer.to_memory(out_re, out_im, points))
+    write_lines(folder / "fft.txt", [
+        f"points {points}",
+        f"mask {mask:04x}",
+        f"exponent {exponent}",
+        "shifts " + " ".join(str(s) for s in shifts),
+    ])
+
+
+def sample_lines(symbol):
+    port0, port1 = symbol.ports
+    short = int(symbol.preamble) << 25
+    lines = []
+    for n, (a, b) in enumerate(zip(port0, port1)):
+        word = (int(a) & 0xFFF) | ((int(b) & 0xFFF) << 12) | (int(n == 0) << 24) | short
+        lines.append(f"{word:07x}")
+    return lines
+
+
+def table_lines(receiver, port):
+    return [f"{entry:08x}" for entry in receiver.table_entries(port)]
+
+
+STATUS_READS = [STATUS, DROP_COUNT, LMS_CONFIG, SCO_GAIN, SCO_TRACK_GAIN, SCO_SLOPE, EXPONENT,
+                SYMBOL_COUNT, PREAMBLE_COUNT]
+
+
+def write_symbol_case(folder, case):
+    folder.mkdir(parents=True, exist_ok=True)
+    receiver = Receiver()
+    for offset, value in case.writes:
+        receiver.write(offset, value)
+
+    samples, bins, rows = [], [], []
+    for index, symbol in enumerate(case.symbols):
+        samples += sample_lines(symbol)
+        record = receiver.receive(symbol.preamble, *symbol.ports, dropped=symbol.dropped)
+        first = len(bins) if record.bins else -1
+        bins += [f"{word:016x}" for word in record.bins]
+        kind = "P" if symbol.preamble else "D"
+        rows.append(f"{index} {kind} {record.number} {int(record.dropped)} {record.exponent} {first}")
+        if index in case.snapshots:
+            for port in range(2):
+                write_lines(folder / f"table{port}_after_{index}.hex", table_lines(receiver, port))
+
+    write_lines(folder / "samples.hex", samples)
+    write_lines(folder / "bins.hex", bins)
+    write_lines(folder / "symbols.txt", rows)
+    write_lines(folder / "regs.txt", [f"write {offset:03x} {value:08x}" for offset, value in case.writes])
+    write_lines(folder / "status.txt", [f"read {offset:03x} {receiver.read(offset):08x}" for offset in STATUS_READS])
+    for port in range(2):
+        write_lines(folder / f"table{port}.hex", table_lines(receiver, port))
+    return receiver
+
+
+def generate(root, names=None):
+    for name, builder in SYMBOL_CASES.items():
+        if names and name not in names:
+            continue
+        write_symbol_case(root / name, builder())
+    for name, (points, (real, imag)) in fft_inputs().items():
+        if names and name not in names:
+            continue
+        write_fft_case(root / name, points, real, imag)
+
+
+def compare(expected, actual, names=None):
+    """Lists every file that differs, is missing or is extra; README.rst is not generated."""
+    problems = []
+    made = {p.relative_to(actual) for p in actual.rglob("*") if p.is_file()}
+    kept = {p.relative_to(expected) for p in expected.rglob("*") if p.is_file() and p.name != "README.rst"}
+    if names:
+        kept = {p for p in kept if p.parts[0] in names}
+    for path in sorted(made - kept):
+        problems.append(f"missing from the repository: {path}")
+    for path in sorted(kept - made):
+        problems.append(f"not generated: {path}")
+    for path in sorted(made & kept):
+        if not filecmp.cmp(expected / path, actual / path, shallow=False):
+            problems.append(f"differs: {path}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+
+    if args.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(Path(scratch), args.cases)
+            problems = compare(args.out, Path(scratch), args.cases)
+        for line in problems:
+            print(line)
+        print("test cases match the model" if not problems else f"{len(problems)} differences")
+        return 1 if problems else 0
+
+    generate(args.out, args.cases)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

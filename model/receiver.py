@@ -1,0 +1,192 @@
+"""Symbol-level receiver: numbering over drops, table_valid, skipped symbols, per-symbol configuration."""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import cordic, estimator, fft, packer, sco, separator
+from .equalizer import equalize
+from .output import symbol_words
+
+CONTROL = 0x008
+STATUS = 0x00C
+DROP_COUNT = 0x010
+LMS_CONFIG = 0x014
+SCO_GAIN = 0x018
+SCO_TRACK_GAIN = 0x01C
+SCO_SLOPE = 0x020
+EXPONENT = 0x024
+SYMBOL_COUNT = 0x028
+PREAMBLE_COUNT = 0x02C
+
+RESET_VALUES = {CONTROL: 0x00000001, LMS_CONFIG: 0x00620201, SCO_GAIN: 14038, SCO_TRACK_GAIN: 256}
+WRITE_MASKS = {CONTROL: 0x1, LMS_CONFIG: 0x00FFFF01, SCO_GAIN: 0xFFFF, SCO_TRACK_GAIN: 0xFFFF}
+
+
+@dataclass
+class Config:
+    constellation: int
+    lms_symbols: int
+    mu_start: int
+    mu_max: int
+    sco_gain: int
+    sco_track_gain: int
+
+
+@dataclass
+class SymbolRecord:
+    index: int
+    preamble: bool
+    number: int
+    dropped: bool
+    exponent: int = -1
+    skipped: bool = False
+    bins: list = field(default_factory=list)
+    sigma: int = 0
+
+
+def front_end(port0, port1, points):
+    """Packer, FFT and separator; returns the exponent and (L, theta, z) of each port."""
+    real, imag, mask = packer.pack(port0, port1)
+    out_re, out_im, exponent, _ = fft.transform(real, imag, mask, points)
+    x_re, x_im = fft.natural_order(out_re, out_im, points)
+    ports = [cordic.vector(*port) for port in separator.separate(x_re, x_im)]
+    return exponent, ports
+
+
+class Receiver:
+    def __init__(self):
+        self.registers = dict(RESET_VALUES)
+        self.table_level = np.zeros((2, 2048), dtype=np.int64)
+        self.table_phase = np.zeros((2, 2048), dtype=np.int64)
+        self.reset()
+
+    def reset(self):
+        """Compute reset: state and registers cleared, table contents kept but invalid."""
+        self.registers = dict(RESET_VALUES)
+        self.table_valid = False
+        self.sigma = 0
+        self.data_number = 0
+        self.preamble_number = 0
+        self.previous = None
+        self.overflow = False
+        self.drop_count = 0
+        self.symbol_count = 0
+        self.preamble_count = 0
+        self.data_exponent = 0
+        self.preamble_exponent = 0
+        self.arrivals = 0
+
+    def write(self, offset, value):
+        if offset in WRITE_MASKS:
+            self.registers[offset] = value & WRITE_MASKS[offset]
+        elif offset == STATUS and value & 1:
+            self.overflow = False
+            self.drop_count = 0
+
+    def read(self, offset):
+        values = {
+            STATUS: int(self.overflow) | (int(self.table_valid) << 1),
+            DROP_COUNT: self.drop_count,
+            SCO_SLOPE: self.sigma & 0xFFFFFFFF,
+            EXPONENT: self.data_exponent | (self.preamble_exponent << 8),
+            SYMBOL_COUNT: self.symbol_count,
+            PREAMBLE_COUNT: self.preamble_count,
+            0x000: 0x4A495258,
+            0x004: 0x00010000,
+        }
+        return values.get(offset, self.registers.get(offset, 0))
+
+    def config(self):
+        lms = self.registers[LMS_CONFIG]
+        return Config(
+            constellation=lms & 1,
+            lms_symbols=(lms >> 8) & 0xFF,
+            mu_start=(lms >> 16) & 0xF,
+            mu_max=(lms >> 20) & 0xF,
+            sco_gain=self.registers[SCO_GAIN],
+            sco_track_gain=self.registers[SCO_TRACK_GAIN],
+        )
+
+    def table_entries(self, port):
+        return [((int(p) & 0xFFFF) << 16) | (int(l) & 0xFFFF)
+                for l, p in zip(self.table_level[port], self.table_phase[port])]
+
+    def receive(self, preamble, port0, port1, dropped=False):
+        """One symbol from its afe_first on, in arrival order."""
+        if preamble:
+            number = self.preamble_number
+            self.preamble_number = (self.preamble_number + 1) & 0xFFF
+            self.data_number = 0
+        else:
+            number = self.data_number
+            self.data_number = (self.data_number + 1) & 0xFFF
+            self.preamble_number = 0
+
+        record = SymbolRecord(self.arrivals, preamble, number, dropped)
+        self.arrivals += 1
+        if dropped:
+            self.overflow = True
+            self.drop_count = min(self.drop_count + 1, 0xFFFF)
+            record.sigma = self.sigma
+            return record
+
+        points = packer.SHORT_POINTS if preamble else packer.LONG_POINTS
+        record.exponent, ports = front_end(port0, port1, points)
+
+        # configuration is sampled as the back end starts the symbol
+        config = self.config()
+        if preamble:
+            self.estimate(record, ports, config)
+        elif not self.table_valid:
+            record.skipped = True
+        else:
+            self.equalize(record, ports, config)
+        self.previous = (preamble, number)
+        record.sigma = self.sigma
+        return record
+
+    def estimate(self, record, ports, config):
+        number = record.number
+        follows = number >= 1 and self.previous == (True, number - 1)
+        if number == 0:
+            self.sigma = 0
+
+        total = 0
+        for port, (level, theta, zero) in enumerate(ports):
+            magnitude, phase = estimator.carrier_estimate(level, theta, zero, record.exponent)
+            old_phase = self.table_phase[port][::estimator.SPREAD].copy()
+            total += estimator.slope_sum(phase, old_phase)
+            unwrapped = estimator.unwrap(phase)
+            self.table_level[port], self.table_phase[port] = estimator.interpolate(magnitude, unwrapped)
+
+        if follows:
+            self.sigma = sco.preamble_slope(total, config.sco_gain)
+        self.table_valid = True
+        self.preamble_count = (self.preamble_count + 1) & 0xFFFF
+        self.preamble_exponent = record.exponent
+
+    def equalize(self, record, ports, config):
+        number = record.number
+        lms = number < config.lms_symbols or config.lms_symbols == 255
+        step = min(config.mu_start + number, config.mu_max)
+        ramp = sco.ramp(self.sigma, number, 2048)
+
+        results = []
+        for port, (level, theta, zero) in enumerate(ports):
+            result = equalize(level, theta, zero, record.exponent, self.table_level[port],
+                              self.table_phase[port], ramp, lms, config.constellation, step)
+            results.append(result)
+
+        if lms:
+            m = np.arange(2048, dtype=np.int64)
+            total = 0
+            for port, result in enumerate(results):
+                self.table_level[port] = result.level
+                self.table_phase[port] = result.phase
+                total += int(np.sum(m * result.phase_error))
+            self.sigma = sco.tracking_step(self.sigma, total, config.sco_track_gain)
+
+        record.bins = symbol_words(results[0], results[1], number)
+        self.symbol_count = (self.symbol_count + 1) & 0xFFFF
+        self.data_exponent = record.exponent

@@ -1,0 +1,27 @@
+"""Sampling-clock offset tracker: slope between preambles, per-symbol ramp, tracking step."""
+
+import numpy as np
+
+from .fixed import wrap_signed
+
+
+def sat32(value):
+    return max(-(1 << 31), min((1 << 31) - 1, value))
+
+
+def preamble_slope(total, gain):
+    """sigma from D, the slope sum over both ports."""
+    return sat32((wrap_signed(total, 34) * gain) >> 16)
+
+
+def ramp(sigma, number, bins):
+    """Phase ramp of data symbol `number` on bins 0..bins-1."""
+    step = (number + 1) * sigma
+    m = np.arange(bins, dtype=np.int64)
+    product = (m * step) & ((1 << 36) - 1)
+    return ((product + (1 << 19)) >> 20) & 0xFFFF
+
+
+def tracking_step(sigma, total, gain):
+    """Applied at the end of an LMS symbol; total is the sum of m * etheta over both ports."""
+    return sat32(sigma + ((wrap_signed(total, 40) * gain) >> 32))
