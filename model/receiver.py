@@ -114,6 +114,9 @@ class Receiver:
 
     def receive(self, preamble, port0, port1, dropped=False):
         """One symbol from its afe_first on, in arrival order."""
+        if not self.registers[CONTROL] & 1:
+            return None
+
         if preamble:
             number = self.preamble_number
             self.preamble_number = (self.preamble_number + 1) & 0xFFF

@@ -1,0 +1,197 @@
+"""Checks the integer model against floating-point arithmetic and its own rules."""
+
+import math
+import sys
+
+import numpy as np
+
+from . import cordic, fft, fixed, packer
+from . import transmitter as tx
+from .output import unpack
+from .receiver import LMS_CONFIG, Receiver
+
+FFT_MAX_ERROR = 12.0
+FFT_RMS_ERROR = 2.0
+# (smallest magnitude, largest log2 error in 1/1024 octave, largest phase error in units)
+VECTOR_BANDS = [(4096, 6, 5), (256, 10, 48), (16, 130, 450)]
+ROTATE_ERROR = (1.5, 0.004)
+QPSK_POINT = 362
+QPSK_MAX_ERROR = 16
+QPSK_MEAN_ERROR = 3.0
+
+failures = []
+
+
+def check(condition, message):
+    print(("ok    " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def rounding_margin(values):
+    """Smallest distance of a table's real values from a rounding boundary."""
+    return min(min(value - math.floor(value), math.ceil(value) - value) for value in values)
+
+
+def constants():
+    gain = fixed.CORDIC_GAIN
+    check(fixed.LOG_OFFSET == round(1024 * (2 + math.log2(gain))), f"2785 = round(1024*(2 + log2 K)), K = {gain:.6f}")
+    check(fixed.EXP_OFFSET == round(1024 * math.log2(gain)), "737 = round(1024*log2 K)")
+    check(fixed.ATAN[0] == 8192 and fixed.SIN[1024] == 16384, "ATAN[0] = 8192 and SIN[1024] = 16384")
+    check(fixed.PREAMBLE_OFFSET - fixed.DATA_OFFSET == 6144, "net offset 8192 - 2048 = 6144")
+    check(fixed.LMS_TARGET == 6144 + 1024 * 3, "LMS target 9216 = 6144 + 1024*log2(4096/512)")
+
+    carriers = sum(k * k for k in range(1, 256))
+    gain_value = round(2 ** 32 * tx.DATA_PERIOD / (tx.PREAMBLE_SPACING * carriers))
+    check(gain_value == 14038, f"SCO_GAIN reset value {gain_value} from a {tx.DATA_PERIOD}-sample data period")
+
+    margins = [
+        rounding_margin([16384 * math.sin(2 * math.pi * i / 4096) + 0.5 for i in range(1, 1024)]),
+        rounding_margin([65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5 for i in range(1, 14)]),
+        rounding_margin([1024 * (math.log2(1 + (i + 0.5) / 64) - (i + 0.5) / 64) + 0.5 for i in range(64)]),
+        rounding_margin([1024 * (2 ** ((i + 0.5) / 64) - 1 - (i + 0.5) / 64) + 0.5 for i in range(64)]),
+    ]
+    check(min(margins) > 1e-6, f"constant tables are at least {min(margins):.1e} from a rounding boundary")
+
+
+def mapping():
+    for points in (packer.LONG_POINTS, packer.SHORT_POINTS):
+        places = {packer.location(n, points) for n in range(points)}
+        check(len(places) == points, f"{points}-point mapping is one to one")
+
+    # every radix-4 group reads four different banks
+    clashes = 0
+    for digit in range(1, 6):
+        for n in range(4096):
+            if (n >> (2 * digit)) & 3 == 0:
+                banks = {packer.location(n + m * 4 ** digit, 4096)[0] for m in range(4)}
+                clashes += len(banks) != 4
+    for digit in range(1, 4):
+        for n in range(512):
+            if (n >> (2 * digit)) & 3 == 0:
+                banks = {packer.location(n + m * 4 ** digit, 512)[0] for m in range(4)}
+                clashes += len(banks) != 4
+    check(clashes == 0, "the four rows of every radix-4 group lie in four banks")
+
+
+def transform():
+    rng = np.random.default_rng(11)
+    for points in (packer.LONG_POINTS, packer.SHORT_POINTS):
+        n = np.arange(points)
+        stimuli = [
+            (rng.integers(-2048, 2048, points) * 8, rng.integers(-2048, 2048, points) * 8),
+            (rng.integers(-32768, 32768, points), rng.integers(-32768, 32768, points)),
+            (np.floor(30000 * np.cos(2 * np.pi * 37 * n / points) + 0.5).astype(np.int64),
+             np.floor(30000 * np.sin(2 * np.pi * 37 * n / points) + 0.5).astype(np.int64)),
+        ]
+        worst = rms = 0.0
+        for real, imag in stimuli:
+            mask = packer.headroom_mask(real, imag)
+            out_re, out_im, exponent, _ = fft.transform(real, imag, mask, points)
+            x_re, x_im = fft.natural_order(out_re, out_im, points)
+            error = np.abs(x_re + 1j * x_im - np.fft.fft(real + 1j * imag) / 2 ** exponent)
+            worst = max(worst, error.max())
+            rms = max(rms, math.sqrt(np.mean(error ** 2)))
+        check(worst <= FFT_MAX_ERROR and rms <= FFT_RMS_ERROR,
+              f"{points}-point FFT against a float DFT: max {worst:.2f}, rms {rms:.2f} output LSB")
+
+
+def vectoring():
+    rng = np.random.default_rng(12)
+    magnitude = np.exp(rng.uniform(0, math.log(65535), 100000))
+    angle = rng.uniform(-math.pi, math.pi, magnitude.size)
+    x = np.clip(np.floor(magnitude * np.cos(angle) + 0.5), -65536, 65535).astype(np.int64)
+    y = np.clip(np.floor(magnitude * np.sin(angle) + 0.5), -65536, 65535).astype(np.int64)
+    level, theta, zero = cordic.vector(x, y)
+    true = np.hypot(x, y)
+    for smallest, log_limit, phase_limit in VECTOR_BANDS:
+        band = true >= smallest
+        log_error = np.abs(level[band] - 1024 * np.log2(true[band])).max()
+        phase = np.arctan2(y[band], x[band]) * 65536 / (2 * math.pi)
+        phase_error = np.abs(((theta[band] - phase + 32768) % 65536) - 32768).max()
+        check(log_error <= log_limit and phase_error <= phase_limit,
+              f"vectoring from |v| = {smallest}: log2 error {log_error:.1f}/1024, phase error {phase_error:.1f}/65536")
+
+    level, theta, zero = cordic.vector(np.array([0, 3]), np.array([0, 0]))
+    check(bool(zero[0]) and level[0] == fixed.ZERO_CODE and theta[0] == 0 and not zero[1], "zero flag and zero code")
+
+
+def rotation():
+    rng = np.random.default_rng(13)
+    level = rng.integers(-4000, 11000, 100000)
+    angle = rng.integers(0, 65536, level.size)
+    real, imag = cordic.rotate(cordic.exp2_amplitude(level), angle)
+    amplitude = 2.0 ** (level / 1024)
+    turn = angle * 2 * math.pi / 65536
+    error = np.hypot(real - amplitude * np.cos(turn), imag - amplitude * np.sin(turn))
+    limit = ROTATE_ERROR[0] + ROTATE_ERROR[1] * amplitude
+    check(bool(np.all(error <= limit)),
+          f"exp2 and rotation against 2^(V/1024)*exp(j*te): worst {np.max(error - limit + ROTATE_ERROR[0]):.2f} LSB "
+          f"against {ROTATE_ERROR[0]} + {ROTATE_ERROR[1]}*|x|")
+
+
+def clean_channel():
+    source = tx.Source(7)
+    flat = [tx.Channel([(0, 1.0)]), tx.Channel([(0, 0.8), (1, 0.1)])]
+    receiver = Receiver()
+    for index in range(2):
+        receiver.receive(True, *tx.preamble(flat, 0.0, source, noise=0.1))
+    worst = mean = 0.0
+    for number in range(3):
+        points = tx.constellation_points(source, 2047, 4)
+        record = receiver.receive(False, *tx.data_symbol(flat, points, 0.0, source, noise=0.1))
+        words = [unpack(word) for word in record.bins]
+        ideal = np.sign(points.real) * QPSK_POINT + 1j * np.sign(points.imag) * QPSK_POINT
+        for port in "01":
+            got = np.array([w["real" + port] + 1j * w["imag" + port] for w in words[1:]])
+            # entries 1..7 interpolate from the DC bin, which carries no preamble energy
+            error = np.maximum(np.abs(got.real - ideal.real), np.abs(got.imag - ideal.imag))[7:]
+            worst = max(worst, error.max())
+            mean = max(mean, error.mean())
+    check(worst <= QPSK_MAX_ERROR and mean <= QPSK_MEAN_ERROR,
+          f"clean QPSK equalizes to (+-362, +-362) on bins 8..2047: worst {worst:.0f}, mean {mean:.1f} LSB")
+
+
+def symbol_rules():
+    zeros_long = [np.zeros(4096, dtype=np.int64)] * 2
+    zeros_short = [np.zeros(512, dtype=np.int64)] * 2
+    receiver = Receiver()
+
+    skipped = receiver.receive(False, *zeros_long)
+    first = receiver.receive(True, *zeros_short)
+    dropped = receiver.receive(True, *zeros_short, dropped=True)
+    third = receiver.receive(True, *zeros_short)
+    data = [receiver.receive(False, *zeros_long, dropped=(n == 1)) for n in range(3)]
+    check(skipped.skipped and not skipped.bins and skipped.number == 0, "data symbol before a preamble is skipped")
+    check((first.number, dropped.number, third.number) == (0, 1, 2), "preamble numbers count drops")
+    check([record.number for record in data] == [0, 1, 2], "data numbers count drops")
+    check(data[2].bins[0] >> 60 == 2 and (data[2].bins[2047] >> 59) & 1 == 1, "number and last flag in bin_data")
+    check(receiver.drop_count == 2 and receiver.overflow and receiver.symbol_count == 2, "drop count and symbol count")
+
+    # a payload symbol beyond LMS_SYMBOLS leaves the table alone
+    source = tx.Source(8)
+    channels = [tx.Channel([(0, 1.0)]), tx.Channel([(0, 1.0)])]
+    receiver = Receiver()
+    receiver.write(LMS_CONFIG, 0x00620101)
+    receiver.receive(True, *tx.preamble(channels, 0.0, source))
+    receiver.receive(False, *tx.data_symbol(channels, tx.constellation_points(source, 2047, 4), 0.0, source))
+    before = receiver.table_entries(0), receiver.table_entries(1), receiver.sigma
+    receiver.receive(False, *tx.data_symbol(channels, tx.constellation_points(source, 2047, 1024), 0.0, source))
+    after = receiver.table_entries(0), receiver.table_entries(1), receiver.sigma
+    check(before == after, "table and slope held over a symbol that is not an LMS symbol")
+
+
+def main():
+    constants()
+    mapping()
+    transform()
+    vectoring()
+    rotation()
+    clean_channel()
+    symbol_rules()
+    print(f"{len(failures)} failures" if failures else "all checks passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
