@@ -1,0 +1,21 @@
+// 256 x 128 single-port SRAM wrapper, disabled in scan mode
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_mode),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
