@@ -1,0 +1,722 @@
+Receiver arithmetic
+===================
+
+Every value in the Jilin-IRX datapath is an integer, and every step from the
+sample port to the bin port is defined here to the bit. The reference model in
+``model/`` computes exactly these steps, and it writes the expected responses in
+``tests/cases/``, so a mismatch against a case is either a design fault or a fault
+in this document. The RTL must agree with the model for every input, including
+those that no case contains.
+
+The chain is short. The packer puts port 0 on the real rail and port 1 on the
+imaginary rail of one complex FFT. The FFT runs in place in a sample buffer with
+block scaling. The separator splits the result into two real-port spectra, and a
+vectoring CORDIC per port turns each bin into a log2 magnitude and a phase. From
+there on, a preamble becomes a channel table entry per bin, and a data bin is
+divided by its entry with two subtractions, rotated back to I and Q, and leaves on
+``bin_data``. The log and phase format follows the sign/logarithm number system
+with a zero flag of *The Use of Hybrid Logarithmic Arithmetic for Root Raised
+Cosine Matched Filters in WCDMA Downlink* (Section III). Estimating the clock
+offset from the phase difference between preambles and shrinking the LMS step per
+symbol follow *Design of Digital Baseband Inner Receiver for PLC System Based on
+IEEE P1901 Specification* (abstract).
+
+Notation
+--------
+
+The operators below are used throughout. Shifts of negative numbers floor, as
+an arithmetic shift in SystemVerilog does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operator
+     - Meaning
+   * - ``x >>> s``
+     - Arithmetic shift right, floor(x / 2^s), also for negative x.
+   * - ``rnd(x, s)``
+     - Round half up, ``(x + 2^(s-1)) >>> s`` for s >= 1, and x for s = 0.
+   * - ``sat(x, lo, hi)``
+     - Clamp x to [lo, hi].
+   * - ``wrap16(x)``
+     - x modulo 65536, taken in [-32768, 32767].
+   * - ``x mod 65536``
+     - x modulo 65536, taken in [0, 65535].
+
+A phase is 16 bits and a full turn is 65536, so 0x4000 is 90 degrees. A log
+magnitude is a 16-bit two's complement log2 value with 10 fraction bits, so 1024
+is one octave (a factor of 2 in amplitude).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Value
+     - Bits
+     - Format
+   * - ``afe_data0``, ``afe_data1``
+     - 12
+     - Two's complement sample of each port.
+   * - Stored sample I, Q
+     - 16 + 16
+     - Two's complement, one lane of a bank word.
+   * - Separator output P
+     - 17 + 17
+     - Two's complement parts, ``2 * X`` of one port.
+   * - L
+     - 16
+     - log2 magnitude with 10 fraction bits, -32768 is the zero code.
+   * - theta, phic
+     - 16
+     - Unsigned phase, a full turn is 65536.
+   * - Lc
+     - 16
+     - Channel log magnitude in [-32767, 32767], or -32768 for no channel.
+   * - V
+     - 18
+     - Two's complement log gain of an equalized bin.
+   * - U
+     - 24
+     - Two's complement unwrapped preamble phase.
+   * - sigma
+     - 32
+     - Two's complement clock-offset slope.
+   * - D, T
+     - 34, 40
+     - Two's complement sums of the SCO tracker.
+   * - Bin I, Q
+     - 12 + 12
+     - Two's complement equalized output of each port.
+
+Sample storage
+--------------
+
+Each of the two buffers is four banks of 256 words, and a word holds four complex
+samples (lanes). Lane l is bits [32l+31:32l] of the word, with I in the lower and
+Q in the upper 16 bits.
+
+The packer stores sample n with ``I = afe_data0 * 8`` and ``Q = afe_data1 * 8``,
+both sign-extended to 16 bits, and writes a row once its four lanes are complete.
+While it fills, it also builds the headroom mask of the stored samples (see
+Dynamic scaling below), which the FFT needs for its first pass.
+
+For 4,096 points, write n in base 4 as d5 d4 d3 d2 d1 d0. Sample n goes to lane
+d0 of row ``d4*64 + d3*16 + d2*4 + d1`` (that is ``(n >> 2) & 255``) in bank
+``(d5 + d4 + d3 + d2 + d1) mod 4``. For example, n = 1234 has digits 1 0 3 1 0 2,
+so it is stored in lane 2 of row 52 of bank 1.
+
+For 512 points, write ``n = e*256 + d3*64 + d2*16 + d1*4 + d0`` with e a single
+bit. Sample n goes to lane d0 of row ``d3*16 + d2*4 + d1`` (that is
+``(n >> 2) & 63``) in bank ``(e + d3 + d2 + d1) mod 4``. Rows 64 to 255 are unused.
+
+The bank of a sample changes by one whenever any digit above d0 changes by one, so
+the four samples that a radix-4 butterfly takes on any digit above d0 always lie
+in four different banks. On d0 they are the four lanes of one word. The model's
+self-test checks the first property for every group.
+
+FFT
+---
+
+The transform is in place and decimates in frequency. Each pass reads four (or
+two) samples, combines them, multiplies by a twiddle, scales, and writes each
+output back to the location of the input with the same digit value. The location
+of a sample therefore never changes, and the mapping above holds in every pass.
+
+Radix-4 butterfly
+~~~~~~~~~~~~~~~~~
+
+Inputs a0 to a3 are the samples whose digit of the pass is 0 to 3. With
+``j*(x + jy) = -y + jx``, the outputs are::
+
+    b0 = a0 + a1 + a2 + a3
+    b1 = a0 - j*a1 - a2 + j*a3
+    b2 = a0 - a1 + a2 - a3
+    b3 = a0 + j*a1 - a2 - j*a3
+
+Output k is multiplied by the twiddle of exponent e, with C and S from the table
+below, and rounded by the pass shift s::
+
+    y_re = b_re*C + b_im*S
+    y_im = b_im*C - b_re*S
+    out  = sat(rnd(y, 14 + s), -32768, 32767)      for each part
+
+This is a multiplication by exp(-2*pi*j*e/4096). Exponent 0 gives C = 16384 and
+S = 0, which makes the product exact, so output 0 of every butterfly and every
+output of the last pass reduce to ``rnd(b, s)`` without a multiplier.
+
+Twiddles
+~~~~~~~~
+
+A quarter-wave table holds ``SIN[i] = floor(16384*sin(2*pi*i/4096) + 0.5)`` for
+i = 0 to 1024, computed in double precision (SIN[1] = 25, SIN[256] = 6270,
+SIN[512] = 11585, SIN[1023] = SIN[1024] = 16384). No entry lies within 2e-4 of a
+rounding boundary, so any correct double-precision evaluation gives the same
+table. For an exponent e, let q = e >> 10 and i = e & 1023.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - C
+     - S
+   * - 0
+     - SIN[1024 - i]
+     - SIN[i]
+   * - 1
+     - -SIN[i]
+     - SIN[1024 - i]
+   * - 2
+     - -SIN[1024 - i]
+     - -SIN[i]
+   * - 3
+     - SIN[i]
+     - -SIN[1024 - i]
+
+No pass uses an exponent above 3,069.
+
+Pass order and exponents
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 4,096 points, pass p (0 to 5) works on digit q = 5 - p. For an input whose
+lower part is ``j = n mod 4^q``, output k takes the exponent ``e = j * k * 4^p``.
+Pass 5 works on d0, where j is always 0, so it has no twiddles.
+
+At 512 points, pass 0 is a radix-2 pass on e. The pair is a = sample j and b =
+sample j + 256 (j = n mod 256), and::
+
+    out0 = a + b                   exponent 0, to the location of a
+    out1 = (a - b) * W^(8*j)       exponent 8*j, to the location of b
+
+with the same rounding as the radix-4 outputs. Passes 1 to 4 are radix 4 on
+d3, d2, d1 and d0 (q = 4 - p), with ``j = n mod 4^q`` and ``e = j * k * 4^(5-q)``.
+Pass 4 has no twiddles.
+
+Dynamic scaling
+~~~~~~~~~~~~~~~
+
+Each pass shifts right by just enough to keep its outputs in 16 bits. For a set
+of 16-bit values, ``u(v) = ~v`` for negative v and ``v`` otherwise, and the
+headroom mask is the OR of u over every I and Q value of the set. h is the number
+of leading zeros of this 15-bit mask (15 when the mask is 0). A radix-4 pass uses
+``s = max(0, 3 - h)`` and the radix-2 pass ``s = max(0, 2 - h)``, where the mask
+is taken over every value that the previous pass wrote, or over the stored input
+for pass 0. The block exponent E is the sum of the six (or five) shifts and fits
+in 5 bits.
+
+For example, a 4,096-point symbol of full-scale samples is stored with values
+up to 16,376 in magnitude, so its mask is 0x3FFF, h = 1 and pass 0 shifts by 2.
+A symbol of zeros never shifts and ends with E = 0.
+
+With ``|v| <= 2^(15-h)`` on the inputs, a radix-4 output is at most
+``4 * sqrt(2) * 2^(15-h) / 2^s`` and a radix-2 output at most
+``2 * sqrt(2) * 2^(15-h) / 2^s``, which comes to about 23,200 at most. The
+saturation after the rounding therefore never acts. It is kept as a guard, and no
+test can reach it.
+
+Output order
+~~~~~~~~~~~~
+
+After the last pass, the location with digits d5 to d0 holds
+``X[d0*1024 + d1*256 + d2*64 + d3*16 + d4*4 + d5]`` at 4,096 points (the base-4
+digits reversed), and the location with digits e, d3 to d0 holds
+``X[2*(d0*64 + d1*16 + d2*4 + d3) + e]`` at 512 points. X is the stored input's
+DFT divided by 2^E, within the rounding of each pass. The self-test holds it to
+12 output LSB at most and 2 LSB rms against a double-precision DFT.
+
+Separator
+---------
+
+With N = 4,096 (2,048 bins per port) or N = 512 (256 bins per port), bin m of
+each port is formed from ``Z = X[m]`` and ``W = X[(N - m) mod N]``::
+
+    P0 = (Z_re + W_re, Z_im - W_im)        port 0
+    P1 = (Z_im + W_im, W_re - Z_re)        port 1
+
+P0 is twice the DFT of port 0 and P1 twice that of port 1, in 17-bit parts.
+Bins go out in ascending m. At m = 0 both use X[0], so P0 = (2*X[0]_re, 0) and
+P1 = (2*X[0]_im, 0).
+
+Vectoring CORDIC and log2
+-------------------------
+
+Each port has a vectoring CORDIC that turns P = (x, y) into a log magnitude L, a
+phase theta and a zero flag z. Both the preambles and the data symbols use it::
+
+    z = (x == 0 and y == 0)
+    phase = 0
+    if x < 0:  x = -x;  y = -y;  phase = 0x8000
+    x = x * 4;  y = y * 4
+    for i in 0..13:
+        if y >= 0:  x, y, phase = x + (y >>> i), y - (x >>> i), phase + ATAN[i]
+        else:       x, y, phase = x - (y >>> i), y + (x >>> i), phase - ATAN[i]
+    theta = phase mod 65536
+
+The two guard bits and the CORDIC gain K = 1.64676 make x at most about 2^19.2,
+so a 21-bit signed datapath holds x and y. x never decreases in an iteration, so
+it is positive at the end unless z. Then::
+
+    p = floor(log2(x))
+    t = ((x << 10) >> p) & 1023          the 10 bits below the leading one
+    L = p*1024 + t + CL[t >> 4] - 2785
+
+When z is set, L is the zero code -32768 and theta is 0.
+
+2785 is ``round(1024 * (2 + log2 K))``. It removes the factor 4 of the guard bits
+and the gain K, so that L is ``1024 * log2|P|`` within the table error.
+
+.. list-table:: ATAN[i] = floor(65536 * atan(2^-i) / (2*pi) + 0.5)
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - ATAN
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+CL corrects the straight-line approximation ``log2(1 + t/1024) ~ t/1024`` in 64
+segments, ``CL[i] = floor(1024*(log2(1 + (i + 0.5)/64) - (i + 0.5)/64) + 0.5)``.
+
+.. list-table:: CL[i], eight values per row
+   :header-rows: 1
+
+   * - i
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - 3
+     - 10
+     - 17
+     - 23
+     - 28
+     - 34
+     - 39
+     - 44
+   * - 8
+     - 48
+     - 52
+     - 56
+     - 60
+     - 64
+     - 67
+     - 70
+     - 72
+   * - 16
+     - 75
+     - 77
+     - 79
+     - 81
+     - 83
+     - 84
+     - 85
+     - 86
+   * - 24
+     - 87
+     - 87
+     - 88
+     - 88
+     - 88
+     - 88
+     - 88
+     - 87
+   * - 32
+     - 87
+     - 86
+     - 85
+     - 84
+     - 83
+     - 81
+     - 80
+     - 78
+   * - 40
+     - 76
+     - 74
+     - 72
+     - 70
+     - 68
+     - 65
+     - 63
+     - 60
+   * - 48
+     - 57
+     - 54
+     - 51
+     - 48
+     - 45
+     - 42
+     - 38
+     - 34
+   * - 56
+     - 31
+     - 27
+     - 23
+     - 19
+     - 15
+     - 11
+     - 7
+     - 2
+
+The accuracy depends on the magnitude, because the shifts floor and there are only
+two guard bits. The self-test holds L to ``1024*log2|P|`` and theta to ``atan2``
+within these limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Magnitude ``|P|``
+     - L error (1/1024 octave)
+     - theta error (1/65536 turn)
+   * - 4096 and above
+     - 6
+     - 5
+   * - 256 and above
+     - 10
+     - 48
+   * - 16 and above
+     - 130
+     - 450
+
+Channel estimation
+------------------
+
+A preamble carries carriers 1 to 255 of a 512-point symbol on each port, all at one
+amplitude, and carrier k has the reference phase ``REF[k] = (128*k*(k+1)) mod
+65536`` (a quadratic chirp that keeps the crest factor low). Each port is estimated
+alone from its 256 bins, with the preamble's own block exponent E::
+
+    phi[k] = (theta[k] - REF[k]) mod 65536
+    M[k]   = z[k] ? -32768 : sat(L[k] + 1024*E - 8192, -32767, 32767)
+
+The phase is unwrapped along the carriers into 24 bits, which cannot overflow
+because 256 steps of at most 32,768 fit exactly::
+
+    U[0] = wrap16(phi[0])
+    U[k] = U[k-1] + wrap16(phi[k] - phi[k-1])
+
+Each carrier then fills eight table entries by linear interpolation towards the
+next carrier. Entry ``m = 8k + r`` (r = 0 to 7) is::
+
+    Lc[m]   = M[k] == -32768 ? -32768
+              : sat(M[k] + (((nextM - M[k])*r + 4) >>> 3), -32767, 32767)
+    phic[m] = (U[k] + (((nextU - U[k])*r + 4) >>> 3)) mod 65536
+
+where (nextM, nextU) is (M[k+1], U[k+1]) for k < 255 and the linear extrapolation
+(2*M[255] - M[254], 2*U[255] - U[254]) for k = 255. A zero code in nextM takes
+part as the number -32768. Entry 8k (r = 0) is therefore M[k] and phi[k]
+exactly, which the SCO tracker relies on.
+
+Carrier 0 is the DC bin, which carries no preamble energy. Entries 1 to 7
+interpolate from it and are not usable. The receiver still equalizes bins 1 to 7
+like any other bin, and the test stimulus still fills them.
+
+Channel table
+~~~~~~~~~~~~~
+
+Each port's table is 256 words of eight entries. Entry r of a word is bits
+[32r+31:32r], with Lc in the lower and phic in the upper 16 bits, and AHB-Lite
+reads entry m as one 32-bit word in the same layout. Word k (entries 8k to 8k+7)
+is written once carrier k+1 has arrived, and word 255 after carrier 255. Before
+it writes word k, the estimator reads the old word, and phic of its entry 0 is
+phi_old[k] of the previous preamble. An Lc of -32768 is the zero flag. Such a bin
+is output as 0, and its entry is never updated.
+
+SCO tracker
+-----------
+
+A sampling-clock offset delays each symbol a little more than the last one, which
+turns into a phase that grows linearly with the carrier index. The tracker keeps
+one slope sigma, in 2^-20 phase units per data carrier per data symbol, and the
+equalizer subtracts ``(n + 1) * sigma * m / 2^20`` from bin m of data symbol n.
+
+The preambles set the slope. A preamble with number 0 sets sigma to 0 at its
+start. A preamble with number p >= 1 whose predecessor in processing order was the
+preamble with number p - 1 measures the slope from the phase change between the
+two, summed over both ports::
+
+    D     = sum over ports, k = 1..255, of k * wrap16(phi[k] - phi_old[k])
+    sigma = sat32((D * SCO_GAIN) >>> 16)                at the preamble's end
+
+Any other preamble leaves sigma unchanged. This happens when the previous
+preamble of the run was dropped.
+
+On LMS symbols only (see Equalizer), the phase errors refine sigma once the
+symbol's last bin has been equalized::
+
+    T     = sum over ports, m = 0..2047, of m * etheta[m]
+    sigma = sat32(sigma + ((T * SCO_TRACK_GAIN) >>> 32))
+
+where etheta is 0 for every bin that was not updated.
+
+The reset value of SCO_GAIN is 14038. A timing drift of tau samples turns preamble
+carrier k by ``128*k*tau`` phase units and data carrier m by ``16*m*tau``. Over
+one data symbol period of 4,652 samples (4,096 plus the 556-sample guard interval)
+a clock offset delta gives ``sigma = 16 * 4652 * delta * 2^20``, and two preambles
+that start T_p samples apart give ``D = 2 * 128 * T_p * delta * 5,559,680`` (the
+sum of k^2 for k = 1 to 255, over two ports). Equating ``D * SCO_GAIN / 2^16``
+with sigma gives ``SCO_GAIN = 2^32 * 4652 / (T_p * 5,559,680)``, which is 14038
+for T_p = 256. For preambles sent back to back, 512 samples apart, software must
+write 7019. The test cases model their preamble drift with T_p = 256, so that
+the reset value is exact for them.
+
+Equalizer
+---------
+
+Bin m of a data symbol with number n and block exponent E meets its table entry
+(Lc, phic)::
+
+    A       = (n + 1) * sigma                           sigma as at the symbol's start
+    ramp[m] = ((m * A + 2^19) >>> 20) mod 65536
+    V       = L + 1024*E - Lc - 2048
+    te      = (theta - phic - ramp[m]) mod 65536
+
+Only bits 0 to 35 of ``m * A`` affect the ramp. When z is set for the bin or Lc is
+the zero code, the bin leaves as I = Q = 0, the entry is not updated and etheta is
+0.
+
+Log offsets
+~~~~~~~~~~~
+
+Let X be the exact DFT of one port's 12-bit samples. The packer's factor 8, the
+separator's factor 2 and the block exponent give ``L + 1024*E = 1024*(log2|X| + 4)``
+for either size. A carrier of amplitude a (in LSB at the port, through the
+channel) has ``|X| = 256a`` in a preamble and ``|X| = 2048a`` in a data symbol.
+
+* 8192 places a preamble carrier at ``Lc = 1024*log2(16a)``, which keeps the
+  whole range of a 12-bit port well inside 16 bits.
+* 2048 sets ``V = 1024*(9 + log2(a_data / a_preamble))``.
+* 6144 = 8192 - 2048 is the net offset between a data bin and its entry, so
+  ``V = (L + 1024*E)_data - (L + 1024*E)_preamble + 6144``. With the factor 8
+  between the FFT sizes (3 octaves), a data carrier as strong as its preamble
+  carrier sits at V = 9216, the LMS target, and leaves with magnitude 2^9 = 512.
+  A QPSK point then comes out at (+-362, +-362).
+
+LMS update
+~~~~~~~~~~
+
+A data symbol is an LMS symbol when the table is valid and n < LMS_SYMBOLS, or
+LMS_SYMBOLS = 255 (the whole frame). Only its carriers share one constellation, so
+only it can be sliced by one register. The decision tD is taken on te.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Constellation
+     - Decision
+   * - BPSK (0)
+     - tD = 0 when te[15] == te[14], else 0x8000
+   * - QPSK (1)
+     - tD = (te & 0xC000) | 0x2000
+
+Then, with the step ``s = min(MU_START + n, MU_MAX)``::
+
+    etheta = wrap16(te - tD)
+    eL     = V - 9216
+    Lc'    = sat(Lc + rnd(eL, s), -32767, 32767)
+    phic'  = (phic + rnd(etheta, s)) mod 65536
+
+and the updated word is written back. Each entry is read and written once per
+symbol, so the update of one bin never affects another bin of the same symbol.
+Other data symbols (tone-mapped payload) are equalized with the table held and do
+not change sigma.
+
+exp2 and rotation
+~~~~~~~~~~~~~~~~~
+
+The log gain goes back to an amplitude with four guard bits::
+
+    V' = V - 737
+    q  = V' >>> 10
+    r  = V' & 1023
+    M  = 1024 + r + CE[r >> 4]
+    Ag = q >= 6 ? min(M << (q - 6), 131071) : rnd(M, 6 - q)
+
+737 is ``round(1024 * log2 K)``. It divides Ag by the gain of the rotating CORDIC
+that follows, so that x ends at ``16 * 2^(V/1024)``. M lies between 1022 and
+2044, so ``q - 6 >= 8`` always saturates and ``6 - q >= 12`` always gives 0. The
+RTL can clamp both shift amounts there.
+
+The rotation folds te into [-90, +90] degrees first and runs 14 iterations in a
+19-bit signed datapath::
+
+    x = Ag;  y = 0;  zz = wrap16(te)
+    if te[15] != te[14]:  x = -Ag;  zz = wrap16(te - 0x8000)
+    for i in 0..13:
+        if zz >= 0:  x, y, zz = x - (y >>> i), y + (x >>> i), zz - ATAN[i]
+        else:        x, y, zz = x + (y >>> i), y - (x >>> i), zz + ATAN[i]
+    I = sat(rnd(x, 4), -2048, 2047)
+    Q = sat(rnd(y, 4), -2048, 2047)
+
+Against ``2^(V/1024) * exp(j*2*pi*te/65536)`` the self-test finds an error of at
+most ``1.5 + 0.004*|x|`` LSB.
+
+.. list-table:: CE[i] = floor(1024*(2^((i + 0.5)/64) - 1 - (i + 0.5)/64) + 0.5), eight values per row
+   :header-rows: 1
+
+   * - i
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - -2
+     - -7
+     - -12
+     - -16
+     - -21
+     - -25
+     - -29
+     - -33
+   * - 8
+     - -37
+     - -41
+     - -45
+     - -48
+     - -52
+     - -55
+     - -58
+     - -61
+   * - 16
+     - -64
+     - -66
+     - -69
+     - -71
+     - -73
+     - -76
+     - -77
+     - -79
+   * - 24
+     - -81
+     - -82
+     - -84
+     - -85
+     - -86
+     - -87
+     - -87
+     - -88
+   * - 32
+     - -88
+     - -88
+     - -88
+     - -88
+     - -88
+     - -87
+     - -86
+     - -85
+   * - 40
+     - -84
+     - -83
+     - -81
+     - -80
+     - -78
+     - -76
+     - -74
+     - -71
+   * - 48
+     - -68
+     - -66
+     - -63
+     - -59
+     - -56
+     - -52
+     - -48
+     - -44
+   * - 56
+     - -40
+     - -35
+     - -30
+     - -25
+     - -20
+     - -15
+     - -9
+     - -3
+
+The bins leave in natural order 0 to 2,047 in the ``bin_data`` format of
+doc/interface.rst, with n mod 16 as the symbol number.
+
+Symbols
+-------
+
+The back end takes one symbol at a time in arrival order, and each symbol carries
+a number that counts every ``afe_first``, whether the symbol is kept or dropped.
+
+* A data symbol's number is the count of 4,096-point ``afe_first`` since the last
+  512-point ``afe_first`` (0 for the first data symbol after a preamble, and 0 for
+  the first after a compute reset).
+* A preamble's number is its index within its run of preambles (0 for the first
+  preamble after a data symbol or after a compute reset).
+* Both counters are 12 bits wide and wrap.
+
+A dropped symbol reaches neither the FFT nor the back end, but it still advances
+these counters. DROP_COUNT counts it (saturating at 65535) and sets the sticky
+overflow bit. A symbol whose ``afe_first`` arrives while CONTROL.rx_enable is 0 is
+not started at all and counts nowhere.
+
+A compute reset clears table_valid and keeps the table contents. A preamble sets
+table_valid once its last word is written. A data symbol that reaches the back end
+while table_valid is 0 is still transformed, but it is skipped whole: it produces
+no bins, no table access and no change to sigma. Only data symbols that arrive
+after a compute reset and before the first estimated preamble are skipped.
+
+LMS_CONFIG, SCO_GAIN and SCO_TRACK_GAIN are sampled as the back end starts a
+symbol. A register write while a symbol is in flight takes effect from the next
+symbol.
+
+The status registers count only what the back end completed. SYMBOL_COUNT and
+EXPONENT[4:0] change when a data symbol has been output, not when one is skipped.
+PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has been estimated.
+SCO_SLOPE is sigma after the last completed symbol.
+
+Test stimulus
+-------------
+
+The generator in ``model/gen_cases.py`` builds the samples from a transmitter
+model, so that the cases look like real traffic. Every port sees the same
+transmitted carriers through its own channel of a few real taps, and the
+carriers of a preamble and of a data symbol have one amplitude (10 LSB), so
+that equalized QPSK lands near (+-362, +-362). A clock offset delta is applied
+as a timing drift of ``(n + 1) * 4652 * delta`` samples on data symbol n and
+``(i - last) * 256 * delta`` samples on preamble i of a run, each carrier turned
+by its share of that drift. Gaussian noise of 0.3 LSB is added before rounding,
+and no sample clips except in the ``fullscale`` case. The random numbers come from
+Python's own generator with fixed seeds, so the cases do not depend on the NumPy
+version. The format of the cases is described in tests/cases/README.rst.
