@@ -1,0 +1,99 @@
+# Jilin-IRX build: synthesis, layout through placement, checks
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# RTL, package first
+RTL_FILES = rtl/jilin_irx_pkg.sv $(filter-out rtl/jilin_irx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Synthesis
+SYNTH_DIR = build/synth
+NETLIST = $(SYNTH_DIR)/jilin_irx.v
+SDC = constraints/jilin_irx.sdc
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Layout
+# The flow takes the netlist as given. It is copied into the flow's results by hand,
+# since the flow would otherwise redo every stage on each call.
+FLOW_DIR = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_DIR)/results/asap7/jilin_irx/base
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(PIN) $(FLOW) floorplan
+
+place: floorplan
+	$(PIN) $(FLOW) place
+
+# Placed DEF for the early sign-off run, the check and the picture
+PLACED_DEF = build/flow/jilin_irx_placed.def
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_TOOL) flow/write_def.tcl
+
+placed-def: place
+	$(MAKE) --no-print-directory $(PLACED_DEF)
+
+picture: placed-def
+	STAGE_DEF=$(PLACED_DEF) PICTURE=build/flow/placement.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEW_TOOL) scripts/picture.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: placed-def
+	STAGE_DEF=$(PLACED_DEF) $(VIEW_TOOL) scripts/check_floorplan.tcl
+
+# The same check on a placement with known faults, which it must refuse
+check-floorplan-bad:
+	if STAGE_DEF=tests/cases/floorplan_bad/jilin_irx.def $(VIEW_TOOL) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad placement"; exit 1; \
+	else \
+	  echo "check_floorplan refused the bad placement, as it should"; \
+	fi
+
+# Equivalence of the synthesized netlist and the RTL
+EQ_DIR = build/eqcheck
+
+eqcheck: $(NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH_REF_TOOL) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
+	cp $(NETLIST) $(EQ_DIR)/in/jilin_irx.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQ_TOOL) --config job.yaml
+
+# Sign-off
+signoff-bench:
+	signoff run signoff/jilin_irx.toml --only lock,design,bench
+
+signoff-early: placed-def
+	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
+
+ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck signoff-early
+
+clean-flow:
+	rm -rf build/flow
+
+.PHONY: synth floorplan place placed-def picture check-floorplan check-floorplan-bad \
+  eqcheck signoff-bench signoff-early ci clean-flow

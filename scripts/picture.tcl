@@ -1,0 +1,15 @@
+# Placement picture from DEF
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_def $::env(STAGE_DEF)
+
+save_image -resolution 0.5 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE)
