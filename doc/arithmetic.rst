@@ -472,7 +472,8 @@ two, summed over both ports::
     sigma = sat32((D * SCO_GAIN) >>> 16)                at the preamble's end
 
 Any other preamble leaves sigma unchanged. This happens when the previous
-preamble of the run was dropped.
+preamble of the run was dropped. A dropped preamble never reaches the tracker, so
+when preamble 0 itself is dropped, sigma keeps the value of the previous frame.
 
 On LMS symbols only (see Equalizer), the phase errors refine sigma once the
 symbol's last bin has been equalized::
