@@ -1,0 +1,372 @@
+// Equalizer of data symbols, one bin per port per cycle. The channel entry's log magnitude
+// and phase and the sampling-clock ramp are subtracted from the bin's, and exp2 and a
+// rotation CORDIC turn the result back into 12-bit I/Q. Each table word serves eight bins
+// and is read once, and on LMS symbols its updated copy is written back. All pipeline
+// registers move on be_advance, which the bin output derives from its skid buffer.
+module equalizer
+  import jilin_irx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Symbol context and settings
+  input  logic         ctx_start,
+  input  logic         ctx_preamble,
+  input  logic [11:0]  ctx_number,
+  input  logic [4:0]   ctx_exponent,
+  input  logic         table_valid,
+  input  logic [31:0]  sigma,
+  input  logic         cfg_constellation,
+  input  logic [7:0]   cfg_lms_symbols,
+  input  logic [3:0]   cfg_mu_start,
+  input  logic [3:0]   cfg_mu_max,
+
+  // Bins from the vectoring CORDICs
+  input  logic         bk_valid,
+  input  logic [10:0]  bk_m,
+  input  logic         bk_last,
+  input  logic [15:0]  bk_l0,
+  input  logic [15:0]  bk_t0,
+  input  logic         bk_z0,
+  input  logic [15:0]  bk_l1,
+  input  logic [15:0]  bk_t1,
+  input  logic         bk_z1,
+
+  // Channel table
+  output logic         eq_rd,
+  output logic [7:0]   eq_rd_addr,
+  input  logic [255:0] rd_data0,
+  input  logic [255:0] rd_data1,
+  output logic         eq_wr,
+  output logic [7:0]   eq_wr_addr,
+  output logic [255:0] eq_wr_data0,
+  output logic [255:0] eq_wr_data1,
+
+  // SCO tracking
+  output logic         trk_valid,
+  output logic [10:0]  trk_m,
+  output logic [15:0]  trk_err0,
+  output logic [15:0]  trk_err1,
+  output logic         trk_end,
+
+  // Equalized bins
+  input  logic         bin_ready,
+  output logic         bin_valid,
+  output logic [63:0]  bin_data,
+
+  // Flow control and status
+  output logic         be_advance,
+  output logic         sym_done,
+  output logic         busy
+);
+
+  // Stage numbers count registers from the bk_* inputs: the table is read from stage 1,
+  // the entry is picked at stage 2, the LMS update and exp2 start after stage 4, and the
+  // rotation CORDIC ends at stage 14, which feeds the bin output register.
+  localparam int DEPTH = 14;
+  localparam int MULTIPLY_STEPS = 7;
+
+  logic data_bin;
+  logic take;
+
+  assign data_bin = bk_valid & ~ctx_preamble;
+  assign take = data_bin & be_advance;
+
+  // Clock gates
+  logic context_clk;
+  logic pipe_clk;
+  logic hold_clk;
+  logic multiplying;
+  logic moving;
+  logic read_pending;
+  logic [DEPTH:1] stage_valid;
+
+  assign moving = be_advance & (data_bin | (|stage_valid));
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (ctx_start | multiplying | take),
+    .test_enable (scan_en),
+    .gclk        (context_clk)
+  );
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (moving),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  // Symbol settings
+  logic               lms;
+  logic               constellation;
+  logic [3:0]         step;
+  logic [3:0]         number;
+  logic signed [15:0] level_offset;
+  logic [12:0]        step_sum;
+
+  assign step_sum = 13'(ctx_number) + 13'(cfg_mu_start);
+
+  always_ff @(posedge context_clk) begin
+    if (rst) begin
+      lms <= 1'b0;
+    end else if (ctx_start) begin
+      lms <= table_valid & (ctx_number < 12'(cfg_lms_symbols) | cfg_lms_symbols == 8'd255);
+    end
+  end
+
+  always_ff @(posedge context_clk) begin
+    if (ctx_start) begin
+      constellation <= cfg_constellation;
+      step <= step_sum < 13'(cfg_mu_max) ? step_sum[3:0] : cfg_mu_max;
+      number <= ctx_number[3:0];
+      level_offset <= 16'({ctx_exponent, 10'd0}) - 16'(EQUALIZE_OFFSET + ROTATE_GAIN_OFFSET);
+    end
+  end
+
+  // Ramp slope A = (n + 1) * sigma
+  // Only A mod 2^36 reaches the ramp, so a serial radix-4 multiply over seven cycles is
+  // enough. It ends before the first bin, which trails ctx_start through the separator
+  // and the vectoring CORDICs.
+  logic [35:0] multiplicand;
+  logic [13:0] multiplier;
+  logic [35:0] slope;
+  logic [2:0]  multiply_count;
+  logic [35:0] partial;
+
+  assign multiplying = multiply_count != 3'd0;
+  assign partial = (multiplier[0] ? multiplicand : 36'd0) + (multiplier[1] ? {multiplicand[34:0], 1'b0} : 36'd0);
+
+  always_ff @(posedge context_clk) begin
+    if (rst) begin
+      multiply_count <= 3'd0;
+    end else if (ctx_start) begin
+      multiply_count <= ctx_preamble ? 3'd0 : 3'(MULTIPLY_STEPS);
+    end else if (multiplying) begin
+      multiply_count <= multiply_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge context_clk) begin
+    if (ctx_start) begin
+      multiplicand <= 36'(signed'(sigma));
+      multiplier <= 14'(ctx_number) + 14'd1;
+      slope <= '0;
+    end else if (multiplying) begin
+      multiplicand <= {multiplicand[33:0], 2'b00};
+      multiplier <= {2'b00, multiplier[13:2]};
+      slope <= slope + partial;
+    end
+  end
+
+  // Ramp accumulator, m * A + 2^19 for the next bin
+  logic [35:0] ramp_sum;
+
+  always_ff @(posedge context_clk) begin
+    if (ctx_start) begin
+      ramp_sum <= 36'd1 << 19;
+    end else if (take) begin
+      ramp_sum <= ramp_sum + slope;
+    end
+  end
+
+  // Stage tags: bin index and last flag
+  logic [DEPTH:1][11:0] stage_tag;
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[DEPTH-1:1], take};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    stage_tag <= {stage_tag[DEPTH-1:1], {bk_last, bk_m}};
+  end
+
+  // Stage 1: level offset and ramp
+  logic [1:0][15:0] bin_level;
+  logic [1:0][15:0] bin_theta;
+  logic [1:0]       bin_zero;
+  logic [1:0][16:0] level1;
+  logic [1:0][15:0] angle1;
+  logic [1:0]       zero1;
+
+  assign bin_level = {bk_l1, bk_l0};
+  assign bin_theta = {bk_t1, bk_t0};
+  assign bin_zero = {bk_z1, bk_z0};
+
+  always_ff @(posedge pipe_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      level1[p] <= 17'(signed'(bin_level[p])) + 17'(level_offset);
+      angle1[p] <= bin_theta[p] - ramp_sum[35:20];
+    end
+    zero1 <= bin_zero;
+  end
+
+  // Table read for the first bin of each word
+  assign eq_rd = stage_valid[1] & (stage_tag[1][2:0] == 3'd0) & be_advance;
+  assign eq_rd_addr = stage_tag[1][10:3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= eq_rd;
+    end
+  end
+
+  // Read data lasts one cycle, so it is held on its own clock whatever be_advance does.
+  logic [1:0][255:0] table_word;
+  logic [1:0][255:0] held_word;
+
+  always_ff @(posedge hold_clk) begin
+    held_word <= {rd_data1, rd_data0};
+  end
+
+  assign table_word = read_pending ? {rd_data1, rd_data0} : held_word;
+
+  // Stage 2: wait for the word
+  logic [1:0][16:0] level2;
+  logic [1:0][15:0] angle2;
+  logic [1:0]       zero2;
+
+  always_ff @(posedge pipe_clk) begin
+    level2 <= level1;
+    angle2 <= angle1;
+    zero2 <= zero1;
+  end
+
+  // Stage 3: channel entry
+  logic [1:0][16:0] level3;
+  logic [1:0][15:0] angle3;
+  logic [1:0]       zero3;
+  logic [1:0][15:0] chan_level3;
+  logic [1:0][15:0] chan_phase3;
+
+  always_ff @(posedge pipe_clk) begin
+    level3 <= level2;
+    angle3 <= angle2;
+    zero3 <= zero2;
+    for (int p = 0; p < 2; p++) begin
+      chan_level3[p] <= table_word[p][32 * stage_tag[2][2:0] +: 16];
+      chan_phase3[p] <= table_word[p][32 * stage_tag[2][2:0] + 16 +: 16];
+    end
+  end
+
+  // Stage 4: subtraction
+  logic [1:0][17:0] gain4;
+  logic [1:0][15:0] angle4;
+  logic [1:0]       dead4;
+  logic [1:0][15:0] chan_level4;
+  logic [1:0][15:0] chan_phase4;
+
+  always_ff @(posedge pipe_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      gain4[p] <= 18'(signed'(level3[p])) - 18'(signed'(chan_level3[p]));
+      angle4[p] <= angle3[p] - chan_phase3[p];
+      dead4[p] <= zero3[p] | (chan_level3[p] == LOG_ZERO);
+    end
+    chan_level4 <= chan_level3;
+    chan_phase4 <= chan_phase3;
+  end
+
+  // LMS update and write-back
+  logic lms_busy;
+
+  lms_update u_lms (
+    .clk           (clk),
+    .pipe_clk      (pipe_clk),
+    .rst           (rst),
+    .be_advance    (be_advance),
+    .enable        (lms),
+    .constellation (constellation),
+    .step          (step),
+    .in_valid      (stage_valid[4]),
+    .in_index      (stage_tag[4][10:0]),
+    .in_last       (stage_tag[4][11]),
+    .in_gain       (gain4),
+    .in_angle      (angle4),
+    .in_dead       (dead4),
+    .in_level      (chan_level4),
+    .in_phase      (chan_phase4),
+    .table_read    (eq_rd),
+    .eq_wr         (eq_wr),
+    .eq_wr_addr    (eq_wr_addr),
+    .eq_wr_data0   (eq_wr_data0),
+    .eq_wr_data1   (eq_wr_data1),
+    .trk_valid     (trk_valid),
+    .trk_m         (trk_m),
+    .trk_err0      (trk_err0),
+    .trk_err1      (trk_err1),
+    .trk_end       (trk_end),
+    .busy          (lms_busy)
+  );
+
+  // Stages 5 to 14: exp2 and rotation
+  logic [1:0][16:0] amplitude;
+  logic [1:0][15:0] angle6;
+  logic [1:0][15:0] angle5;
+  logic [1:0][11:0] real14;
+  logic [1:0][11:0] imag14;
+
+  always_ff @(posedge pipe_clk) begin
+    angle5 <= angle4;
+    angle6 <= angle5;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    exp2_convert u_exp2 (
+      .clk       (pipe_clk),
+      .level     (gain4[p]),
+      .zero      (dead4[p]),
+      .amplitude (amplitude[p])
+    );
+
+    cordic_rotate u_rotate (
+      .clk      (pipe_clk),
+      .amplitude (amplitude[p]),
+      .angle    (angle6[p]),
+      .real_out (real14[p]),
+      .imag_out (imag14[p])
+    );
+  end
+
+  // Output
+  logic output_busy;
+
+  bin_output u_output (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .in_valid   (stage_valid[DEPTH]),
+    .in_real0   (real14[0]),
+    .in_imag0   (imag14[0]),
+    .in_real1   (real14[1]),
+    .in_imag1   (imag14[1]),
+    .in_index   (stage_tag[DEPTH][10:0]),
+    .in_last    (stage_tag[DEPTH][11]),
+    .in_number  (number),
+    .bin_ready  (bin_ready),
+    .bin_valid  (bin_valid),
+    .bin_data   (bin_data),
+    .be_advance (be_advance),
+    .sym_done   (sym_done),
+    .busy       (output_busy)
+  );
+
+  assign busy = (|stage_valid) | multiplying | lms_busy | output_busy;
+
+endmodule
