@@ -483,16 +483,15 @@ symbol's last bin has been equalized::
 
 where etheta is 0 for every bin that was not updated.
 
-The reset value of SCO_GAIN is 14038. A timing drift of tau samples turns preamble
+The reset value of SCO_GAIN is 7019. A timing drift of tau samples turns preamble
 carrier k by ``128*k*tau`` phase units and data carrier m by ``16*m*tau``. Over
 one data symbol period of 4,652 samples (4,096 plus the 556-sample guard interval)
 a clock offset delta gives ``sigma = 16 * 4652 * delta * 2^20``, and two preambles
 that start T_p samples apart give ``D = 2 * 128 * T_p * delta * 5,559,680`` (the
 sum of k^2 for k = 1 to 255, over two ports). Equating ``D * SCO_GAIN / 2^16``
-with sigma gives ``SCO_GAIN = 2^32 * 4652 / (T_p * 5,559,680)``, which is 14038
-for T_p = 256. For preambles sent back to back, 512 samples apart, software must
-write 7019. The test cases model their preamble drift with T_p = 256, so that
-the reset value is exact for them.
+with sigma gives ``SCO_GAIN = 2^32 * 4652 / (T_p * 5,559,680)``, which is 7019
+for preambles sent back to back (T_p = 512). Software writes another value for
+another guard interval or preamble spacing.
 
 Equalizer
 ---------

@@ -43,7 +43,7 @@ def constants():
 
     carriers = sum(k * k for k in range(1, 256))
     gain_value = round(2 ** 32 * tx.DATA_PERIOD / (tx.PREAMBLE_SPACING * carriers))
-    check(gain_value == 14038, f"SCO_GAIN reset value {gain_value} from a {tx.DATA_PERIOD}-sample data period")
+    check(gain_value == 7019, f"SCO_GAIN reset value {gain_value} from a {tx.DATA_PERIOD}-sample data period")
 
     margins = [
         rounding_margin([16384 * math.sin(2 * math.pi * i / 4096) + 0.5 for i in range(1, 1024)]),

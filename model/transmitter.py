@@ -8,7 +8,7 @@ import numpy as np
 from .fixed import REF
 
 DATA_PERIOD = 4652
-PREAMBLE_SPACING = 256
+PREAMBLE_SPACING = 512
 CARRIER_AMPLITUDE = 10.0
 
 

@@ -61,7 +61,7 @@ package jilin_irx_pkg;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
   localparam logic [31:0] LMS_CONFIG_RESET = 32'h0062_0201;
-  localparam logic [15:0] SCO_GAIN_RESET = 16'd14038;
+  localparam logic [15:0] SCO_GAIN_RESET = 16'd7019;
   localparam logic [15:0] SCO_TRACK_GAIN_RESET = 16'd256;
 
   // Bus address map (byte address bits [14:13])
