@@ -62,11 +62,11 @@ picture: placed-def
 
 # Floorplan and scan targets on the placed design
 check-floorplan: placed-def
-	STAGE_DEF=$(PLACED_DEF) $(VIEW_TOOL) scripts/check_floorplan.tcl
+	STAGE_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(VIEW_TOOL) scripts/check_floorplan.tcl
 
 # The same check on a placement with known faults, which it must refuse
 check-floorplan-bad:
-	if STAGE_DEF=tests/cases/floorplan_bad/jilin_irx.def $(VIEW_TOOL) scripts/check_floorplan.tcl; then \
+	if STAGE_DEF=tests/cases/floorplan_bad/jilin_irx.def FLOW_CONFIG=tests/cases/floorplan_bad/config.mk $(VIEW_TOOL) scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a bad placement"; exit 1; \
 	else \
 	  echo "check_floorplan refused the bad placement, as it should"; \
@@ -76,12 +76,7 @@ check-floorplan-bad:
 EQ_DIR = build/eqcheck
 
 eqcheck: $(NETLIST)
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTH_REF_TOOL) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
-	cp $(NETLIST) $(EQ_DIR)/in/jilin_irx.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	cp tools/eqcheck.yaml $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQ_TOOL) --config job.yaml
+	$(call run-eqcheck,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # Sign-off
 signoff-bench:

@@ -7,21 +7,21 @@ set height $::env(OUTLINE_HEIGHT)
 set notch_x $::env(NOTCH_WIDTH)
 
 # Macros by role
-# Bank j holds A_j and B_j, found by the bank index and the buffer letter in the
-# instance path. The channel table holds one macro per receive port.
+# Bank j holds A_j (g_macro[0]) and B_j (g_macro[1]) inside its bank channel. The
+# channel table holds one macro per receive port (u_port0, u_port1).
 set banks {}
 set tables {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   switch [[$inst getMaster] getName] {
     fakeram_256x128 {
-      if {![regexp {bank[^0-9/]*\[?([0-3])\]?.*sram_?([ab])} $name -> bank side]} {
+      if {![regexp {bank\D*([0-3])} $name -> bank] || ![regexp {g_macro\W*([01])} $name -> macro]} {
         error "Macros: no bank and buffer in the name $name"
       }
-      dict set banks $bank [string toupper $side] $inst
+      dict set banks $bank [lindex {A B} $macro] $inst
     }
     fakeram7_256x256 {
-      if {![regexp {([01])\]?[^0-9]*$} $name -> port]} {
+      if {![regexp {u_port([01])} $name -> port]} {
         error "Macros: no port in the name $name"
       }
       dict set tables $port $inst

@@ -1,0 +1,274 @@
+# Holds a placed DEF and the layout settings to the floorplan and scan targets
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_def $::env(STAGE_DEF)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures {}
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL $text"
+}
+proc um {value} {
+  global dbu
+  expr {$value / $dbu}
+}
+
+# Outline
+# The die must be the L: six corners, the notch at the southwest, 0.35a by 0.4b to
+# within the site and row grid.
+set corners {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  set corner [list [um [$point getX]] [um [$point getY]]]
+  if {$corner ni $corners} {
+    lappend corners $corner
+  }
+}
+set xs [lsort -real -unique [lmap corner $corners { lindex $corner 0 }]]
+set ys [lsort -real -unique [lmap corner $corners { lindex $corner 1 }]]
+if {[llength $corners] != 6 || [llength $xs] != 3 || [llength $ys] != 3} {
+  fail "outline is not an L: $corners"
+  set width [lindex $xs end]
+  set height [lindex $ys end]
+  set notch_x 0.0
+  set notch_y 0.0
+} else {
+  lassign $xs left notch_x width
+  lassign $ys bottom notch_y height
+  if {[lsearch -exact $corners [list $left $bottom]] >= 0} {
+    fail "the outline has its southwest corner, so the notch is elsewhere"
+  }
+  if {abs($notch_x - 0.35 * $width) > 0.06 || abs($notch_y - 0.4 * $height) > 0.3} {
+    fail [format "notch %.3f x %.3f um is not 0.35a by 0.4b of %.3f x %.3f um" \
+      $notch_x $notch_y $width $height]
+  }
+}
+set l_area [expr {$width * $height - $notch_x * $notch_y}]
+puts [format "outline %.3f x %.3f um, notch %.3f x %.3f um" $width $height $notch_x $notch_y]
+
+# Notch keep-out
+proc in_notch {box} {
+  global notch_x notch_y
+  expr {[um [$box xMin]] < $notch_x - 0.001 && [um [$box yMin]] < $notch_y - 0.001}
+}
+foreach inst [$block getInsts] {
+  if {[in_notch [$inst getBBox]]} {
+    fail "instance [$inst getName] lies in the notch"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[in_notch $box]} {
+        fail "supply wire of [$net getName] crosses the notch"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [in_notch [$wire getBBox]]} {
+    fail "wire of [$net getName] crosses the notch"
+  }
+}
+
+# Utilization over the L
+# The outline is sized for 47% at synthesis. Placement repair may add some points, but
+# a figure outside this band means the outline no longer fits the netlist.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+puts [format "cells %.0f um2, macros %.0f um2, L %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area $l_area $utilization]
+if {$utilization < 42.0 || $utilization > 55.0} {
+  fail [format "utilization over the L is %.1f%%, outside 42 to 55%%" $utilization]
+}
+
+# Pin sides
+proc side {bterm} {
+  global width height notch_x notch_y
+  set box [$bterm getBBox]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set edge 0.5
+  if {abs($x - $width) < $edge} { return east }
+  if {abs($y - $height) < $edge} { return [expr {$x < $notch_x ? "north_west" : "north"}] }
+  if {abs($x - $notch_x) < $edge && $y < $notch_y} { return notch }
+  if {abs($y - $notch_y) < $edge && $x < $notch_x} { return notch }
+  return other
+}
+set expected {
+  afe_* notch clk notch rst_n notch bin_* east
+  hclk {north north_west} ahb_* {north north_west} scan_* north_west
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set place [side $bterm]
+  set allowed ""
+  foreach {pattern sides} $expected {
+    if {[string match $pattern $name]} {
+      set allowed $sides
+      break
+    }
+  }
+  if {$allowed eq ""} {
+    fail "pin $name has no side in the floorplan"
+  } elseif {$place ni $allowed} {
+    fail "pin $name is on the $place side, not $allowed"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M2 M3 M4 M5 M6 M7}} {
+        fail "pin $name is on $layer"
+      }
+    }
+  }
+}
+foreach name {clk rst_n} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set box [$bterm getBBox]
+    set distance [expr {hypot([um [$box xMin]] - $notch_x, [um [$box yMin]] - $notch_y)}]
+    if {$distance > 6.0} {
+      fail [format "pin %s is %.1f um from the notch corner" $name $distance]
+    }
+  }
+}
+
+# Macro orientations
+# Units 2 and 3 lie above the centre (A MY, B R0), units 0 and 1 below it (A R180, B MX),
+# so that every read pin faces the centre. The channel-table macros are R0 at the east edge.
+set orientations {0A R180 0B MX 1A R180 1B MX 2A MY 2B R0 3A MY 3B R0}
+set found 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  incr found
+  if {![$inst isFixed]} {
+    fail "macro $name is not fixed"
+  }
+  set orientation [$inst getOrient]
+  set box [$inst getBBox]
+  set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  if {$master eq "fakeram_256x128"} {
+    if {![regexp {bank\D*([0-3])} $name -> bank] || ![regexp {g_macro\W*([01])} $name -> macro]} {
+      fail "macro $name has no bank and buffer in its name"
+      continue
+    }
+    set role $bank[lindex {A B} $macro]
+    if {$orientation ne [dict get $orientations $role]} {
+      fail "macro $name ($role) is $orientation, not [dict get $orientations $role]"
+    }
+    if {($bank >= 2) != ($centre_y > $height / 2.0)} {
+      fail "macro $name ($role) is on the wrong side of the centre"
+    }
+  } elseif {$master eq "fakeram7_256x256"} {
+    if {$orientation ne "R0"} {
+      fail "macro $name is $orientation, not R0"
+    }
+    if {[um [$box xMax]] < $width - 3.0} {
+      fail "macro $name is not at the east edge"
+    }
+  } else {
+    fail "unexpected macro $name ($master)"
+  }
+}
+if {$found != 10} {
+  fail "found $found macros, not 10"
+}
+
+# Scan flops
+# Test enables may reach the clock gates through the buffer tree of scan_en.
+proc from_port {net port} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set name [$master getName]
+  if {[string match ICG* $name]} {
+    if {![from_port [[$inst findITerm SE] getNet] scan_en]} {
+      fail "clock gate [$inst getName] has its test enable off scan_en"
+    }
+  } elseif {[string match SDF* $name]} {
+    incr scan_flops
+  } else {
+    fail "flop [$inst getName] ($name) is no scan flop"
+  }
+}
+puts "scan flops $scan_flops"
+if {$scan_flops == 0} {
+  fail "no scan flops"
+}
+
+# Routing layers
+# Signals stay on M1 to M7 and the supply pins are M8 straps.
+set settings [open $::env(FLOW_CONFIG)]
+set config [read $settings]
+close $settings
+if {![regexp -line {^export MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config -> top_layer] || $top_layer ne "M7"} {
+  fail "the flow's top routing layer is not M7"
+}
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set layers {}
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne "M8"} {
+    fail "supply pins of $net are on [lsort -unique $layers], not M8"
+  }
+}
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: passed"
