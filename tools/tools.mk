@@ -4,9 +4,17 @@ THREADS ?= 8
 CPUS ?= 7-14
 PIN = taskset -c $(CPUS)
 
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS = $(foreach flavour,R L,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)VT_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)VT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavour)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavour)VT_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+
 # Synthesis: gatesyn SCRIPT OUT_DIR RTL_FILES..
 SYNTH_TOOL = THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
-SYNTH_REF_TOOL = gatesyn ref --top jilin_irx
 
 # Layout: the flow's steps run on laypnr, which takes OpenROAD's Tcl
 PNR_EXE = /usr/local/bin/laypnr
@@ -15,8 +23,17 @@ PNR_TOOL = $(PIN) $(PNR_EXE) -exit
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
-# Equivalence
-EQ_TOOL = $(PIN) eqcheck
-
-# Simulation
-SIM_TOOL = poppy sim
+# Equivalence of a netlist and the RTL: $(call run-eqcheck,DIR,NETLIST,STAGES,RTL_FILES)
+# eqcheck refuses paths through links and inputs beside its job, so it runs in the real
+# folder with the inputs one level down.
+define run-eqcheck
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top jilin_irx $(addprefix --lib ,$(SS_LIBS)) -o $(1)/in/ref.v \
+  --findings $(1)/in/findings.txt $(4)
+cp $(2) $(1)/in/jilin_irx.v
+cp -r $(3) $(1)/in/stages
+cp tools/eqcheck.yaml $(1)/job.yaml
+echo "liberty_files:" >> $(1)/job.yaml
+for lib in $(SS_LIBS); do echo "  - '$$lib'" >> $(1)/job.yaml; done
+cd $$(realpath $(1)) && $(PIN) eqcheck --config job.yaml
+endef
