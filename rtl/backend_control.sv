@@ -78,19 +78,22 @@ module backend_control (
   always_ff @(posedge gclk) begin
     if (rst) begin
       pending <= 1'b0;
-    end else if (launch) begin
-      pending <= 1'b0;
-    end else if (fft_done) begin
-      pending <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (fft_done) begin
-      pending_buf <= desc_buf;
-      pending_short <= desc_short;
-      pending_number <= desc_number;
-      pending_exponent <= fft_exponent;
+      pending_buf <= 1'b0;
+      pending_short <= 1'b0;
+      pending_number <= '0;
+      pending_exponent <= '0;
+    end else begin
+      if (launch) begin
+        pending <= 1'b0;
+      end else if (fft_done) begin
+        pending <= 1'b1;
+      end
+      if (fft_done) begin
+        pending_buf <= desc_buf;
+        pending_short <= desc_short;
+        pending_number <= desc_number;
+        pending_exponent <= fft_exponent;
+      end
     end
   end
 

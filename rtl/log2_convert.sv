@@ -1,9 +1,8 @@
-// Log2 of a positive CORDIC magnitude, two stages
+// Log2 of a positive CORDIC magnitude in two stages, on the caller's gated clock
 module log2_convert
   import jilin_irx_pkg::*;
 (
   input  logic        clk,
-  input  logic        advance,
   input  logic [19:0] value,
   input  logic        zero,
   output logic [15:0] log_value
@@ -42,11 +41,9 @@ module log2_convert
   assign extended = {value, 10'd0};
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      position_q <= position;
-      fraction_q <= extended[position +: 10];
-      zero_q <= zero;
-    end
+    position_q <= position;
+    fraction_q <= extended[position +: 10];
+    zero_q <= zero;
   end
 
   // Integer part, fraction and correction, less the CORDIC gain
@@ -55,9 +52,7 @@ module log2_convert
                  - 16'(VECTOR_GAIN_OFFSET);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      log_value <= zero_q ? LOG_ZERO : log_sum;
-    end
+    log_value <= zero_q ? LOG_ZERO : log_sum;
   end
 
 endmodule

@@ -53,24 +53,53 @@ module separator (
   logic [1:0]  read_lane;
   logic [1:0]  read_base;
   logic        read_mirror;
-  logic        held;
-  logic [31:0] hold;
 
+  logic        gclk_advance;
+  logic        gclk_z;
+  logic        gclk_w;
   logic [31:0] lane_word [4];
-  logic [31:0] fresh [4];
-  logic [1:0]  late_slot;
   logic [31:0] zreg [4];
   logic [31:0] wreg [4];
+  logic [1:0]  zbase;
+  logic [1:0]  wbase;
+  logic [31:0] z_late;
+  logic [31:0] w_late;
 
   assign busy = running | out_valid;
 
-  // Clock gate, opened for the start pulse and for the read data of a stalled cycle
+  // Clock gates
+  // The unit gate also opens for the start pulse and for read data that arrives in a stall.
+  // The other three replace the enables of the pipeline and of the Z and W captures.
   clock_gate u_clock_gate (
     .clk         (clk),
     .rst         (rst),
     .enable      (start | read_pending | read_done | (be_advance & busy)),
     .test_enable (scan_en),
     .gclk        (gclk)
+  );
+
+  clock_gate u_advance_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (be_advance & busy),
+    .test_enable (scan_en),
+    .gclk        (gclk_advance)
+  );
+
+  clock_gate u_z_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (read_pending & !read_mirror),
+    .test_enable (scan_en),
+    .gclk        (gclk_z)
+  );
+
+  clock_gate u_w_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (read_pending & read_mirror),
+    .test_enable (scan_en),
+    .gclk        (gclk_w)
   );
 
   // Step counter
@@ -127,25 +156,23 @@ module separator (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_advance) begin
     if (rst) begin
       request_valid <= 1'b0;
       request_last <= 1'b0;
       request_ce <= '0;
-    end else if (be_advance) begin
+    end else begin
       request_valid <= request_now;
       request_last <= step == (short_symbol ? LAST_READ_SHORT : LAST_READ_LONG);
       request_ce <= request_now ? ce_now : 4'b0000;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (be_advance) begin
-      request_row <= row_now;
-      request_lane <= lane_now;
-      request_base <= base_now;
-      request_mirror <= step[0];
-    end
+  always_ff @(posedge gclk_advance) begin
+    request_row <= row_now;
+    request_lane <= lane_now;
+    request_base <= base_now;
+    request_mirror <= step[0];
   end
 
   // Bank port
@@ -190,61 +217,30 @@ module separator (
     end
   end
 
-  // Lane and bank select
+  // Read data capture
+  // Words are kept in bank order and the base bank of the group goes with them. Capture is
+  // always in the cycle after the read, stall or not, because the last Z and W words still
+  // needed from the old group were copied into z_late and w_late on the step before.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       lane_word[j] = bank_rdata[j][32 * read_lane +: 32];
     end
-    for (int s = 0; s < 4; s++) begin
-      if (short_symbol) begin
-        fresh[s] = lane_word[read_base];
-      end else begin
-        fresh[s] = lane_word[2'(read_base + 2'(s))];
-      end
-    end
   end
 
-  // Read data capture
-  // Data is taken only in the cycle after a read. One slot may still feed the bin being
-  // output (Z slot 3, W slot 0), so on a stall that slot waits in the hold register.
-  assign late_slot = read_mirror ? 2'd0 : 2'd3;
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      held <= 1'b0;
-    end else if (read_pending) begin
-      held <= !be_advance;
-    end else if (be_advance) begin
-      held <= 1'b0;
-    end
+  always_ff @(posedge gclk_z) begin
+    zreg <= lane_word;
+    zbase <= read_base;
   end
 
-  always_ff @(posedge gclk) begin
-    if (read_pending && !be_advance) begin
-      hold <= fresh[late_slot];
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (read_pending && !read_mirror && (be_advance || s != 3)) begin
-        zreg[s] <= fresh[s];
-      end
-      if (read_pending && read_mirror && (be_advance || s != 0)) begin
-        wreg[s] <= fresh[s];
-      end
-    end
-    if (held && be_advance) begin
-      if (read_mirror) begin
-        wreg[0] <= hold;
-      end else begin
-        zreg[3] <= hold;
-      end
-    end
+  always_ff @(posedge gclk_w) begin
+    wreg <= lane_word;
+    wbase <= read_base;
   end
 
   // Bin output
-  // A long bin m leaves at step m + 3 and a short bin at step 4m + 4. W of bin 0 is X[0].
+  // Long bin 4a + i leaves at step 4a + 3 + i. Its Z comes from bank zbase + i, and its W
+  // from bank wbase - i of mirror group 1023 - a, or for i = 0 from bank wbase of the
+  // previous mirror group (X[0] itself when a = 0). A short bin m leaves at step 4m + 4.
   logic        emit;
   logic [1:0]  slot;
   logic        first_bin;
@@ -265,11 +261,26 @@ module separator (
       slot = 2'(step + 12'd1);
       first_bin = step == 12'd3;
     end
-    z_word = zreg[slot];
-    if (slot == 2'd0) begin
-      w_word = first_bin ? zreg[0] : wreg[0];
+    if (slot == 2'd3) begin
+      z_word = z_late;
     end else begin
-      w_word = wreg[2'(3'd4 - {1'b0, slot})];
+      z_word = zreg[2'(zbase + slot)];
+    end
+    if (short_symbol || slot != 2'd0) begin
+      w_word = wreg[2'(wbase - slot)];
+    end else if (first_bin) begin
+      w_word = zreg[zbase];
+    end else begin
+      w_word = w_late;
+    end
+  end
+
+  always_ff @(posedge gclk_advance) begin
+    if (emit && slot == 2'd2) begin
+      z_late <= zreg[2'(zbase + 2'd3)];
+    end
+    if (emit && slot == 2'd3) begin
+      w_late <= wreg[wbase];
     end
   end
 
@@ -278,21 +289,19 @@ module separator (
   assign w_re = w_word[15:0];
   assign w_im = w_word[31:16];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge gclk_advance) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (be_advance) begin
+    end else begin
       out_valid <= emit;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (be_advance) begin
-      out_p0_re <= z_re + w_re;
-      out_p0_im <= z_im - w_im;
-      out_p1_re <= z_im + w_im;
-      out_p1_im <= w_re - z_re;
-    end
+  always_ff @(posedge gclk_advance) begin
+    out_p0_re <= z_re + w_re;
+    out_p0_im <= z_im - w_im;
+    out_p1_re <= z_im + w_im;
+    out_p1_im <= w_re - z_re;
   end
 
 endmodule
