@@ -1,10 +1,11 @@
 // Channel estimator for the 256-carrier preambles, both ports side by side.
 // Each carrier's log magnitude and reference-free phase are kept until the
 // next carrier arrives, and the pair then gives table word k: eight entries
-// interpolated from carrier k towards carrier k + 1. Carrier 255 is followed
-// by one more word, extrapolated with the slope of the last pair. Before a
-// word is written we read its old contents, and the old phase of entry 0
-// goes to the SCO tracker with the new one.
+// interpolated from carrier k towards carrier k + 1, two a cycle from four
+// accumulators over the four cycles between bins. Carrier 255 is followed by
+// one more word, extrapolated with the slope of the last pair. We read each
+// word's old contents while computing it, and the old phase of entry 0 goes
+// to the SCO tracker with the new one.
 module chan_estimator (
   input  logic         clk,
   input  logic         rst,
@@ -67,7 +68,21 @@ module chan_estimator (
     end
   endfunction
 
+  // Drop the three fraction bits and clip to the magnitude range
+  function automatic logic [15:0] clip(input logic signed [20:0] sum);
+    logic signed [17:0] value;
+    value = 18'(sum >>> 3);
+    if (value > 18'sd32767) begin
+      return 16'sd32767;
+    end else if (value < -18'sd32767) begin
+      return -16'sd32767;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
   logic gclk;
+  logic entry_clock;
   logic advance;
   logic active;
   logic take;
@@ -75,36 +90,50 @@ module chan_estimator (
   logic [7:0] carrier;
   logic [7:0] triangle;
 
-  logic              current_new;
-  logic              current_last;
-  logic              tail;
-  logic [7:0]        current_carrier;
+  logic               current_new;
+  logic               current_last;
+  logic [7:0]         current_carrier;
   logic signed [15:0] current_magnitude [PORTS];
   logic [15:0]        current_phase [PORTS];
   logic signed [15:0] previous_magnitude [PORTS];
   logic [15:0]        previous_phase [PORTS];
+  logic [15:0]        bin_level [PORTS];
+  logic [15:0]        bin_theta [PORTS];
+  logic               bin_zero [PORTS];
 
-  logic        issue;
-  logic [7:0]  issue_word;
-  logic        word_valid;
-  logic        word_last;
-  logic [7:0]  word_index;
-  logic signed [15:0] word_magnitude [PORTS];
+  logic               ready;
+  logic               issue_pair;
+  logic               issue_tail;
+  logic               issue;
+  logic               tail_pending;
+  logic [7:0]         issue_word;
+  logic signed [15:0] base_magnitude [PORTS];
+  logic [15:0]        base_phase [PORTS];
+  logic signed [16:0] slope [PORTS];
+  logic [15:0]        turn [PORTS];
+
+  logic               computing;
+  logic [1:0]         step;
+  logic               word_last;
+  logic [7:0]         word_index;
+  logic               word_zero [PORTS];
   logic [15:0]        word_phase [PORTS];
-  logic signed [16:0] word_slope [PORTS];
-  logic signed [15:0] word_turn [PORTS];
+  logic signed [20:0] word_slope [PORTS];
+  logic [18:0]        word_turn [PORTS];
+  logic signed [20:0] level_low [PORTS];
+  logic signed [20:0] level_high [PORTS];
+  logic [18:0]        phase_low [PORTS];
+  logic [18:0]        phase_high [PORTS];
+  logic [127:0]       entries_low [PORTS];
+  logic [127:0]       entries_high [PORTS];
 
-  logic        read_pending;
-  logic [15:0] old_held [PORTS];
-  logic [15:0] old_phase [PORTS];
-  logic [15:0] bin_level [PORTS];
-  logic [15:0] bin_theta [PORTS];
-  logic        bin_zero [PORTS];
+  logic               read_pending;
+  logic [15:0]        old_held [PORTS];
+  logic [15:0]        old_phase [PORTS];
 
-  logic         write_valid;
-  logic         write_last;
-  logic [7:0]   write_index;
-  logic [255:0] entries [PORTS];
+  logic               write_valid;
+  logic               write_last;
+  logic [7:0]         write_index;
 
   assign advance = be_advance;
   assign bin_level[0] = bk_l0;
@@ -161,10 +190,8 @@ module chan_estimator (
   always_ff @(posedge gclk) begin
     if (rst) begin
       current_new <= 1'b0;
-      tail <= 1'b0;
     end else if (advance) begin
       current_new <= take;
-      tail <= current_new & current_last;
     end
   end
 
@@ -181,32 +208,104 @@ module chan_estimator (
     end
   end
 
-  // Word issue: read the old word and latch the interpolation inputs
-  assign issue = (current_new & (current_carrier != 8'd0)) | tail;
-  assign issue_word = tail ? current_carrier : current_carrier - 8'd1;
+  // Word issue
+  // A pair is issued when carrier k + 1 arrives, the extrapolated word 255
+  // as soon as the accumulators are free after word 254.
+  assign ready = ~computing | (step == 2'd3);
+  assign issue_pair = current_new & (current_carrier != 8'd0);
+  assign issue_tail = tail_pending & ready & ~current_new;
+  assign issue = issue_pair | issue_tail;
+  assign issue_word = issue_tail ? current_carrier : current_carrier - 8'd1;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_issue
+    assign base_magnitude[p] = issue_tail ? current_magnitude[p] : previous_magnitude[p];
+    assign base_phase[p] = issue_tail ? current_phase[p] : previous_phase[p];
+    assign slope[p] = 17'(current_magnitude[p]) - 17'(previous_magnitude[p]);
+    assign turn[p] = current_phase[p] - previous_phase[p];
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      word_valid <= 1'b0;
+      tail_pending <= 1'b0;
     end else if (advance) begin
-      word_valid <= issue;
+      if (issue_pair && current_last) begin
+        tail_pending <= 1'b1;
+      end else if (issue_tail) begin
+        tail_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      computing <= 1'b0;
+      step <= 2'd0;
+    end else if (advance) begin
+      if (issue) begin
+        computing <= 1'b1;
+        step <= 2'd0;
+      end else if (computing) begin
+        computing <= step != 2'd3;
+        step <= step + 2'd1;
+      end
+    end
+  end
+
+  // Accumulators hold 8 M + r d + 4 and 8 phi + r t + 4 for entries r and r + 4
+  always_ff @(posedge gclk) begin
+    if (advance) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (issue) begin
+          word_zero[p] <= base_magnitude[p] == jilin_irx_pkg::LOG_ZERO;
+          word_phase[p] <= base_phase[p];
+          word_slope[p] <= 21'(slope[p]);
+          word_turn[p] <= 19'(signed'(turn[p]));
+          level_low[p] <= 21'(base_magnitude[p]) * 21'sd8 + 21'sd4;
+          level_high[p] <= 21'(base_magnitude[p]) * 21'sd8 + 21'(slope[p]) * 21'sd4 + 21'sd4;
+          phase_low[p] <= {base_phase[p], 3'b100};
+          phase_high[p] <= {base_phase[p], 3'b100} + {turn[p][15], turn[p], 2'b00};
+        end else if (computing) begin
+          level_low[p] <= level_low[p] + word_slope[p];
+          level_high[p] <= level_high[p] + word_slope[p];
+          phase_low[p] <= phase_low[p] + word_turn[p];
+          phase_high[p] <= phase_high[p] + word_turn[p];
+        end
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (advance && issue) begin
       word_index <= issue_word;
-      word_last <= tail;
-      for (int p = 0; p < PORTS; p++) begin
-        word_magnitude[p] <= tail ? current_magnitude[p] : previous_magnitude[p];
-        word_phase[p] <= tail ? current_phase[p] : previous_phase[p];
-        word_slope[p] <= 17'(current_magnitude[p]) - 17'(previous_magnitude[p]);
-        word_turn[p] <= current_phase[p] - previous_phase[p];
-      end
+      word_last <= issue_tail;
     end
   end
 
-  // Old phase of entry 0, held in case the pipeline stalls after the read
+  // Entries shift in from the top of each half, entry 0 first
+  // These 512 registers have no enable of their own. Their clock gate opens
+  // only on compute steps, which saves a multiplexer on every bit.
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .enable      (advance & computing),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [15:0] level_first;
+    logic [15:0] level_second;
+
+    assign level_first = word_zero[p] ? jilin_irx_pkg::LOG_ZERO : clip(level_low[p]);
+    assign level_second = word_zero[p] ? jilin_irx_pkg::LOG_ZERO : clip(level_high[p]);
+
+    always_ff @(posedge entry_clock) begin
+      entries_low[p] <= {phase_low[p][18:3], level_first, entries_low[p][127:32]};
+      entries_high[p] <= {phase_high[p][18:3], level_second, entries_high[p][127:32]};
+    end
+  end
+
+  // Old word, read in the second step
   always_ff @(posedge gclk) begin
     if (rst) begin
       read_pending <= 1'b0;
@@ -215,47 +314,12 @@ module chan_estimator (
     end
   end
 
-  assign old_phase[0] = read_pending ? old_phase0 : old_held[0];
-  assign old_phase[1] = read_pending ? old_phase1 : old_held[1];
+  assign old_phase[0] = old_phase0;
+  assign old_phase[1] = old_phase1;
 
   always_ff @(posedge gclk) begin
     if (read_pending) begin
-      old_held[0] <= old_phase0;
-      old_held[1] <= old_phase1;
-    end
-  end
-
-  // Interpolated entries, (8 M + r d + 4) >>> 3 for r = 0 to 7
-  for (genvar p = 0; p < PORTS; p++) begin : g_port
-    for (genvar r = 0; r < 8; r++) begin : g_entry
-      localparam logic signed [3:0] STEP = 4'(r);
-      logic signed [17:0] magnitude;
-      logic signed [15:0] level;
-      logic [15:0]        phase;
-      logic [31:0]        entry;
-
-      assign magnitude = 18'((21'(word_magnitude[p]) * 21'sd8 + 21'(word_slope[p]) * 21'(STEP) + 21'sd4) >>> 3);
-      assign phase = 16'((19'({word_phase[p], 3'b0}) + 19'(word_turn[p]) * 19'(STEP) + 19'sd4) >> 3);
-
-      always_comb begin
-        if (word_magnitude[p] == jilin_irx_pkg::LOG_ZERO) begin
-          level = jilin_irx_pkg::LOG_ZERO;
-        end else if (magnitude > 18'sd32767) begin
-          level = 16'sd32767;
-        end else if (magnitude < -18'sd32767) begin
-          level = -16'sd32767;
-        end else begin
-          level = magnitude[15:0];
-        end
-      end
-
-      always_ff @(posedge gclk) begin
-        if (advance && word_valid) begin
-          entry <= {phase, level};
-        end
-      end
-
-      assign entries[p][32*r +: 32] = entry;
+      old_held <= old_phase;
     end
   end
 
@@ -264,16 +328,16 @@ module chan_estimator (
     if (rst) begin
       write_valid <= 1'b0;
     end else if (advance) begin
-      write_valid <= word_valid;
+      write_valid <= computing & (step == 2'd3);
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (advance && word_valid) begin
+    if (advance && computing && step == 2'd3) begin
       write_index <= word_index;
       write_last <= word_last;
-      drift0 <= word_phase[0] - old_phase[0];
-      drift1 <= word_phase[1] - old_phase[1];
+      drift0 <= word_phase[0] - old_held[0];
+      drift1 <= word_phase[1] - old_held[1];
     end
   end
 
@@ -281,14 +345,17 @@ module chan_estimator (
   assign drift_last = write_last;
   assign drift_carrier = write_index;
 
-  // Table port, reads and writes of one word are two cycles apart
-  assign est_rd = advance & issue;
+  // Table port
+  // The read of a word falls in its second step and its write after the
+  // fourth, so with bins at least four cycles apart they never meet.
+  assign est_rd = advance & computing & (step == 2'd1);
   assign est_wr = advance & write_valid;
-  assign est_addr = write_valid ? write_index : issue_word;
-  assign est_wr_data0 = entries[0];
-  assign est_wr_data1 = entries[1];
+  assign est_addr = write_valid ? write_index : word_index;
+  assign est_wr_data0 = {entries_high[0], entries_low[0]};
+  assign est_wr_data1 = {entries_high[1], entries_low[1]};
 
   assert property (@(posedge clk) disable iff (rst) !active || be_advance);
-  assert property (@(posedge clk) disable iff (rst) !(issue && write_valid));
+  assert property (@(posedge clk) disable iff (rst) !issue_pair || ready);
+  assert property (@(posedge clk) disable iff (rst) !(est_rd && est_wr));
 
 endmodule

@@ -30,7 +30,7 @@ module sco_tracker (
   input  logic [15:0]        trk_err1,
   input  logic               trk_end,
 
-  output logic signed [31:0] sigma,
+  output logic [31:0]        sigma,
   output logic               busy
 );
 
@@ -60,7 +60,8 @@ module sco_tracker (
   logic signed [16:0] sum_phase;
   logic               product_valid;
   logic               product_end;
-  logic signed [27:0] product;
+  logic signed [22:0] product_low;
+  logic signed [21:0] product_high;
   logic signed [39:0] total;
   logic               total_end;
 
@@ -107,6 +108,8 @@ module sco_tracker (
   end
 
   // Index times the sum of both ports' phases
+  // The product is split at index bit 6 and joined in the accumulator, which
+  // keeps the multiplier inside one clock period.
   always_ff @(posedge gclk) begin
     if (rst) begin
       sum_valid <= 1'b0;
@@ -132,7 +135,8 @@ module sco_tracker (
         sum_index <= trk_m;
         sum_phase <= 17'(signed'(trk_err0)) + 17'(signed'(trk_err1));
       end
-      product <= 28'(signed'({1'b0, sum_index}) * sum_phase);
+      product_low <= 23'(signed'({1'b0, sum_index[5:0]}) * sum_phase);
+      product_high <= 22'(signed'({1'b0, sum_index[10:6]}) * sum_phase);
     end
   end
 
@@ -140,7 +144,7 @@ module sco_tracker (
     if (ctx_start) begin
       total <= 40'sd0;
     end else if (advance && product_valid) begin
-      total <= total + 40'(product);
+      total <= total + 40'(product_low) + 40'(product_high) * 40'sd64;
     end
   end
 
@@ -197,7 +201,7 @@ module sco_tracker (
       if (preamble) begin
         sigma <= saturate(41'(scaled));
       end else begin
-        sigma <= saturate(41'(sigma) + 41'(scaled >>> 16));
+        sigma <= saturate(41'(signed'(sigma)) + 41'(scaled >>> 16));
       end
     end
   end
