@@ -7,6 +7,13 @@ module fft_butterfly (
   output logic [3:0][17:0] result_im
 );
 
+  // Local copy of the pass setting, which changes only while the pipeline is empty
+  logic radix2_local;
+
+  always_ff @(posedge clk) begin
+    radix2_local <= radix2;
+  end
+
   logic signed [3:0][15:0] in_re;
   logic signed [3:0][15:0] in_im;
   logic [3:0][16:0] sum_re;
@@ -43,7 +50,7 @@ module fft_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    if (radix2) begin
+    if (radix2_local) begin
       result_re <= wide_re;
       result_im <= wide_im;
     end else begin

@@ -1,74 +1,183 @@
 // Twiddle multiply of one butterfly output, in three stages.
-// The 18-bit operand is split into a signed upper and an unsigned lower half of nine bits,
-// so the first stage holds eight short products and the later stages add them up. Only
-// bits 13 and up of the product leave, since rounding by 14 or more ignores the rest.
+// Each part of the product is a sum of two 18 x 16 products, built from radix-4 Booth rows
+// of the twiddle digits. The first stage compresses the 16 rows to six in carry-save form,
+// the second adds the sign constant and compresses to two, and the third adds those two.
+// Only bits 13 and up leave, since rounding by 14 or more ignores the rest.
 module fft_complex_multiplier (
-  input  logic        clk,
-  input  logic [17:0] data_re,
-  input  logic [17:0] data_im,
-  input  logic [15:0] cosine,
-  input  logic [15:0] sine,
-  output logic [20:0] result_re,
-  output logic [20:0] result_im
+  input  logic            clk,
+  input  logic [17:0]     data_re,
+  input  logic [17:0]     data_im,
+  input  logic [7:0][2:0] cosine_digits,
+  input  logic [7:0][2:0] sine_digits,
+  output logic [20:0]     result_re,
+  output logic [20:0]     result_im
 );
 
-  logic signed [8:0] re_high;
-  logic signed [9:0] re_low;
-  logic signed [8:0] im_high;
-  logic signed [9:0] im_low;
+  // Rows are kept free of sign extension: each row's sign bit is inverted and this
+  // constant subtracts 2^18 for every one of the 16 rows.
+  localparam logic [33:0] ROW_SIGNS = 34'h1_5558_0000;
 
-  assign re_high = data_re[17:9];
-  assign re_low = {1'b0, data_re[8:0]};
-  assign im_high = data_im[17:9];
-  assign im_low = {1'b0, data_im[8:0]};
+  typedef logic [33:0] word_t;
 
-  // Partial products
-  logic signed [24:0] re_high_cos;
-  logic signed [24:0] re_high_sin;
-  logic signed [24:0] im_high_cos;
-  logic signed [24:0] im_high_sin;
-  logic signed [25:0] re_low_cos;
-  logic signed [25:0] re_low_sin;
-  logic signed [25:0] im_low_cos;
-  logic signed [25:0] im_low_sin;
+  // Booth rows of one 18 x 16 product
+  // A digit is {negative, two, one}. The +1 of a negated row sits in a free bit of the
+  // next row. The last one is returned apart by last_negative.
+  function automatic logic [7:0][33:0] booth_rows(input logic [17:0] value,
+                                                  input logic [7:0][2:0] digits,
+                                                  input logic flip);
+    logic [18:0] wide;
+    logic [18:0] chosen;
+    logic [18:0] row;
+    logic negative;
+    logic previous;
+    wide = {value[17], value};
+    previous = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      negative = digits[k][2] ^ flip;
+      if (digits[k][0]) begin
+        chosen = wide;
+      end else if (digits[k][1]) begin
+        chosen = {wide[17:0], 1'b0};
+      end else begin
+        chosen = '0;
+      end
+      row = chosen ^ {19{negative}};
+      booth_rows[k] = word_t'({~row[18], row[17:0]}) << (2 * k);
+      if (k > 0) begin
+        booth_rows[k][2 * k - 2] = previous;
+      end
+      previous = negative;
+    end
+  endfunction
 
-  always_ff @(posedge clk) begin
-    re_high_cos <= re_high * $signed(cosine);
-    re_high_sin <= re_high * $signed(sine);
-    im_high_cos <= im_high * $signed(cosine);
-    im_high_sin <= im_high * $signed(sine);
-    re_low_cos <= re_low * $signed(cosine);
-    re_low_sin <= re_low * $signed(sine);
-    im_low_cos <= im_low * $signed(cosine);
-    im_low_sin <= im_low * $signed(sine);
+  function automatic logic [1:0][33:0] compress(input word_t a, input word_t b, input word_t c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Operands of the two parts
+  // The imaginary part takes the negated sine, which is the sine with every digit negated.
+  logic [1:0][17:0] first_value;
+  logic [1:0][17:0] second_value;
+  logic [1:0] second_flip;
+
+  assign first_value[0] = data_re;
+  assign second_value[0] = data_im;
+  assign second_flip[0] = 1'b0;
+  assign first_value[1] = data_im;
+  assign second_value[1] = data_re;
+  assign second_flip[1] = 1'b1;
+
+  logic [1:0][20:0] result;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    // First compression, 16 rows to 6
+    logic [7:0][33:0] rows_a;
+    logic [7:0][33:0] rows_b;
+    logic [1:0][33:0] level1_0;
+    logic [1:0][33:0] level1_1;
+    logic [1:0][33:0] level1_2;
+    logic [1:0][33:0] level1_3;
+    logic [1:0][33:0] level1_4;
+    logic [1:0][33:0] level2_0;
+    logic [1:0][33:0] level2_1;
+    logic [1:0][33:0] level2_2;
+    logic [1:0][33:0] level3_0;
+    logic [1:0][33:0] level3_1;
+    logic last_a;
+    logic last_b;
+
+    assign rows_a = booth_rows(first_value[part], cosine_digits, 1'b0);
+    assign rows_b = booth_rows(second_value[part], sine_digits, second_flip[part]);
+    assign last_a = cosine_digits[7][2];
+    assign last_b = sine_digits[7][2] ^ second_flip[part];
+
+    assign level1_0 = compress(rows_a[0], rows_a[1], rows_a[2]);
+    assign level1_1 = compress(rows_b[0], rows_b[1], rows_b[2]);
+    assign level1_2 = compress(rows_a[3], rows_a[4], rows_a[5]);
+    assign level1_3 = compress(rows_b[3], rows_b[4], rows_b[5]);
+    assign level1_4 = compress(rows_a[6], rows_a[7], rows_b[6]);
+
+    assign level2_0 = compress(level1_0[0], level1_0[1], level1_1[0]);
+    assign level2_1 = compress(level1_1[1], level1_2[0], level1_2[1]);
+    assign level2_2 = compress(level1_3[0], level1_3[1], level1_4[0]);
+
+    assign level3_0 = compress(level2_0[0], level2_0[1], level2_1[0]);
+    assign level3_1 = compress(level2_1[1], level2_2[0], level2_2[1]);
+
+    // Six rows in carry-save form, stored over the bits that can be set
+    logic [28:0] stage1_0;
+    logic [24:2] stage1_1;
+    logic [32:4] stage1_2;
+    logic [30:8] stage1_3;
+    logic [31:13] stage1_4;
+    logic stage1_4_low;
+    logic [32:14] stage1_5;
+    logic stage1_5_low;
+    logic [1:0] stage1_last;
+
+    always_ff @(posedge clk) begin
+      stage1_0 <= level3_0[0][28:0];
+      stage1_1 <= level3_0[1][24:2];
+      stage1_2 <= level3_1[0][32:4];
+      stage1_3 <= level3_1[1][30:8];
+      stage1_4 <= level1_4[1][31:13];
+      stage1_4_low <= level1_4[1][11];
+      stage1_5 <= rows_b[7][32:14];
+      stage1_5_low <= rows_b[7][12];
+      stage1_last <= {last_a & last_b, last_a ^ last_b};
+    end
+
+    // Second compression, 6 rows and the constant to 2
+    word_t row0;
+    word_t row1;
+    word_t row2;
+    word_t row3;
+    word_t row4;
+    word_t row5;
+    word_t constant;
+    logic [1:0][33:0] level4_0;
+    logic [1:0][33:0] level4_1;
+    logic [1:0][33:0] level5;
+    logic [1:0][33:0] level6;
+    logic [1:0][33:0] level7;
+
+    assign row0 = {5'b0, stage1_0};
+    assign row1 = {9'b0, stage1_1, 2'b0};
+    assign row2 = {1'b0, stage1_2, 4'b0};
+    assign row3 = {3'b0, stage1_3, 8'b0};
+    assign row4 = {2'b0, stage1_4, 1'b0, stage1_4_low, 11'b0};
+    assign row5 = {1'b0, stage1_5, 1'b0, stage1_5_low, 12'b0};
+    assign constant = ROW_SIGNS | {18'b0, stage1_last, 14'b0};
+
+    assign level4_0 = compress(row0, row1, row2);
+    assign level4_1 = compress(row3, row4, row5);
+    assign level5 = compress(level4_0[0], level4_0[1], level4_1[0]);
+    assign level6 = compress(level5[0], level5[1], level4_1[1]);
+    assign level7 = compress(level6[0], level6[1], constant);
+
+    logic [33:0] stage2_sum;
+    logic [33:6] stage2_carry;
+
+    always_ff @(posedge clk) begin
+      stage2_sum <= level7[0];
+      stage2_carry <= level7[1][33:6];
+    end
+
+    // Carry-propagate add
+    // Bits below 13 only feed the carry into bit 13.
+    /* verilator lint_off UNUSEDSIGNAL */
+    word_t product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign product = stage2_sum + {stage2_carry, 6'b0};
+
+    always_ff @(posedge clk) begin
+      result[part] <= product[33:13];
+    end
   end
 
-  // Real and imaginary halves
-  logic signed [25:0] high_re;
-  logic signed [25:0] high_im;
-  logic signed [26:0] low_re;
-  logic signed [26:0] low_im;
-
-  always_ff @(posedge clk) begin
-    high_re <= 26'(re_high_cos) + 26'(im_high_sin);
-    high_im <= 26'(im_high_cos) - 26'(re_high_sin);
-    low_re <= 27'(re_low_cos) + 27'(im_low_sin);
-    low_im <= 27'(im_low_cos) - 27'(re_low_sin);
-  end
-
-  // Final sum
-  // Bits below 13 only feed the carry into bit 13.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [34:0] product_re;
-  logic signed [34:0] product_im;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign product_re = (35'(high_re) <<< 9) + 35'(low_re);
-  assign product_im = (35'(high_im) <<< 9) + 35'(low_im);
-
-  always_ff @(posedge clk) begin
-    result_re <= product_re[33:13];
-    result_im <= product_im[33:13];
-  end
+  assign result_re = result[0];
+  assign result_im = result[1];
 
 endmodule

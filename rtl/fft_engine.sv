@@ -100,8 +100,8 @@ module fft_engine
   for (genvar i = 0; i < BUTTERFLIES; i++) begin : g_butterfly
     logic [3:0][17:0] sum_re;
     logic [3:0][17:0] sum_im;
-    logic [3:1][15:0] cosine;
-    logic [3:1][15:0] sine;
+    logic [3:1][7:0][2:0] cosine_digits;
+    logic [3:1][7:0][2:0] sine_digits;
     logic [2:0][17:0] bypass_re;
     logic [2:0][17:0] bypass_im;
 
@@ -114,22 +114,22 @@ module fft_engine
     );
 
     fft_twiddle_rom u_twiddle_rom (
-      .clk    (gclk),
-      .radix2 (pass_radix2),
-      .index  (twiddle_index[i]),
-      .cosine (cosine),
-      .sine   (sine)
+      .clk           (gclk),
+      .radix2        (pass_radix2),
+      .index         (twiddle_index[i]),
+      .cosine_digits (cosine_digits),
+      .sine_digits   (sine_digits)
     );
 
     for (genvar k = 1; k <= 3; k++) begin : g_multiplier
       fft_complex_multiplier u_multiplier (
-        .clk       (gclk),
-        .data_re   (sum_re[k]),
-        .data_im   (sum_im[k]),
-        .cosine    (cosine[k]),
-        .sine      (sine[k]),
-        .result_re (product_re[i][k]),
-        .result_im (product_im[i][k])
+        .clk           (gclk),
+        .data_re       (sum_re[k]),
+        .data_im       (sum_im[k]),
+        .cosine_digits (cosine_digits[k]),
+        .sine_digits   (sine_digits[k]),
+        .result_re     (product_re[i][k]),
+        .result_im     (product_im[i][k])
       );
     end
 

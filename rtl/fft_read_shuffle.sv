@@ -20,6 +20,15 @@ module fft_read_shuffle
   logic [BUTTERFLIES-1:0][3:0][1:0] bank_select;
   logic [BUTTERFLIES-1:0][3:0][1:0] lane_select;
 
+  // Local copies of the pass settings, which change only while the pipeline is empty
+  logic radix2_local;
+  logic word_local;
+
+  always_ff @(posedge clk) begin
+    radix2_local <= radix2;
+    word_local <= word;
+  end
+
   // Read staging
   always_ff @(posedge clk) begin
     if (read_return) begin
@@ -36,8 +45,8 @@ module fft_read_shuffle
         logic [1:0] index;
         logic [1:0] order;
         index = 2'(int'(select_slot) * BUTTERFLIES + i);
-        order = (radix2 && (p == 1 || p == 2)) ? 2'(3 - p) : 2'(p);
-        if (word) begin
+        order = (radix2_local && (p == 1 || p == 2)) ? 2'(3 - p) : 2'(p);
+        if (word_local) begin
           bank_select[i][p] <= index;
           lane_select[i][p] <= 2'(p);
         end else begin

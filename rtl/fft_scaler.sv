@@ -29,6 +29,13 @@ module fft_scaler
     end
   endfunction
 
+  // Local copy of the pass shift, which changes only while the pipeline is empty
+  logic [1:0] shift_local;
+
+  always_ff @(posedge clk) begin
+    shift_local <= shift;
+  end
+
   logic [BUTTERFLIES-1:0][3:0][15:0] value_re;
   logic [BUTTERFLIES-1:0][3:0][15:0] value_im;
   logic [14:0] headroom;
@@ -37,8 +44,8 @@ module fft_scaler
     headroom = '0;
     for (int i = 0; i < BUTTERFLIES; i++) begin
       for (int k = 0; k < 4; k++) begin
-        value_re[i][k] = round_saturate(data_re[i][k], shift);
-        value_im[i][k] = round_saturate(data_im[i][k], shift);
+        value_re[i][k] = round_saturate(data_re[i][k], shift_local);
+        value_im[i][k] = round_saturate(data_im[i][k], shift_local);
         headroom = headroom | value_re[i][k][14:0] ^ {15{value_re[i][k][15]}};
         headroom = headroom | value_im[i][k][14:0] ^ {15{value_im[i][k][15]}};
       end

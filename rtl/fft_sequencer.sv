@@ -85,8 +85,6 @@ module fft_sequencer
   assign last_group = short_size ? (group == 8'd31) : (group == 8'd255);
   assign last_write_group = short_size ? (write_group == 8'd31) : (write_group == 8'd255);
   assign last_slot = (slot == 2'(SLOTS - 1));
-  assign pass_radix2 = short_size & (pass == 3'd0);
-  assign pass_word = last_pass;
 
   always_comb begin
     row_mode = ROW_INSERT;
@@ -166,7 +164,7 @@ module fft_sequencer
     for (int i = 0; i < BUTTERFLIES; i++) begin
       logic [1:0] lane;
       lane = 2'(int'(slot) * BUTTERFLIES + i);
-      issue_twiddle[i] = pass_word ? 10'd0 : 10'({read_digits, lane} << twiddle_shift);
+      issue_twiddle[i] = last_pass ? 10'd0 : 10'({read_digits, lane} << twiddle_shift);
     end
   end
 
@@ -260,6 +258,8 @@ module fft_sequencer
       slot <= '0;
       write_group <= '0;
       pass_shift <= '0;
+      pass_radix2 <= 1'b0;
+      pass_word <= 1'b0;
       exponent <= '0;
       pass_clear <= 1'b0;
       done <= 1'b0;
@@ -289,6 +289,8 @@ module fft_sequencer
             slot <= '0;
             write_group <= '0;
             pass_shift <= first_shift;
+            pass_radix2 <= start_short;
+            pass_word <= 1'b0;
             exponent <= 5'(first_shift);
             pass_clear <= 1'b1;
           end
@@ -311,6 +313,8 @@ module fft_sequencer
               slot <= '0;
               write_group <= '0;
               pass_shift <= next_shift;
+              pass_radix2 <= 1'b0;
+              pass_word <= short_size ? (pass == 3'd3) : (pass == 3'd4);
               exponent <= exponent + 5'(next_shift);
               pass_clear <= 1'b1;
             end

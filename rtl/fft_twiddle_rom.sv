@@ -1,14 +1,21 @@
 // Twiddle factors of one butterfly's outputs 1 to 3, in three stages.
 // The exponents are t, 2t and 3t of the butterfly's twiddle index t, or t and t + 1024 in
 // the radix-2 pass. Each is folded into the first octant, looked up in the table and then
-// unfolded by swapping and negating the sine and cosine.
+// unfolded by swapping and negating the sine and cosine, as Booth digits.
 module fft_twiddle_rom (
-  input  logic             clk,
-  input  logic             radix2,
-  input  logic [9:0]       index,
-  output logic [3:1][15:0] cosine,
-  output logic [3:1][15:0] sine
+  input  logic                 clk,
+  input  logic                 radix2,
+  input  logic [9:0]           index,
+  output logic [3:1][7:0][2:0] cosine_digits,
+  output logic [3:1][7:0][2:0] sine_digits
 );
+
+  // Local copy of the pass setting, which changes only while the pipeline is empty
+  logic radix2_local;
+
+  always_ff @(posedge clk) begin
+    radix2_local <= radix2;
+  end
 
   // Exponents and folding
   logic [3:1][11:0] exponent;
@@ -19,8 +26,8 @@ module fft_twiddle_rom (
 
   always_comb begin
     exponent[1] = {2'b00, index};
-    exponent[2] = radix2 ? 12'd0 : {1'b0, index, 1'b0};
-    exponent[3] = radix2 ? {2'b01, index} : {2'b00, index} + {1'b0, index, 1'b0};
+    exponent[2] = radix2_local ? 12'd0 : {1'b0, index, 1'b0};
+    exponent[3] = radix2_local ? {2'b01, index} : {2'b00, index} + {1'b0, index, 1'b0};
     for (int k = 1; k <= 3; k++) begin
       fold_address[k] = 10'd0 - exponent[k][9:0];
     end
@@ -62,7 +69,19 @@ module fft_twiddle_rom (
     octant_quadrant <= table_quadrant;
   end
 
-  // Unfolding
+  // Unfolding into Booth digits
+  // The multipliers take radix-4 Booth digits {negative, two, one}. A negated twiddle is
+  // the same digits with every sign inverted, so the quadrant needs no adder.
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value, input logic negate);
+    logic [16:0] bits;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      booth_digits[k][2] = bits[2 * k + 2] ^ negate;
+      booth_digits[k][1] = (bits[2 * k + 2] ^ bits[2 * k + 1]) & ~(bits[2 * k + 1] ^ bits[2 * k]);
+      booth_digits[k][0] = bits[2 * k + 1] ^ bits[2 * k];
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int k = 1; k <= 3; k++) begin
       logic [15:0] sin_value;
@@ -76,20 +95,20 @@ module fft_twiddle_rom (
       end
       case (octant_quadrant[k])
         2'd0: begin
-          cosine[k] <= cos_value;
-          sine[k] <= sin_value;
+          cosine_digits[k] <= booth_digits(cos_value, 1'b0);
+          sine_digits[k] <= booth_digits(sin_value, 1'b0);
         end
         2'd1: begin
-          cosine[k] <= -sin_value;
-          sine[k] <= cos_value;
+          cosine_digits[k] <= booth_digits(sin_value, 1'b1);
+          sine_digits[k] <= booth_digits(cos_value, 1'b0);
         end
         2'd2: begin
-          cosine[k] <= -cos_value;
-          sine[k] <= -sin_value;
+          cosine_digits[k] <= booth_digits(cos_value, 1'b1);
+          sine_digits[k] <= booth_digits(sin_value, 1'b1);
         end
         default: begin
-          cosine[k] <= sin_value;
-          sine[k] <= -cos_value;
+          cosine_digits[k] <= booth_digits(sin_value, 1'b0);
+          sine_digits[k] <= booth_digits(cos_value, 1'b1);
         end
       endcase
     end

@@ -13,10 +13,17 @@ module fft_write_shuffle
   output logic [3:0][127:0]                   bank_wdata
 );
 
+  // Local copy of the pass setting, which changes only while the pipeline is empty
+  logic word_local;
+
+  always_ff @(posedge clk) begin
+    word_local <= word;
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       for (int l = 0; l < 4; l++) begin
-        if (word) begin
+        if (word_local) begin
           if (valid && (b / BUTTERFLIES == int'(slot))) begin
             bank_wdata[b][32 * l +: 32] <= results[b % BUTTERFLIES][l];
           end
