@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working
+concrete cases through it. Each row gives the case that failed, its severity, the
+fix now in the specification (or why there is none) and the test or run that shows
+the fix holds. Testbench runs are named by their plusargs, and a run marked
+planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A two-flop release synchronizer held the AHB-Lite slave in reset for two
+       more ``hclk`` edges, so a write in the first cycle after ``ahb_hresetn``
+       rose was lost with an OKAY response. The packer had the same blind window
+       after ``rst_n``, so an ``afe_first`` in cycle 1 or 2 lost a whole symbol
+       without a count.
+     - high
+     - Both resets are released in step with their clocks and used as timed
+       synchronous resets. ``ahb_hresetn`` is used directly, and ``rst_n`` is
+       registered once at its pin, matched by one register on every sample input.
+     - ``+test=reset_fabric`` (a write and a read in the first ``hclk`` cycle
+       after release) and ``+test=reset_compute`` (an ``afe_first`` in the first
+       ``clk`` cycle after release), both against the model. Planned.
+   * - R2
+     - The clock gates were closed with no symbol, so a synchronous reset at
+       power-up never reached the valid bits of the CORDIC and equalizer
+       pipeline. About 20 garbage words left with ``bin_valid`` high, and stale
+       LMS enables could write up to 6 table words.
+     - high
+     - Every clock-gate enable is forced on while its domain is in reset.
+     - Sign-off ``gatesim`` (from three random starts and from all ones) and the
+       four-state simulation in which no control output is unknown after reset.
+   * - R3
+     - The LMS sliced every carrier against the one constellation register. On a
+       tone-mapped payload with a 1024-QAM carrier and the register at QPSK, one
+       update at step 1/2 made the next symbol on that carrier 2.5 times too
+       large.
+     - high
+     - The LMS and the SCO loop update only on symbols whose carriers share the
+       constellation in LMS_CONFIG, for a set number of data symbols after each
+       preamble or for the whole frame. Tone-mapped payload is equalized with the
+       table held.
+     - ``+test=tonemap``: the table read over AHB-Lite is unchanged across the
+       payload and the bins match the model. Planned.
+   * - R4
+     - Each bank channel had one write-data select for both its macros. The FFT
+       writes A_j on cycles 1 mod 4, so about one packer row for B_j in four (37
+       a symbol) met such a write, and every steady-state frame had a corrupted
+       symbol.
+     - medium
+     - Each macro has its own write-data and address select.
+     - ``+test=workload``, back-to-back 4,096-point symbols at 100 MS/s against the
+       model. Planned.
+   * - R5
+     - Dropped symbols did not advance the per-symbol state, so after two drops
+       the next kept symbol got the SCO ramp of symbol 3 in place of 5 (about 0.58
+       rad at bin 2,047 for 20 ppm) and was tagged as symbol 3.
+     - medium
+     - The symbol number counts every ``afe_first``, dropped or not, and travels
+       with its buffer into the SCO ramp, the LMS step and ``bin_data[63:60]``.
+     - ``+test=overflow`` with a 60 ppm offset, against the model. Planned.
+   * - R6
+     - The crossing bound was written as ``set_max_delay 0.941`` in constraints
+       whose time unit is 1 ps, which bounds every bridge path at under 1 ps.
+     - medium
+     - The bound is 941 ps, and every literal in the constraints is in ps and fF.
+     - ``signoff run --early`` in CI, and the sign-off ``sdc`` and ``slack``
+       checks.
+   * - R7
+     - The standard-cell area was taken as 7,000 um2 with plain flops. With
+       12,500 scan flops at 0.3645 um2 it is about 8,100 um2, so the first
+       outline started at 49.2% and not 47%.
+     - medium
+     - The outline is sized from the scan-flop area, about 247 by 250 um, and is
+       redone from the first synthesis.
+     - The utilization band of ``make check-floorplan`` on the placed design, in
+       CI.
+   * - R8
+     - The centre between the macro rows was 51 to 58 um tall and had to hold
+       about 2,660 um2 of cells and every 512-bit bus, 54 to 71% full after
+       growth and 86 to 98% at two butterflies.
+     - medium
+     - The outline is taller, for a centre of about 80 um, and the twiddle ROM
+       sits west of it. Two butterflies come with their own floorplan.
+     - The density map and congestion of the centre from the first placement,
+       recorded in runs/. Planned.
+   * - R9
+     - In R0 and MY the read pins lie on the lower 37 um of the pin edge, so the
+       bank units below the centre started their read buses 84 um from it.
+     - low
+     - Units 0 and 1 are flipped, A_j R180 and B_j MX, so that their read pins
+       face the centre.
+     - The macro orientation check of ``make check-floorplan``, in CI.
+   * - R10
+     - The fakeram views are typical only (0.7 V, 25 C), and sign-off derates them
+       by 10%. Constraints with 5% on them fail the ``sdc`` check, and the read
+       budget is 11 ps tighter than planned.
+     - low
+     - The constraints derate the fakeram instances by 10%, and figures that rest
+       on them are marked as estimates.
+     - The sign-off ``sdc`` check.
+   * - R11
+     - Choosing ``BUTTERFLIES`` by cell count can pick two (say 56,000 cells
+       against 40,000 at one), which costs about 16,000 cells and tightens the
+       latency bound to 3,300 cycles for no gain in function.
+     - medium
+     - None. Both values are within the customer's range, so the size rule
+       stands. Two butterflies come with their own floorplan and the
+       3,300-cycle bound.
+     - The first synthesis at both values, recorded in runs/. Planned.
+
+Open cases
+----------
+
+Two cases were worked through without a failure, and they stay open until the
+runs named here show their margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Why it is open
+     - Covered by
+   * - Hold into the SRAMs at FF
+     - The 60 ps macro clock lead shrinks to about 31 ps at FF, and with LVT
+       launch flops the margin is about -2 to +3 ps.
+     - The sign-off ``slack`` check at the fast corner.
+   * - Static drop into each macro
+     - It depends on the M5 strap pitch across the macros, which the power-grid
+       script sets (2.16 um).
+     - The sign-off ``ir`` check, with 5 mW per 256x128 and 8 mW per 256x256
+       macro.
