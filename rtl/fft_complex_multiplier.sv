@@ -1,7 +1,7 @@
 // Twiddle multiply of one butterfly output, in three stages.
 // Each part of the product is a sum of two 18 x 16 products, built from radix-4 Booth rows
-// of the twiddle digits. The first stage compresses the 16 rows to six in carry-save form,
-// the second adds the sign constant and compresses to two, and the third adds those two.
+// of the twiddle digits. The first stage compresses the 16 rows to four in carry-save
+// form, the second adds the sign constant and compresses to two, and the third adds those.
 // Only bits 13 and up leave, since rounding by 14 or more ignores the rest.
 module fft_complex_multiplier (
   input  logic            clk,
@@ -71,7 +71,7 @@ module fft_complex_multiplier (
   logic [1:0][20:0] result;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    // First compression, 16 rows to 6
+    // First compression, 16 rows to 4
     logic [7:0][33:0] rows_a;
     logic [7:0][33:0] rows_b;
     logic [1:0][33:0] level1_0;
@@ -84,6 +84,8 @@ module fft_complex_multiplier (
     logic [1:0][33:0] level2_2;
     logic [1:0][33:0] level3_0;
     logic [1:0][33:0] level3_1;
+    logic [1:0][33:0] level4_0;
+    logic [1:0][33:0] level4_1;
     logic last_a;
     logic last_b;
 
@@ -105,55 +107,42 @@ module fft_complex_multiplier (
     assign level3_0 = compress(level2_0[0], level2_0[1], level2_1[0]);
     assign level3_1 = compress(level2_1[1], level2_2[0], level2_2[1]);
 
-    // Six rows in carry-save form, stored over the bits that can be set
-    logic [28:0] stage1_0;
-    logic [24:2] stage1_1;
-    logic [32:4] stage1_2;
-    logic [30:8] stage1_3;
-    logic [31:13] stage1_4;
-    logic stage1_4_low;
-    logic [32:14] stage1_5;
-    logic stage1_5_low;
+    assign level4_0 = compress(level3_0[0], level3_0[1], level3_1[0]);
+    assign level4_1 = compress(level3_1[1], level1_4[1], rows_b[7]);
+
+    // Four rows in carry-save form, stored over the bits that can be set
+    logic [32:0] stage1_0;
+    logic [29:3] stage1_1;
+    logic [32:8] stage1_2;
+    logic [32:12] stage1_3;
     logic [1:0] stage1_last;
 
     always_ff @(posedge clk) begin
-      stage1_0 <= level3_0[0][28:0];
-      stage1_1 <= level3_0[1][24:2];
-      stage1_2 <= level3_1[0][32:4];
-      stage1_3 <= level3_1[1][30:8];
-      stage1_4 <= level1_4[1][31:13];
-      stage1_4_low <= level1_4[1][11];
-      stage1_5 <= rows_b[7][32:14];
-      stage1_5_low <= rows_b[7][12];
+      stage1_0 <= level4_0[0][32:0];
+      stage1_1 <= level4_0[1][29:3];
+      stage1_2 <= level4_1[0][32:8];
+      stage1_3 <= level4_1[1][32:12];
       stage1_last <= {last_a & last_b, last_a ^ last_b};
     end
 
-    // Second compression, 6 rows and the constant to 2
+    // Second compression, 4 rows and the constant to 2
     word_t row0;
     word_t row1;
     word_t row2;
     word_t row3;
-    word_t row4;
-    word_t row5;
     word_t constant;
-    logic [1:0][33:0] level4_0;
-    logic [1:0][33:0] level4_1;
     logic [1:0][33:0] level5;
     logic [1:0][33:0] level6;
     logic [1:0][33:0] level7;
 
-    assign row0 = {5'b0, stage1_0};
-    assign row1 = {9'b0, stage1_1, 2'b0};
-    assign row2 = {1'b0, stage1_2, 4'b0};
-    assign row3 = {3'b0, stage1_3, 8'b0};
-    assign row4 = {2'b0, stage1_4, 1'b0, stage1_4_low, 11'b0};
-    assign row5 = {1'b0, stage1_5, 1'b0, stage1_5_low, 12'b0};
+    assign row0 = {1'b0, stage1_0};
+    assign row1 = {4'b0, stage1_1, 3'b0};
+    assign row2 = {1'b0, stage1_2, 8'b0};
+    assign row3 = {1'b0, stage1_3, 12'b0};
     assign constant = ROW_SIGNS | {18'b0, stage1_last, 14'b0};
 
-    assign level4_0 = compress(row0, row1, row2);
-    assign level4_1 = compress(row3, row4, row5);
-    assign level5 = compress(level4_0[0], level4_0[1], level4_1[0]);
-    assign level6 = compress(level5[0], level5[1], level4_1[1]);
+    assign level5 = compress(row0, row1, row2);
+    assign level6 = compress(level5[0], level5[1], row3);
     assign level7 = compress(level6[0], level6[1], constant);
 
     logic [33:0] stage2_sum;
