@@ -54,6 +54,7 @@ module sco_tracker (
   logic [11:0] previous_number;
   logic [15:0] gain;
 
+  logic               end_pending;
   logic               sum_valid;
   logic               sum_end;
   logic [10:0]        sum_index;
@@ -77,7 +78,7 @@ module sco_tracker (
   clock_gate u_gate (
     .clk         (clk),
     .rst         (rst),
-    .enable      (ctx_start | (advance & (drift_valid | trk_valid | trk_end | sum_valid | sum_end | product_valid | product_end | total_end | scaling | applying))),
+    .enable      (ctx_start | trk_end | end_pending | (advance & (drift_valid | trk_valid | sum_valid | sum_end | product_valid | product_end | total_end | scaling | applying))),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -107,6 +108,17 @@ module sco_tracker (
     end
   end
 
+  // End of an LMS symbol
+  // trk_end is a one-cycle pulse that may fall in a stall, so it is held
+  // until the pipeline moves and then follows the last product.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      end_pending <= 1'b0;
+    end else begin
+      end_pending <= (trk_end | end_pending) & ~advance;
+    end
+  end
+
   // Index times the sum of both ports' phases
   // The product is split at index bit 6 and joined in the accumulator, which
   // keeps the multiplier inside one clock period.
@@ -119,7 +131,7 @@ module sco_tracker (
       total_end <= 1'b0;
     end else if (advance) begin
       sum_valid <= drift_valid | trk_valid;
-      sum_end <= (drift_valid & drift_last) | trk_end;
+      sum_end <= (drift_valid & drift_last) | trk_end | end_pending;
       product_valid <= sum_valid;
       product_end <= sum_end;
       total_end <= product_end;
@@ -206,6 +218,6 @@ module sco_tracker (
     end
   end
 
-  assign busy = trk_end | (drift_valid & drift_last) | sum_end | product_end | total_end | scaling | applying;
+  assign busy = trk_end | end_pending | (drift_valid & drift_last) | sum_end | product_end | total_end | scaling | applying;
 
 endmodule
