@@ -13,7 +13,6 @@ module bin_output (
   input  logic [11:0] in_imag0,
   input  logic [11:0] in_real1,
   input  logic [11:0] in_imag1,
-  input  logic [10:0] in_index,
   input  logic        in_last,
   input  logic [3:0]  in_number,
 
@@ -28,11 +27,23 @@ module bin_output (
 
   logic        accept;
   logic        leave;
+  logic [10:0] index;
   logic [63:0] in_word;
 
   assign accept = in_valid & be_advance;
   assign leave = bin_valid & bin_ready;
-  assign in_word = {in_number, in_last, in_index, in_imag1, in_real1, in_imag0, in_real0};
+  assign in_word = {in_number, in_last, index, in_imag1, in_real1, in_imag0, in_real0};
+
+  // Bin index
+  // Bins of a symbol arrive in order from 0, so a count replaces carrying the index
+  // through the exp2 and CORDIC stages.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index <= '0;
+    end else if (accept) begin
+      index <= in_last ? 11'd0 : index + 11'd1;
+    end
+  end
 
   // Occupancy
   // Words fill bin_data first, then skid 0, then skid 1. be_advance drops when the words

@@ -1,7 +1,8 @@
 // Rotation CORDIC that turns an amplitude and a phase back into 12-bit I/Q. The phase is
-// first folded into [-90, 90) degrees by negating the amplitude, then 14 iterations run two
-// per stage on a 19-bit datapath, and the result is rounded by the 4 guard bits and
-// saturated. The gain is not removed here because the exp2 input already carries it.
+// first folded into [-90, 90) degrees by negating the amplitude, then 14 iterations run on
+// a 19-bit datapath, the first two in one stage and one per stage after that. The result
+// is rounded by the 4 guard bits and saturated. The gain is not removed here because the
+// exp2 input already carries it.
 module cordic_rotate
   import jilin_irx_pkg::*;
 (
@@ -12,7 +13,11 @@ module cordic_rotate
   output logic [11:0] imag_out
 );
 
-  localparam int STAGES = CORDIC_STAGES / 2;
+  localparam int STAGES = CORDIC_STAGES - 1;
+
+  // Residual angle width after each iteration, from its largest magnitude over all inputs.
+  // Narrowing it lets synthesis drop the unused top of each angle adder.
+  localparam int ANGLE_WIDTH [CORDIC_STAGES] = '{14, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2};
 
   typedef struct packed {
     logic signed [18:0] x;
@@ -31,6 +36,7 @@ module cordic_rotate
       r.y = v.y - (v.x >>> i);
       r.z = v.z + signed'(ATAN[i]);
     end
+    r.z = (r.z <<< (16 - ANGLE_WIDTH[i])) >>> (16 - ANGLE_WIDTH[i]);
     return r;
   endfunction
 
@@ -69,7 +75,7 @@ module cordic_rotate
     end
   end
 
-  // Iterations, two per stage
+  // Iterations
   vector_t stage [STAGES];
 
   always_ff @(posedge clk) begin
@@ -78,7 +84,7 @@ module cordic_rotate
 
   for (genvar s = 1; s < STAGES; s++) begin : g_stage
     always_ff @(posedge clk) begin
-      stage[s] <= rotate_step(rotate_step(stage[s-1], 2 * s), 2 * s + 1);
+      stage[s] <= rotate_step(stage[s-1], s + 1);
     end
   end
 

@@ -61,10 +61,10 @@ module equalizer
   output logic         busy
 );
 
-  // Stage numbers count registers from the bk_* inputs: the table is read from stage 1,
-  // the entry is picked at stage 2, the LMS update and exp2 start after stage 4, and the
-  // rotation CORDIC ends at stage 14, which feeds the bin output register.
-  localparam int DEPTH = 14;
+  // Stages are counted in registers from the bk_* inputs. The table is read from stage 1
+  // and the entry picked at stage 2, the LMS update and exp2 start after stage 4, and the
+  // rotation CORDIC ends at stage 20, which feeds the bin output register.
+  localparam int DEPTH = 20;
   localparam int MULTIPLY_STEPS = 7;
 
   logic data_bin;
@@ -137,8 +137,8 @@ module equalizer
 
   // Ramp slope A = (n + 1) * sigma
   // Only A mod 2^36 reaches the ramp, so a serial radix-4 multiply over seven cycles is
-  // enough. It ends before the first bin, which trails ctx_start through the separator
-  // and the vectoring CORDICs.
+  // enough. The first bin must come at least eight cycles after ctx_start, which the
+  // separator and the vectoring CORDICs take anyway.
   logic [35:0] multiplicand;
   logic [13:0] multiplier;
   logic [35:0] slope;
@@ -181,8 +181,13 @@ module equalizer
     end
   end
 
-  // Stage tags: bin index and last flag
-  logic [DEPTH:1][11:0] stage_tag;
+  // Stage tags
+  // The bin index goes as far as the LMS update, and only the last flag goes on to the
+  // output, which counts the index again.
+  localparam int TAGGED = 4;
+
+  logic [TAGGED:1][11:0]      stage_tag;
+  logic [DEPTH:TAGGED+1]      stage_last;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -193,7 +198,8 @@ module equalizer
   end
 
   always_ff @(posedge pipe_clk) begin
-    stage_tag <= {stage_tag[DEPTH-1:1], {bk_last, bk_m}};
+    stage_tag <= {stage_tag[TAGGED-1:1], {bk_last, bk_m}};
+    stage_last <= {stage_last[DEPTH-1:TAGGED+1], stage_tag[TAGGED][11]};
   end
 
   // Stage 1: level offset and ramp
@@ -290,13 +296,14 @@ module equalizer
     .clk           (clk),
     .pipe_clk      (pipe_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .be_advance    (be_advance),
     .enable        (lms),
     .constellation (constellation),
     .step          (step),
-    .in_valid      (stage_valid[4]),
-    .in_index      (stage_tag[4][10:0]),
-    .in_last       (stage_tag[4][11]),
+    .in_valid      (stage_valid[TAGGED]),
+    .in_index      (stage_tag[TAGGED][10:0]),
+    .in_last       (stage_tag[TAGGED][11]),
     .in_gain       (gain4),
     .in_angle      (angle4),
     .in_dead       (dead4),
@@ -315,12 +322,12 @@ module equalizer
     .busy          (lms_busy)
   );
 
-  // Stages 5 to 14: exp2 and rotation
+  // Stages 5 to 20: exp2 and rotation
   logic [1:0][16:0] amplitude;
   logic [1:0][15:0] angle6;
   logic [1:0][15:0] angle5;
-  logic [1:0][11:0] real14;
-  logic [1:0][11:0] imag14;
+  logic [1:0][11:0] real_out;
+  logic [1:0][11:0] imag_out;
 
   always_ff @(posedge pipe_clk) begin
     angle5 <= angle4;
@@ -339,8 +346,8 @@ module equalizer
       .clk      (pipe_clk),
       .amplitude (amplitude[p]),
       .angle    (angle6[p]),
-      .real_out (real14[p]),
-      .imag_out (imag14[p])
+      .real_out (real_out[p]),
+      .imag_out (imag_out[p])
     );
   end
 
@@ -352,12 +359,11 @@ module equalizer
     .rst        (rst),
     .scan_en    (scan_en),
     .in_valid   (stage_valid[DEPTH]),
-    .in_real0   (real14[0]),
-    .in_imag0   (imag14[0]),
-    .in_real1   (real14[1]),
-    .in_imag1   (imag14[1]),
-    .in_index   (stage_tag[DEPTH][10:0]),
-    .in_last    (stage_tag[DEPTH][11]),
+    .in_real0   (real_out[0]),
+    .in_imag0   (imag_out[0]),
+    .in_real1   (real_out[1]),
+    .in_imag1   (imag_out[1]),
+    .in_last    (stage_last[DEPTH]),
     .in_number  (number),
     .bin_ready  (bin_ready),
     .bin_valid  (bin_valid),

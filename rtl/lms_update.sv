@@ -8,6 +8,7 @@ module lms_update
   input  logic              clk,
   input  logic              pipe_clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic              be_advance,
 
   // Symbol settings
@@ -131,10 +132,10 @@ module lms_update
   end
 
   // Word collection
-  // A complete word waits for a cycle without a table read. Reads are issued three stages
-  // ahead of this one, so the next word's first entry can never land before the write.
-  logic [7:0][31:0] word0;
-  logic [7:0][31:0] word1;
+  // A complete word is written in the first cycle with be_advance and no table read. Reads
+  // leave from stage 1 and entries land from stage 5, so when the next word's first entry
+  // lands, stage 1 holds at most that word's fifth bin. No read can be under way then, and
+  // the write has always gone before the entry overwrites slot 0.
   logic             collect;
   logic             complete;
   logic             pending;
@@ -142,13 +143,32 @@ module lms_update
   assign collect = valid & enable;
   assign complete = collect & be_advance & (index[2:0] == 3'd7);
 
-  always_ff @(posedge pipe_clk) begin
-    if (collect) begin
-      word0[index[2:0]] <= {new_phase[0], new_level[0]};
-      word1[index[2:0]] <= {new_phase[1], new_level[1]};
+  // Each entry slot has its own clock gate in place of a load enable.
+  for (genvar r = 0; r < 8; r++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] entry0;
+    logic [31:0] entry1;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .rst         (rst),
+      .enable      (collect & be_advance & (index[2:0] == 3'(r))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry0 <= {new_phase[0], new_level[0]};
+      entry1 <= {new_phase[1], new_level[1]};
     end
-    if (collect && index[2:0] == 3'd7) begin
-      eq_wr_addr <= index[10:3];
+
+    assign eq_wr_data0[32*r +: 32] = entry0;
+    assign eq_wr_data1[32*r +: 32] = entry1;
+
+    if (r == 7) begin : g_address
+      always_ff @(posedge slot_clk) begin
+        eq_wr_addr <= index[10:3];
+      end
     end
   end
 
@@ -163,8 +183,6 @@ module lms_update
   end
 
   assign eq_wr = pending & be_advance & ~table_read;
-  assign eq_wr_data0 = word0;
-  assign eq_wr_data1 = word1;
 
   // Tracking stream
   assign trk_valid = collect & be_advance;
