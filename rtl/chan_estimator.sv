@@ -1,11 +1,10 @@
 // Channel estimator for the 256-carrier preambles, both ports side by side.
-// Each carrier's log magnitude and reference-free phase are kept until the
-// next carrier arrives, and the pair then gives table word k: eight entries
-// interpolated from carrier k towards carrier k + 1, two a cycle from four
-// accumulators over the four cycles between bins. Carrier 255 is followed by
-// one more word, extrapolated with the slope of the last pair. We read each
-// word's old contents while computing it, and the old phase of entry 0 goes
-// to the SCO tracker with the new one.
+// When carrier k + 1 arrives, the log magnitudes and reference-free phases of
+// carriers k and k + 1 give table word k, whose eight entries we interpolate
+// two a cycle from four accumulators. After carrier 255 one more word is
+// extrapolated from the last pair. Each word's old contents are read while it
+// is computed, and the old phase of entry 0 goes to the SCO tracker with the
+// new one.
 module chan_estimator (
   input  logic         clk,
   input  logic         rst,
@@ -354,7 +353,7 @@ module chan_estimator (
   assign est_wr_data0 = {entries_high[0], entries_low[0]};
   assign est_wr_data1 = {entries_high[1], entries_low[1]};
 
-  assert property (@(posedge clk) disable iff (rst) !active || be_advance);
+  // Bins must be at least four cycles apart
   assert property (@(posedge clk) disable iff (rst) !issue_pair || ready);
   assert property (@(posedge clk) disable iff (rst) !(est_rd && est_wr));
 

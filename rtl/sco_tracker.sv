@@ -170,7 +170,7 @@ module sco_tracker (
     end else if (advance) begin
       if (total_end && (consecutive || !preamble)) begin
         scaling <= 1'b1;
-      end else if (scale_step == 4'd15) begin
+      end else if (scaling && scale_step == 4'd15) begin
         scaling <= 1'b0;
       end
       applying <= scaling && scale_step == 4'd15;
