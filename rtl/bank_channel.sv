@@ -2,19 +2,27 @@
 module bank_channel (
   input  logic         clk,
   input  logic         scan_mode,
+
+  // packer, into the buffer that is filling
   input  logic         pk_we,
   input  logic         pk_buf,
   input  logic [7:0]   pk_addr,
   input  logic [127:0] pk_wdata,
+
+  // FFT engine, on the active buffer
   input  logic         fft_ce,
   input  logic         fft_we,
   input  logic         fft_buf,
   input  logic [7:0]   fft_addr,
   input  logic [127:0] fft_wdata,
+
+  // separator, reads of the active buffer while sep_sel is high
   input  logic         sep_sel,
   input  logic         sep_ce,
   input  logic         sep_buf,
   input  logic [7:0]   sep_addr,
+
+  // compute port read data, the cycle after a read
   output logic [127:0] rdata
 );
 

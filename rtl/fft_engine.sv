@@ -12,7 +12,10 @@ module fft_engine
   input  logic              start,
   input  logic              start_buf,
   input  logic              start_short,
+  // Only the top three bits decide the first shift
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [14:0]       start_mask,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic              busy,
   output logic              done,
   output logic [4:0]        exponent,
@@ -36,7 +39,7 @@ module fft_engine
   );
 
   // Sequencer
-  logic [14:0] pass_mask;
+  logic [2:0] pass_headroom;
   logic pass_clear;
   logic [1:0] pass_shift;
   logic pass_radix2;
@@ -56,11 +59,11 @@ module fft_engine
     .start          (start),
     .start_buf      (start_buf),
     .start_short    (start_short),
-    .start_mask     (start_mask),
+    .start_headroom (start_mask[14:12]),
     .busy           (busy),
     .done           (done),
     .exponent       (exponent),
-    .pass_mask      (pass_mask),
+    .pass_headroom  (pass_headroom),
     .pass_clear     (pass_clear),
     .pass_shift     (pass_shift),
     .pass_radix2    (pass_radix2),
@@ -147,15 +150,15 @@ module fft_engine
   logic [BUTTERFLIES-1:0][3:0][31:0] results;
 
   fft_scaler u_scaler (
-    .clk     (gclk),
-    .rst     (rst),
-    .valid   (scale_valid),
-    .clear   (pass_clear),
-    .shift   (pass_shift),
-    .data_re (product_re),
-    .data_im (product_im),
-    .results (results),
-    .mask    (pass_mask)
+    .clk      (gclk),
+    .rst      (rst),
+    .valid    (scale_valid),
+    .clear    (pass_clear),
+    .shift    (pass_shift),
+    .data_re  (product_re),
+    .data_im  (product_im),
+    .results  (results),
+    .headroom (pass_headroom)
   );
 
   // Write shuffle

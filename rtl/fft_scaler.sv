@@ -1,6 +1,7 @@
-// Block scaling of the butterfly outputs: shift, round half up, saturate, headroom mask.
+// Block scaling of the butterfly outputs: shift, round half up, saturate, headroom.
 // The inputs carry the product from bit 13 up, so a shift of s rounds at bit 13 + s and
-// drops the one remaining fraction bit. The mask collects every value written in the pass.
+// drops the one remaining fraction bit. The headroom mask collects every value written in
+// the pass, but only its top three bits, since no shift is larger than 3.
 module fft_scaler
   import jilin_irx_pkg::*;
 (
@@ -12,7 +13,7 @@ module fft_scaler
   input  logic [BUTTERFLIES-1:0][3:0][20:0]    data_re,
   input  logic [BUTTERFLIES-1:0][3:0][20:0]    data_im,
   output logic [BUTTERFLIES-1:0][3:0][31:0]    results,
-  output logic [14:0]                          mask
+  output logic [2:0]                           headroom
 );
 
   function automatic logic [15:0] round_saturate(input logic [20:0] value, input logic [1:0] amount);
@@ -38,16 +39,16 @@ module fft_scaler
 
   logic [BUTTERFLIES-1:0][3:0][15:0] value_re;
   logic [BUTTERFLIES-1:0][3:0][15:0] value_im;
-  logic [14:0] headroom;
+  logic [2:0] value_headroom;
 
   always_comb begin
-    headroom = '0;
+    value_headroom = '0;
     for (int i = 0; i < BUTTERFLIES; i++) begin
       for (int k = 0; k < 4; k++) begin
         value_re[i][k] = round_saturate(data_re[i][k], shift_local);
         value_im[i][k] = round_saturate(data_im[i][k], shift_local);
-        headroom = headroom | value_re[i][k][14:0] ^ {15{value_re[i][k][15]}};
-        headroom = headroom | value_im[i][k][14:0] ^ {15{value_im[i][k][15]}};
+        value_headroom = value_headroom | (value_re[i][k][14:12] ^ {3{value_re[i][k][15]}});
+        value_headroom = value_headroom | (value_im[i][k][14:12] ^ {3{value_im[i][k][15]}});
       end
     end
   end
@@ -64,9 +65,9 @@ module fft_scaler
   // Headroom of the pass
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      mask <= '0;
+      headroom <= '0;
     end else if (valid) begin
-      mask <= mask | headroom;
+      headroom <= headroom | value_headroom;
     end
   end
 

@@ -13,16 +13,13 @@ module fft_sequencer
   input  logic                         start,
   input  logic                         start_buf,
   input  logic                         start_short,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // A shift never exceeds 3, so only the top three mask bits are read
-  input  logic [14:0]                  start_mask,
+  input  logic [2:0]                   start_headroom,
   output logic                         busy,
   output logic                         done,
   output logic [4:0]                   exponent,
 
   // pass settings and headroom
-  input  logic [14:0]                  pass_mask,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [2:0]                   pass_headroom,
   output logic                         pass_clear,
   output logic [1:0]                   pass_shift,
   output logic                         pass_radix2,
@@ -169,6 +166,8 @@ module fft_sequencer
   end
 
   // Slot control delay line
+  // Tap 2 feeds the lane select decode, tap 3 the twiddle ROM, tap 9 the scaler and tap 10
+  // the write collect.
   logic [DELAY:1] line_valid;
   logic [DELAY:1][1:0] line_slot;
   logic [DELAY:1][1:0] line_base;
@@ -237,13 +236,17 @@ module fft_sequencer
   logic [1:0] next_shift;
   logic [1:0] first_shift;
 
-  assign next_shift = pass_mask[14] ? 2'd3 : pass_mask[13] ? 2'd2 : pass_mask[12] ? 2'd1 : 2'd0;
+  function automatic logic [1:0] radix4_shift(input logic [2:0] headroom);
+    radix4_shift = headroom[2] ? 2'd3 : headroom[1] ? 2'd2 : headroom[0] ? 2'd1 : 2'd0;
+  endfunction
+
+  assign next_shift = radix4_shift(pass_headroom);
 
   always_comb begin
     if (start_short) begin
-      first_shift = start_mask[14] ? 2'd2 : start_mask[13] ? 2'd1 : 2'd0;
+      first_shift = start_headroom[2] ? 2'd2 : start_headroom[1] ? 2'd1 : 2'd0;
     end else begin
-      first_shift = start_mask[14] ? 2'd3 : start_mask[13] ? 2'd2 : start_mask[12] ? 2'd1 : 2'd0;
+      first_shift = radix4_shift(start_headroom);
     end
   end
 
@@ -321,7 +324,7 @@ module fft_sequencer
           end
         end
 
-        default: begin
+        FINISH: begin
           state <= IDLE;
           done <= 1'b1;
         end

@@ -20,6 +20,7 @@ module fft_write_shuffle
     word_local <= word;
   end
 
+  // Collect
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       for (int l = 0; l < 4; l++) begin
