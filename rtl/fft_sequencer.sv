@@ -265,6 +265,7 @@ module fft_sequencer
       pass_word <= 1'b0;
       exponent <= '0;
       pass_clear <= 1'b0;
+      busy <= 1'b0;
       done <= 1'b0;
     end else begin
       pass_clear <= 1'b0;
@@ -285,6 +286,7 @@ module fft_sequencer
         IDLE: begin
           if (start) begin
             state <= RUN;
+            busy <= 1'b1;
             short_size <= start_short;
             bank_buf <= start_buf;
             pass <= '0;
@@ -326,12 +328,11 @@ module fft_sequencer
 
         FINISH: begin
           state <= IDLE;
+          busy <= 1'b0;
           done <= 1'b1;
         end
       endcase
     end
   end
-
-  assign busy = (state != IDLE);
 
 endmodule
