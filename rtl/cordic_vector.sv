@@ -1,8 +1,8 @@
 // Vectoring CORDIC with log2 output, one receive port.
 // A bin (x, y) is turned into the right half-plane, given two guard bits and rotated onto
-// the x axis in 14 iterations, one in the first stage and two in each stage after it. The
-// final x becomes a log2 magnitude with the CORDIC gain taken off, and the accumulated
-// angle is the phase. The latency is 10 advancing cycles.
+// the x axis in 14 iterations: one in the first stage, two in each of the next five and
+// three in the last, where y is small. The final x becomes a log2 magnitude with the CORDIC
+// gain taken off, and the accumulated angle is the phase. The latency is 9 advancing cycles.
 module cordic_vector
   import jilin_irx_pkg::*;
 (
@@ -23,21 +23,21 @@ module cordic_vector
 );
 
   localparam int WIDTH = 21;
-  localparam int ROTATE_STAGES = 8;
+  localparam int ROTATE_STAGES = 7;
   localparam int STAGES = ROTATE_STAGES + 2;
 
   // Width of y after each stage. Once iteration i is done |y| is below r * 2^-i, where r is
   // at most 610,500 with guard bits and gain, so y shrinks by two bits a stage. The widths
   // keep at least a factor 1.5 over that bound.
-  localparam int Y_WIDTH [ROTATE_STAGES-1] = '{20, 19, 17, 15, 13, 11, 9};
+  localparam int Y_WIDTH [ROTATE_STAGES-1] = '{20, 19, 17, 15, 13, 11};
 
   logic gclk;
   logic [STAGES-1:0] valid;
 
-  logic signed [WIDTH-1:0] x_stage     [ROTATE_STAGES];
+  logic signed [WIDTH-1:0] x_stage     [ROTATE_STAGES-1];
   logic signed [WIDTH-1:0] y_stage     [ROTATE_STAGES-1];
-  logic [15:0]             phase_stage [ROTATE_STAGES];
-  logic                    zero_stage  [ROTATE_STAGES];
+  logic [15:0]             phase_stage [ROTATE_STAGES-1];
+  logic                    zero_stage  [ROTATE_STAGES-1];
 
   function automatic logic signed [WIDTH-1:0] extend(
     input logic signed [WIDTH-1:0] value,
@@ -140,7 +140,7 @@ module cordic_vector
   assign phase_stage[0] = {first_phase, 1'b1, 13'd0};
   assign zero_stage[0] = first_zero;
 
-  // Stages 1 to 6: iterations 2s - 1 and 2s
+  // Stages 1 to 5: iterations 2s - 1 and 2s
   for (genvar s = 1; s < ROTATE_STAGES - 1; s++) begin : g_pair
     localparam int Y_IN = Y_WIDTH[s-1];
     localparam int Y_OUT = Y_WIDTH[s];
@@ -180,31 +180,40 @@ module cordic_vector
     assign zero_stage[s] = zero_q;
   end
 
-  // Stage 7: iteration 13, where y is no longer needed
+  // Stage 6: iterations 11 to 13
+  // With y below 2^10 every shifted y is 0 or -1 here, so the x updates are increments.
   localparam int LAST = CORDIC_STAGES - 1;
-
   localparam logic LAST_PARITY = phase_parity(LAST);
 
-  logic [19:0] last_x;
-  logic [15:1] last_phase;
-  logic        last_zero;
+  logic signed [WIDTH-1:0] late_x [3];
+  logic signed [WIDTH-1:0] late_y [3];
+  logic [15:0]             late_phase [3];
+  logic [19:0]             last_x;
+  logic [15:1]             last_phase;
+  logic                    last_zero;
+
+  always_comb begin
+    late_x[0] = x_stage[ROTATE_STAGES-2];
+    late_y[0] = y_stage[ROTATE_STAGES-2];
+    late_phase[0] = phase_stage[ROTATE_STAGES-2];
+    for (int k = 1; k < 3; k++) begin
+      rotate(late_x[k-1], extend(late_y[k-1], Y_WIDTH[ROTATE_STAGES-2]), late_phase[k-1],
+             LAST - 3 + k, late_x[k], late_y[k], late_phase[k]);
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    if (!y_stage[ROTATE_STAGES-2][WIDTH-1]) begin
-      last_x <= 20'(x_stage[ROTATE_STAGES-2] + (y_stage[ROTATE_STAGES-2] >>> LAST));
-      last_phase <= 15'((phase_stage[ROTATE_STAGES-2] + ATAN[LAST]) >> 1);
+    if (!late_y[2][Y_WIDTH[ROTATE_STAGES-2]-1]) begin
+      last_x <= 20'(late_x[2] + (extend(late_y[2], Y_WIDTH[ROTATE_STAGES-2]) >>> LAST));
+      last_phase <= 15'((late_phase[2] + ATAN[LAST]) >> 1);
     end else begin
-      last_x <= 20'(x_stage[ROTATE_STAGES-2] - (y_stage[ROTATE_STAGES-2] >>> LAST));
-      last_phase <= 15'((phase_stage[ROTATE_STAGES-2] - ATAN[LAST]) >> 1);
+      last_x <= 20'(late_x[2] - (extend(late_y[2], Y_WIDTH[ROTATE_STAGES-2]) >>> LAST));
+      last_phase <= 15'((late_phase[2] - ATAN[LAST]) >> 1);
     end
     last_zero <= zero_stage[ROTATE_STAGES-2];
   end
 
-  assign x_stage[ROTATE_STAGES-1] = {1'b0, last_x};
-  assign phase_stage[ROTATE_STAGES-1] = {last_phase, LAST_PARITY};
-  assign zero_stage[ROTATE_STAGES-1] = last_zero;
-
-  // Stages 8 and 9: log2, with the phase and zero flag alongside
+  // Stages 7 and 8: log2, with the phase and zero flag alongside
   logic [15:0] phase_late;
   logic        zero_late;
 
@@ -216,7 +225,7 @@ module cordic_vector
   );
 
   always_ff @(posedge gclk) begin
-    phase_late <= last_zero ? '0 : phase_stage[ROTATE_STAGES-1];
+    phase_late <= last_zero ? '0 : {last_phase, LAST_PARITY};
     zero_late <= last_zero;
     out_phase <= phase_late;
     out_zero <= zero_late;
