@@ -13,15 +13,15 @@ module fft_complex_multiplier (
   output logic [20:0]     result_im
 );
 
-  // Rows are kept free of sign extension: each row's sign bit is inverted and this
-  // constant subtracts 2^18 for every one of the 16 rows.
+  // Rows are kept free of sign extension. Each row's sign bit is inverted, which adds
+  // 2^(18 + 2k) for row k of each product, and this constant takes all of that back.
   localparam logic [33:0] ROW_SIGNS = 34'h1_5558_0000;
 
   typedef logic [33:0] word_t;
 
   // Booth rows of one 18 x 16 product
   // A digit is {negative, two, one}. The +1 of a negated row sits in a free bit of the
-  // next row. The last one is returned apart by last_negative.
+  // next row, and that of the last row joins the sign constant in the second stage.
   function automatic logic [7:0][33:0] booth_rows(input logic [17:0] value,
                                                   input logic [7:0][2:0] digits,
                                                   input logic flip);

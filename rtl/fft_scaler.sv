@@ -16,7 +16,8 @@ module fft_scaler
   output logic [2:0]                           headroom
 );
 
-  function automatic logic [15:0] round_saturate(input logic [20:0] value, input logic [1:0] amount);
+  function automatic logic [15:0] round_saturate(input logic [20:0] value,
+                                                 input logic [1:0] amount);
     logic signed [20:0] shifted;
     logic signed [20:0] rounded;
     shifted = $signed(value) >>> amount;

@@ -48,7 +48,8 @@ module fft_twiddle_rom (
   logic [1:0] table_quadrant3;
 
   assign folded1 = fold(exponent1);
-  assign folded2 = (half_exponent2[8:0] > 9'd256) ? {1'b1, 9'd0 - half_exponent2[8:0]} : {1'b0, half_exponent2[8:0]};
+  assign folded2 = (half_exponent2[8:0] > 9'd256) ? {1'b1, 9'd0 - half_exponent2[8:0]}
+                                                  : {1'b0, half_exponent2[8:0]};
   assign folded3 = fold(exponent3[9:0]);
 
   always_ff @(posedge clk) begin
