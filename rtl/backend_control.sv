@@ -97,10 +97,11 @@ module backend_control (
     end
   end
 
-  assign next_buf = pending ? pending_buf : desc_buf;
-  assign next_short = pending ? pending_short : desc_short;
-  assign next_number = pending ? pending_number : desc_number;
-  assign next_exponent = pending ? pending_exponent : fft_exponent;
+  // A done pulse never meets a waiting symbol, because sep_busy holds off the engine
+  assign next_buf = fft_done ? desc_buf : pending_buf;
+  assign next_short = fft_done ? desc_short : pending_short;
+  assign next_number = fft_done ? desc_number : pending_number;
+  assign next_exponent = fft_done ? fft_exponent : pending_exponent;
 
   assign launch = (state == IDLE) && (fft_done || pending);
   assign skip = !next_short && !table_valid;
