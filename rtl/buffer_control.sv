@@ -18,6 +18,7 @@ module buffer_control (
   input  logic        complete_buf,
   input  logic [14:0] complete_mask,
   output logic [1:0]  buffer_empty,
+  output logic        waiting,
 
   // FFT engine
   output logic        fft_start,
@@ -59,6 +60,8 @@ module buffer_control (
     assign full[b] = state[b] == FULL;
     assign transforming[b] = state[b] == TRANSFORMING;
   end
+
+  assign waiting = |full;
 
   // Clock gate
   logic gclk;
