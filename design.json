@@ -2,6 +2,7 @@
   "top": "jilin_irx",
   "files": [
     "rtl/jilin_irx_pkg.sv",
+    "rtl/ahb_slave.sv",
     "rtl/backend_control.sv",
     "rtl/bank_channel.sv",
     "rtl/bin_output.sv",
@@ -25,6 +26,9 @@
     "rtl/jilin_irx.sv",
     "rtl/lms_update.sv",
     "rtl/log2_convert.sv",
+    "rtl/reg_bridge_compute.sv",
+    "rtl/reg_bridge_fabric.sv",
+    "rtl/reg_file.sv",
     "rtl/sample_packer.sv",
     "rtl/sco_tracker.sv",
     "rtl/separator.sv",
