@@ -106,6 +106,7 @@ module jilin_irx
   logic [14:2] bridge_addr;
   logic [23:0] bridge_wdata;
   logic bridge_seen;
+  logic fabric_reset;
   logic bridge_ack;
   logic [31:0] bridge_rdata;
   logic compute_reset;
@@ -157,6 +158,7 @@ module jilin_irx
     .req_addr      (bridge_addr),
     .req_wdata     (bridge_wdata),
     .seen          (bridge_seen),
+    .fabric_reset  (fabric_reset),
     .ack           (bridge_ack),
     .ack_rdata     (bridge_rdata),
     .compute_reset (compute_reset)
@@ -170,7 +172,7 @@ module jilin_irx
     .req_addr       (bridge_addr),
     .req_wdata      (bridge_wdata),
     .seen           (bridge_seen),
-    .fabric_reset_n (ahb_hresetn),
+    .fabric_reset   (fabric_reset),
     .ack            (bridge_ack),
     .ack_rdata      (bridge_rdata),
     .compute_reset  (compute_reset),

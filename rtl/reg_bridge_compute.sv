@@ -11,7 +11,7 @@ module reg_bridge_compute (
   input  logic [14:2] req_addr,
   input  logic [23:0] req_wdata,
   input  logic        seen,
-  input  logic        fabric_reset_n,
+  input  logic        fabric_reset,
   output logic        ack,
   output logic [31:0] ack_rdata,
   output logic        compute_reset,
@@ -28,6 +28,7 @@ module reg_bridge_compute (
   // Synchronizers
   logic req_sync;
   logic seen_sync;
+  logic fabric_held;
   logic fabric_run;
 
   sync_2ff u_sync_req (
@@ -47,9 +48,11 @@ module reg_bridge_compute (
   sync_2ff u_sync_fabric_reset (
     .clk (clk),
     .rst (rst),
-    .d   (fabric_reset_n),
-    .q   (fabric_run)
+    .d   (fabric_reset),
+    .q   (fabric_held)
   );
+
+  assign fabric_run = ~fabric_held;
 
   // Reset flag, held until the fabric half has seen it, so that a short reset is never missed
   always_ff @(posedge clk) begin

@@ -25,6 +25,7 @@ module reg_bridge_fabric
   output logic [14:2] req_addr,
   output logic [23:0] req_wdata,
   output logic        seen,
+  output logic        fabric_reset,
   input  logic        ack,
   input  logic [31:0] ack_rdata,
   input  logic        compute_reset
@@ -49,6 +50,11 @@ module reg_bridge_fabric
     .d   (ack),
     .q   (ack_sync)
   );
+
+  // Fabric reset for the compute half, from a register so that no input path crosses
+  always_ff @(posedge hclk) begin
+    fabric_reset <= hrst;
+  end
 
   // Guard after the compute reset
   logic [1:0] guard;
