@@ -45,8 +45,8 @@ module jilin_irx
   assign scan_out = '0;
 
   // Pin registers
-  // The sample inputs have no reset, so that a sample in the first cycle after rst_n rises
-  // meets a packer that is already out of reset.
+  // The sample registers have no reset, because rst is still high at the edge that takes
+  // the first sample after rst_n rises.
   logic rst;
   logic in_valid;
   logic in_first;
