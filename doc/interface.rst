@@ -68,6 +68,11 @@ The module header lists the ports in this order.
      - 12
      - ``clk``
      - Receive port 1, two's complement
+   * - ``bin_ready``
+     - in
+     - 1
+     - ``clk``
+     - The demapper accepts a word in this cycle
    * - ``bin_valid``
      - out
      - 1
@@ -78,11 +83,6 @@ The module header lists the ports in this order.
      - 64
      - ``clk``
      - One bin of both ports, registered
-   * - ``bin_ready``
-     - in
-     - 1
-     - ``clk``
-     - The demapper takes ``bin_data`` in this cycle
    * - ``ahb_hsel``
      - in
      - 1
@@ -171,6 +171,8 @@ transfers and ignores them.
      - 1.5 ns input and output delay
    * - ``rst_n``
      - 470 ps input delay
+   * - ``scan_in``, ``scan_out``
+     - 30% of the period in ``shift``, on the clock of their chain
 
 Sample stream
 -------------
@@ -186,8 +188,8 @@ read only with ``afe_first`` and chooses the size. ``afe_data0`` goes to the rea
 rail and ``afe_data1`` to the imaginary rail of the FFT, so port 0 leaves in bits
 [23:0] of ``bin_data`` and port 1 in bits [47:24].
 
-As an example, a preamble is 512 cycles with ``afe_valid`` high, of which the first
-has ``afe_first`` and ``afe_short`` high. Cycles with ``afe_valid`` low may fall
+As an example, a preamble is 512 cycles in which ``afe_valid`` is high, the first
+of them with ``afe_first`` and ``afe_short`` high as well. Cycles with ``afe_valid`` low may fall
 anywhere in between.
 
 The design ignores the following.
@@ -238,11 +240,11 @@ until the first preamble after it has been estimated.
 
 A word is transferred on a rising edge of ``clk`` with ``bin_valid`` and
 ``bin_ready`` both high. Once ``bin_valid`` is high, ``bin_valid`` and
-``bin_data`` hold until that transfer. The only exception is a compute reset. Since
-``rst_n`` is registered once, ``bin_valid`` is low from the second rising edge of
-``clk`` at which ``rst_n`` is low, whatever the word. ``bin_ready`` may rise and fall in any cycle, with or without
-``bin_valid``. With ``bin_ready`` held high, the 2,048 bins of a symbol leave in
-2,048 consecutive cycles.
+``bin_data`` hold until that transfer. The only exception is a compute reset.
+Since ``rst_n`` is registered once, ``bin_valid`` is low from the second rising
+edge of ``clk`` at which ``rst_n`` is low, whatever the word. ``bin_ready`` may
+rise and fall in any cycle, with or without ``bin_valid``. With ``bin_ready``
+held high, the 2,048 bins of a symbol leave in 2,048 consecutive cycles.
 
 The symbol number counts every 4,096-point ``afe_first`` since the last 512-point
 ``afe_first``, whether the symbol was kept or dropped, starting from 0. A symbol
@@ -285,10 +287,15 @@ A transfer starts in a cycle with ``ahb_hsel``, ``ahb_hready`` and
 OKAY response. Only word transfers are served, ``ahb_hsize`` = 2 at an address
 with bits [1:0] = 0.
 
-A served transfer crosses to ``clk`` through the register bridge, so its data
-phase holds ``ahb_hreadyout`` low for several ``hclk`` cycles. A write takes effect
-in the compute domain before its OKAY response. A read returns the value at one
-``clk`` edge during the transfer.
+A served transfer crosses to ``clk`` through the register bridge, and its data
+phase holds ``ahb_hreadyout`` low until the compute domain has answered. A
+register write takes about six wait cycles of ``hclk``. A table read takes a few
+``clk`` cycles more, since it waits for a cycle in which the estimator and the
+equalizer leave the table free, and a transfer that follows at once also waits
+for the previous handshake to return to idle. A write has taken effect in the
+compute domain when its OKAY response is given. A read returns the value at one
+``clk`` edge during the transfer. ``ahb_hrdata`` is defined only in the last
+cycle of an OKAY read.
 
 The slave gives an ERROR response, two cycles with ``ahb_hresp`` high of which the
 first has ``ahb_hreadyout`` low, for each of these transfers. None of them has any
@@ -298,10 +305,14 @@ effect.
 * An unmapped address, including register offsets that are not listed.
 * A write to either channel table.
 * Any transfer while the fabric domain sees the compute domain in reset, and for
-  three ``hclk`` cycles after it sees that reset end.
+  three ``hclk`` cycles after it sees that reset end (see Resets below).
 
-A write to a read-only register is ignored with OKAY. Reserved bits read as 0 and
-ignore writes.
+A write to a read-only register is ignored with OKAY, and so are the write data
+bits of reserved fields. Reserved bits read as 0.
+
+A table read returns whatever the table holds, even while it is not valid. After
+a compute reset that is the last estimate, and after power-up it is undefined
+until the first preamble has been estimated.
 
 Registers
 ---------
@@ -336,8 +347,9 @@ The register file is in the compute domain. Every offset is a byte address.
      - STATUS
      - RO, W1C [0]
      - 0x00000000
-     - [0] overflow, sticky. [1] table_valid. [2] FFT busy. [3] back end busy.
-       Writing 1 to [0] clears overflow and DROP_COUNT.
+     - [0] overflow, sticky. [1] table_valid. [2] FFT busy, or a full buffer
+       waiting for it. [3] back end busy, until the last bin of its symbol has
+       left. Writing 1 to [0] clears overflow and DROP_COUNT.
    * - 0x010
      - DROP_COUNT
      - RO
@@ -394,28 +406,50 @@ is idle.
 Resets
 ------
 
-Each domain can be reset alone, and neither reset needs the other.
+Each domain can be reset alone, and neither reset needs the other. Both resets
+are synchronous, so each needs its clock running.
 
-A compute reset (``rst_n`` low) clears all receiver state and the register file to
-the values above. Both buffers become empty, and every symbol in flight is lost.
-``bin_valid`` goes low as described under Bin stream and stays low until a data
-symbol after a new preamble has been equalized. The channel table keeps its
-contents but becomes invalid, so every data symbol is skipped until a preamble has
-been estimated. The packer ignores samples until the first ``afe_first`` after
-release, which may come in the first cycle after ``rst_n`` rises and is taken.
-Meanwhile the AHB-Lite slave answers every transfer with ERROR, from the cycle in
-which it sees the compute reset until three ``hclk`` cycles after it sees the reset
-end. A transfer already waiting for the compute side when that starts completes
-with ERROR. A transfer in the first cycle after that window is served.
+Compute reset
+~~~~~~~~~~~~~
 
-A fabric reset (``ahb_hresetn`` low) returns the AHB-Lite slave and its half of
-the bridge to idle, with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer
-already handed to the compute side completes there, so a write takes effect, and
-its response is dropped. The compute half sees the fabric reset through its
-synchronizer and clears its handshake state, so that no stale acknowledgment can
-complete a later transfer. The receiver itself carries on, and samples and bins
-are not affected. A transfer in the first ``hclk`` cycle after ``ahb_hresetn``
-rises is captured and served.
+``rst_n`` is registered once, so a compute reset acts from the second rising edge
+of ``clk`` at which ``rst_n`` is low. It clears all receiver state and returns the
+register file to the reset values above, so software must write its configuration
+again afterwards. Both buffers become empty, every symbol in flight is lost and
+``bin_valid`` goes low. The channel table keeps its contents but becomes invalid,
+so every data symbol is skipped until a preamble has been estimated, and
+``bin_valid`` stays low until then. After release the packer ignores samples
+until the first ``afe_first``, which is taken even in the first cycle after
+``rst_n`` rises.
+
+The fabric side learns of the reset through a flag that the compute side raises
+in reset and keeps up until the fabric side has seen it, so that even a
+one-cycle reset is seen. From the ``hclk`` cycle in which the slave sees the flag
+until three ``hclk`` cycles after it sees the flag drop, every transfer gets an
+ERROR response. The flag drops in the cycle after the reset ends, or later if the
+fabric side has not yet seen it. A transfer that has not completed when the slave
+sees the flag also ends with ERROR. The compute side takes no request while its
+flag is up, so a write in flight is either undone by the reset or never made. The
+first transfer after that window is served as usual.
+
+Fabric reset
+~~~~~~~~~~~~
+
+A fabric reset returns the AHB-Lite slave and its half of the bridge to idle, with
+``ahb_hreadyout`` high and ``ahb_hresp`` low from the first ``hclk`` edge at which
+``ahb_hresetn`` is low. The receiver carries on, the registers keep their values,
+and samples and bins are not affected.
+
+A transfer whose data phase is cut by the reset gets no response. If its request
+had already reached the compute side, which takes about three ``clk`` cycles after
+the slave has sent it, the access completes there and a write takes effect.
+Otherwise the transfer is lost. Software that resets the fabric alone should
+therefore read back, or write again, a register it was writing at the time. The
+compute side sees the fabric reset through a synchronizer, drops its acknowledge
+and takes no new request while the reset lasts, and the fabric side sends no new
+request until an old acknowledge has cleared, so no stale acknowledgment can
+complete a later transfer. A transfer in the first ``hclk`` cycle after
+``ahb_hresetn`` rises is captured and served.
 
 Where requests meet
 -------------------
@@ -429,18 +463,25 @@ Where requests meet
    * - AHB-Lite read of a table entry against an estimator or LMS write of the
        same entry
      - The read returns the entry either as it was before the write or as
-       written, never a mix of the two. Which one is free. A read is never held
-       off for more than a few ``clk`` cycles, because the estimator and the
-       equalizer leave the table free in most cycles and in every stalled one.
+       written, never a mix of the two, and which one is free. The estimator and
+       the equalizer take the table first, but they leave it free in most cycles
+       and in every cycle of a stall, so a read waits a few ``clk`` cycles at most.
    * - AHB-Lite transfer while the compute domain is in reset, or within three
        ``hclk`` cycles after the fabric sees that reset end
-     - ERROR, and no effect. A transfer that was waiting for the compute side
-       when the reset began also ends with ERROR.
-   * - AHB-Lite transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises
+     - ERROR, and no effect. A transfer that has not completed when the fabric
+       sees the reset also ends with ERROR.
+   * - AHB-Lite transfer in the first ``hclk`` cycle after that window
      - Served as usual.
+   * - AHB-Lite transfer cut in its data phase by a fabric reset
+     - No response. The access completes in the compute domain if its request
+       had reached it, and is lost otherwise.
+   * - AHB-Lite transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises
+     - Served as usual, or ERROR if the compute domain is in reset.
    * - ``afe_first`` in the first ``clk`` cycle after ``rst_n`` rises
      - Taken as the start of a symbol.
-   * - A symbol starts while both buffers are busy and the packer fills neither
+   * - ``afe_first`` while a symbol is still being filled
+     - The unfinished symbol is abandoned and the new one takes its buffer.
+   * - A symbol starts while neither buffer is empty and the packer fills neither
      - The symbol is dropped whole. STATUS.overflow is set and DROP_COUNT goes up by
        one. The symbol's number is spent, so the next kept data symbol carries the
        right number and SCO ramp.
@@ -448,17 +489,25 @@ Where requests meet
        back end
      - The symbol in the back end keeps the values it took at its start. The new
        value applies from the next symbol that the back end starts, which may be
-       one that was already received.
+       one that was already received. A write that lands in the same ``clk``
+       cycle as a symbol starts applies from the symbol after it.
    * - Write of CONTROL.rx_enable while a symbol is being filled
      - The symbol being filled completes. Clearing rx_enable stops only the next
        ``afe_first``.
    * - ``bin_ready`` held low for a long time
-     - The back end stops with the symbol it holds. The next symbol fills the other
-       buffer and waits, and every symbol that starts after that is dropped, each
-       counted in DROP_COUNT, with STATUS.overflow set. When ``bin_ready`` rises,
-       the held symbol and then the waiting one leave, and the dropped ones never
-       appear. SYMBOL_COUNT counts only the symbols that left.
-   * - STATUS write of 1 to bit 0 in the same cycle as a drop
-     - overflow stays set and DROP_COUNT becomes 1.
+     - The back end stops with the symbol at the bin port, whose buffer stays busy
+       until the separator has read it. One more symbol is kept in the other
+       buffer, or two if the separator had already released the first buffer.
+       Every symbol that starts after that is dropped, counted in DROP_COUNT
+       (saturating at 0xFFFF) and flagged in STATUS.overflow, and STATUS bits 2
+       and 3 stay 1. When ``bin_ready`` rises, the held symbol and then the kept
+       ones leave, and the dropped ones never appear. SYMBOL_COUNT counts only
+       the symbols whose last bin has left.
+   * - Compute reset while a bin waits for ``bin_ready``
+     - The word is withdrawn, and ``bin_valid`` goes low without a transfer.
+   * - STATUS write of 1 to bit 0 close to a drop
+     - The clear acts at one ``clk`` edge during the transfer, and a drop may fall
+       on either side of it. A drop at the same edge counts after the clear, so
+       overflow stays set and DROP_COUNT reads 1.
    * - AHB-Lite read of a status register in the cycle in which it changes
      - The old or the new value, order free.

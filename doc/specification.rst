@@ -358,8 +358,8 @@ AHB-Lite slave holds each transfer with HREADYOUT low while a four-phase request
 and acknowledge handshake, with a two-flop synchronizer each way, carries it to
 the compute side. Address, write data, the write flag and read data are held
 stable while they cross, so only the request and acknowledge go through
-synchronizers. The register file answers a register access at once and passes a
-table read to the channel table, which serves it in the first cycle that neither
+synchronizers. The register file answers a register access in the next cycle and passes
+a table read to the channel table, which serves it in the first cycle that neither
 the estimator nor the equalizer uses the macros. Configuration registers are taken
 by the back end at the start of each symbol.
 
