@@ -184,9 +184,9 @@ A buffer goes through five states in a fixed order.
 A new symbol takes the buffer that the packer is still filling (the unfinished
 symbol is abandoned) or else an empty one, buffer A first. If there is neither, the
 symbol is dropped whole, the sticky overflow bit is set and DROP_COUNT goes up.
-The engine takes the oldest full buffer, but only while it is idle and the
-separator is not reading, because the two share the compute port of the bank
-channels. In steady operation at 100 MS/s one buffer fills while the other is
+The engine takes the oldest full buffer, but only while it is idle and no
+transformed symbol is waiting for the separator or being read by it, because the
+two share the compute port of the bank channels. In steady operation at 100 MS/s one buffer fills while the other is
 transformed and separated, and a symbol drops only when the back end is held up
 for longer than a symbol, for example by ``bin_ready`` held low.
 
@@ -358,7 +358,10 @@ AHB-Lite slave holds each transfer with HREADYOUT low while a four-phase request
 and acknowledge handshake, with a two-flop synchronizer each way, carries it to
 the compute side. Address, write data, the write flag and read data are held
 stable while they cross, so only the request and acknowledge go through
-synchronizers. The register file answers a register access in the next cycle and passes
+synchronizers. The compute side raises a reset flag in reset and keeps it up until
+the fabric side has acknowledged it, so that the slave sees even a one-cycle
+compute reset. The compute side sees the fabric reset through a synchronizer of
+its own. The register file answers a register access in the next cycle and passes
 a table read to the channel table, which serves it in the first cycle that neither
 the estimator nor the equalizer uses the macros. Configuration registers are taken
 by the back end at the start of each symbol.
