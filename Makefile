@@ -21,8 +21,9 @@ $(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
 	$(SYNTH_TOOL) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Layout
-# The flow takes the netlist as given. It is copied into the flow's results by hand,
-# since the flow would otherwise redo every stage on each call.
+# The flow takes the netlist as given. It is copied into the flow's results by hand, and
+# the flow's own first synthesis product is marked old, since the flow would otherwise
+# redo every stage on each call. A new netlist then restarts it from the floorplan.
 FLOW_DIR = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/jilin_irx/base
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
@@ -30,7 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
-  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+  -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)

@@ -43,6 +43,7 @@ export CORE_AREA = $(CORE_NOTCH_X) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_MARGIN) $
                    $(CORE_MARGIN) $(CORE_TOP) $(CORE_MARGIN) $(CORE_NOTCH_Y) $(CORE_NOTCH_X) $(CORE_NOTCH_Y)
 
 # Floorplan hooks
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/repair.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl

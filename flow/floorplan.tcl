@@ -24,9 +24,15 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+
+  # Each flop counts at the area of its scan twin, which replaces it after the floorplan.
+  if {[regexp {^DFF[HL]QN(x[123]_ASAP7_75t_[A-Z]+)$} [$master getName] -> size]} {
+    set twin [[ord::get_db] findMaster "SDF[string index [$master getName] 3]$size"]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 set die_width $::env(OUTLINE_WIDTH)
 set die_height $::env(OUTLINE_HEIGHT)

@@ -8,8 +8,12 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(STAGE_DEF)
 
+# Cells are drawn only in the detailed view. Supply straps, wires and taps would hide them.
 save_image -resolution 0.5 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} \
+  -display_option {{Misc/Detailed view} true} \
+  -display_option {{Misc/Instances/Names} false} \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Shape Types/Routing/*} false} \
+  -display_option {{Instances/Physical/*} false} \
   $::env(PICTURE)
