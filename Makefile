@@ -32,7 +32,6 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
   -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
-FLOW_SOURCES = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(FLOW_RESULTS)
@@ -42,7 +41,14 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+# The flow tracks its hook scripts but not the settings, so a change of the settings
+# restarts it from the floorplan.
+$(FLOW_DIR)/settings.stamp: flow/config.mk
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/settings.stamp
 	$(PIN) $(FLOW) floorplan
 
 place: floorplan

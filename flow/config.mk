@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # Outline
 # An a by b rectangle without its southwest notch of 0.35a by 0.4b, where the AFE
 # controller sits. The notch is snapped to the site (0.054 um) and row (0.27 um) grid.
-export OUTLINE_WIDTH ?= 247.104
+export OUTLINE_WIDTH ?= 250.668
 export OUTLINE_HEIGHT ?= 250.02
 export CORE_MARGIN = 1.08
 export NOTCH_WIDTH := $(shell awk 'BEGIN { printf "%.3f", int(0.35 * $(OUTLINE_WIDTH) / 0.054 + 0.5) * 0.054 }')

@@ -202,12 +202,14 @@ if {$found != 10} {
 }
 
 # Scan flops
-# Test enables may reach the clock gates through the buffer tree of scan_en.
+# Test enables may reach the clock gates through the buffer tree of scan_en, in which
+# repair also puts pairs of inverters.
 proc from_port {net port} {
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -216,7 +218,13 @@ proc from_port {net port} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $cell]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $cell]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
