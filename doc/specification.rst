@@ -86,8 +86,9 @@ The next symbol is already filling the other buffer by then.
 Units
 -----
 
-The cell counts below are the plan's estimates. They stand until the first
-synthesis, whose record in runs/ gives the measured counts.
+The cell counts below are the plan's estimates by unit. The first synthesis
+(runs/synthesis.rst) gave 54,277 cells in all at one butterfly, the ten macros
+included, and 70,747 at two.
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +142,13 @@ synthesis, whose record in runs/ gives the measured counts.
      - Configuration, status, table reads
      - 2,000
 
-That is about 50,500 cells at one butterfly and about 66,000 at two. The package
-parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both. After the
-first synthesis we keep whichever value brings the placed cell count nearest
-50,000, because both are within the customer's range. Two butterflies come with
-their own floorplan (a taller centre) and the 3,300-cycle latency bound.
+The plan's total is about 50,500 cells at one butterfly and about 66,000 at two.
+The package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both.
+The rule is to keep whichever value brings the placed cell count nearest 50,000,
+since both are within the customer's range. One butterfly placed at 58,920 cells,
+and two start above 70,000 before any buffer, so ``BUTTERFLIES`` is 1. Two
+butterflies would come with their own floorplan (a taller centre) and the
+3,300-cycle latency bound.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_256x128``,
 ``sram_256x256``, ``clock_gate`` and ``sync_2ff``), so that the rest of the RTL
@@ -437,7 +440,7 @@ Threshold voltages
 
 RVT and LVT cells are used freely and SLVT on at most 25% of the cells. Synthesis
 and repair are given RVT and LVT only, which leaves SLVT unused unless a path
-needs it later.
+needs it later. The first placement holds 50,615 RVT and 8,295 LVT cells.
 
 Latency
 -------
@@ -486,7 +489,8 @@ Floorplan
 
 The outline is an L, an a by b rectangle without its southwest notch of 0.35a by
 0.4b, where the AFE controller sits. The notch is snapped to the site (0.054 um)
-and row (0.27 um) grid.
+and row (0.27 um) grid. The outline is 250.668 by 250.02 um, derived under Sizes
+and margins below.
 
 .. code-block:: text
 
@@ -501,7 +505,7 @@ and row (0.27 um) grid.
           | controller),    | [A0|ch0|B0]   [A1|ch1|B1] |         CT0 |
           | samples enter   |  channels open north      |             |
     y=0   +-----------------+---------------------------+-------------+
-         x=0              x=87/90                    x=189  x=213  x=247
+         x=0              x=88/93                    x=192  x=216  x=251
 
 Macros
 ~~~~~~
@@ -521,17 +525,17 @@ read pins face the centre.
      - B_j
      - Reason
    * - Bank units 2, 3
-     - (89.9, 164.9), (143.3, 164.9)
+     - (93.5, 164.9), (146.9, 164.9)
      - MY (pins east)
      - R0 (pins west)
      - Above the centre, channels open south, read pins at the bottom
    * - Bank units 0, 1
-     - (89.9, 1.1), (143.3, 1.1)
+     - (93.5, 1.1), (146.9, 1.1)
      - R180
      - MX
      - Below the centre, flipped so that the read pins are at the top too
    * - CT0, CT1
-     - (212.8, 1.1), (212.8, 164.9)
+     - (216.3, 1.1), (216.3, 164.9)
      - R0 (pins west)
      -
      - Face the separator, CORDICs and equalizer
@@ -584,7 +588,7 @@ Pins
      - M5
      - From x = 3 um, 1 um apart
 
-``clk`` enters at the notch corner, about 54 um west and 25 um south of the middle
+``clk`` enters at the notch corner, about 57 um west and 25 um south of the middle
 of the centre, which is where the clock tree starts.
 
 Power grid
@@ -643,61 +647,91 @@ Sizes and margins
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The figures below are the plan's first cut. The first synthesis replaces the cell
-counts, and the outline is redone from it and frozen at RTL freeze. Until then the
-standard-cell area is an estimate.
+The plan sized the outline from an estimate. The first synthesis at one butterfly
+(runs/synthesis.rst) gave the measured column, and the outline was redone from it.
+It is frozen at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 46 27 27
 
    * - Item
-     - Area (um2)
-   * - 12,500 scan flops (SDFHx1, 0.3645 um2)
-     - 4,556
-   * - 37,500 other cells at about 0.095 um2
-     - 3,563
+     - Plan (estimate)
+     - First synthesis
+   * - Flops
+     - 12,500
+     - 9,974
+   * - Other standard cells
+     - 37,500
+     - 44,293
+   * - Flop area as scan flops (SDFHx1 is 0.3645 um2)
+     - 4,556 um2
+     -
+   * - Other cells, at about 0.095 um2 in the plan
+     - 3,563 um2
+     -
    * - Standard cells after scan insertion
-     - 8,119
+     - 8,119 um2
+     - 8,506 um2
    * - 8 buffer macros, 16.72 by 84 um
-     - 11,236
+     - 11,236 um2
+     - 11,236 um2
    * - 2 channel-table macros, 33.25 by 84 um
-     - 5,586
-   * - All macros
-     - 16,822
+     - 5,586 um2
+     - 5,586 um2
    * - Cells and macros
-     - 24,941
+     - 24,941 um2
+     - 25,328 um2
 
-The scan flops are counted at their own area. With plain flops (0.2916 um2) the
-cells would come to about 7,200 um2, and the outline would start above 47%.
+The flops are counted at the area of their scan twins, because the swap comes
+after synthesis. With plain flops the plan's cells would have come to about
+7,200 um2, and the outline would have started above 47%.
 
-At 47% the L must hold about 53,000 um2, and the L is 0.86ab. The height is set
-by two macro rows of 84 um, a centre of about 80 um and the core margins of
-1.08 um, so b = 250.02 um (926 rows). Then a = 53,000 / (0.86 x 250) = 246.5 um,
-which we round up to the site grid.
+At 47% the L must hold about 25,330 / 0.47 = 53,900 um2, and the L is about 0.86ab.
+The height is set by two macro rows of 84 um, a centre of about 80 um and the
+core margins of 1.08 um, so b = 250.02 um (926 rows). The width then follows from
+the area, and the site grid rounds it up.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 46 27 27
 
    * - Item
-     - Value
+     - Plan
+     - Now
    * - Outline a by b
      - 247.104 by 250.02 um
+     - 250.668 by 250.02 um
    * - Notch
      - 86.508 by 99.9 um
+     - 87.75 by 99.9 um
    * - Area of the L
      - 53,139 um2
-   * - Utilization over the L
-     - 46.9%
-   * - Centre between the macro rows
-     - 98.9 by 79.9 um (7,897 um2)
+     - 53,906 um2
+   * - Utilization over the L, measured cells
+     - 47.7%
+     - 47.0%
+   * - Utilization after placement
+     - 48.4%
+     - 47.7%
 
-The shuffles, butterfly and multipliers that belong in the centre come to about
-2,660 um2 at one butterfly, a third of its area, which leaves the rest for the
-512-bit buses and their buffers. At two butterflies they grow to about 4,540 um2,
-more than half of the centre, which is why that choice comes with its own
-floorplan.
+The placed design holds 58,920 cells, the ten macros and about 5,000 timing, slew
+and port buffers included.
+
+Centre area
+~~~~~~~~~~~
+
+The bank units span x = 93.5 to 192.3 um, and the macro rows leave 79.9 um between
+them, so the centre proper is 98.9 by 79.9 um (7,897 um2). The shuffles, butterfly
+and multipliers that belong in it come to about 2,660 um2 at one butterfly in the
+plan's estimate, a third of its area, which leaves the rest for the 512-bit buses
+and their buffers. At two butterflies they grow to about 4,540 um2, more than half
+of the centre, which is why that choice comes with its own floorplan.
+
+The first placement (runs/placement.rst) measured the band between the macro rows
+up to the channel-table macros, x = 93.5 to 216.3 um, which also holds the back-end
+column. It holds 4,194 um2 of cells, a density of 42.7%, and no part of it asks the
+router for more than it has.
 
 SRAM timing and the macro clock lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
