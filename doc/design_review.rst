@@ -4,8 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it. Each row gives the case that failed, its severity, the
 fix now in the specification (or why there is none) and the test or run that shows
-the fix holds. Testbench runs are named by their plusargs, and a run marked
-planned does not exist yet.
+the fix holds. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,7 @@ planned does not exist yet.
        registered once at its pin, matched by one register on every sample input.
      - ``+test=reset_fabric`` (a write and a read in the first ``hclk`` cycle
        after release) and ``+test=reset_compute`` (an ``afe_first`` in the first
-       ``clk`` cycle after release), both against the model. Planned.
+       ``clk`` cycle after release), both against the model.
    * - R2
      - The clock gates were closed with no symbol, so a synchronous reset at
        power-up never reached the valid bits of the CORDIC and equalizer
@@ -36,8 +35,9 @@ planned does not exist yet.
        LMS enables could write up to 6 table words.
      - high
      - Every clock-gate enable is forced on while its domain is in reset.
-     - Sign-off ``gatesim`` (from three random starts and from all ones) and the
-       four-state simulation in which no control output is unknown after reset.
+     - Sign-off ``gatesim`` (from three random starts and from all ones), and the
+       four-state simulation of every testbench run, in which no checked output
+       is unknown after reset.
    * - R3
      - The LMS sliced every carrier against the one constellation register. On a
        tone-mapped payload with a 1024-QAM carrier and the register at QPSK, one
@@ -49,7 +49,7 @@ planned does not exist yet.
        preamble or for the whole frame. Tone-mapped payload is equalized with the
        table held.
      - ``+test=tonemap``: the table read over AHB-Lite is unchanged across the
-       payload and the bins match the model. Planned.
+       payload and the bins match the model.
    * - R4
      - Each bank channel had one write-data select for both its macros. The FFT
        writes A_j on cycles 1 mod 4, so about one packer row for B_j in four (37
@@ -58,7 +58,7 @@ planned does not exist yet.
      - medium
      - Each macro has its own write-data and address select.
      - ``+test=workload``, back-to-back 4,096-point symbols at 100 MS/s against the
-       model. Planned.
+       model.
    * - R5
      - Dropped symbols did not advance the per-symbol state, so after two drops
        the next kept symbol got the SCO ramp of symbol 3 in place of 5 (about 0.58
@@ -66,7 +66,7 @@ planned does not exist yet.
      - medium
      - The symbol number counts every ``afe_first``, dropped or not, and travels
        with its buffer into the SCO ramp, the LMS step and ``bin_data[63:60]``.
-     - ``+test=overflow`` with a 60 ppm offset, against the model. Planned.
+     - ``+test=overflow`` with a 60 ppm offset, against the model.
    * - R6
      - The crossing bound was written as ``set_max_delay 0.941`` in constraints
        whose time unit is 1 ps, which bounds every bridge path at under 1 ps.
@@ -82,7 +82,8 @@ planned does not exist yet.
      - The outline is sized from the scan-flop area, about 247 by 250 um, and is
        redone from the first synthesis.
      - The utilization band of ``make check-floorplan`` on the placed design, in
-       CI.
+       CI. The first synthesis gave 8,506 um2 with scan flops, and the outline
+       was widened to 250.668 um for 47.0% (runs/placement.rst).
    * - R8
      - The centre between the macro rows was 51 to 58 um tall and had to hold
        about 2,660 um2 of cells and every 512-bit bus, 54 to 71% full after
@@ -90,8 +91,9 @@ planned does not exist yet.
      - medium
      - The outline is taller, for a centre of about 80 um, and the twiddle ROM
        sits west of it. Two butterflies come with their own floorplan.
-     - The density map and congestion of the centre from the first placement,
-       recorded in runs/. Planned.
+     - The density and congestion of the centre at the first placement
+       (runs/placement.rst): 42.7%, and no part of it over the router's
+       capacity.
    * - R9
      - In R0 and MY the read pins lie on the lower 37 um of the pin edge, so the
        bank units below the centre started their read buses 84 um from it.
@@ -115,7 +117,8 @@ planned does not exist yet.
      - None. Both values are within the customer's range, so the size rule
        stands. Two butterflies come with their own floorplan and the
        3,300-cycle bound.
-     - The first synthesis at both values, recorded in runs/. Planned.
+     - The first synthesis at both values (runs/synthesis.rst): 54,277 cells at
+       one and 70,747 at two, so ``BUTTERFLIES`` stays 1.
 
 Open cases
 ----------
