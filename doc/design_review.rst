@@ -24,7 +24,7 @@ the fix holds. Testbench runs are named by their plusargs.
      - high
      - Both resets are released in step with their clocks and used as timed
        synchronous resets. ``ahb_hresetn`` is used directly, and ``rst_n`` is
-       registered once at its pin, matched by one register on every sample input.
+       registered once at its pin, matched by one register on each sample input.
      - ``+test=reset_fabric`` (a write and a read in the first ``hclk`` cycle
        after release) and ``+test=reset_compute`` (an ``afe_first`` in the first
        ``clk`` cycle after release), both against the model.
@@ -34,12 +34,12 @@ the fix holds. Testbench runs are named by their plusargs.
        pipeline. About 20 garbage words left with ``bin_valid`` high, and stale
        LMS enables could write up to 6 table words.
      - high
-     - Every clock-gate enable is forced on while its domain is in reset.
+     - Each clock-gate enable is forced on while its domain is in reset.
      - Sign-off ``gatesim`` (from three random starts and from all ones), and the
-       four-state simulation of every testbench run, in which no checked output
+       four-state simulation of all testbench runs, in which no checked output
        is unknown after reset.
    * - R3
-     - The LMS sliced every carrier against the one constellation register. On a
+     - The LMS sliced each carrier against the one constellation register. On a
        tone-mapped payload with a 1024-QAM carrier and the register at QPSK, one
        update at step 1/2 made the next symbol on that carrier 2.5 times too
        large.
@@ -53,7 +53,7 @@ the fix holds. Testbench runs are named by their plusargs.
    * - R4
      - Each bank channel had one write-data select for both its macros. The FFT
        writes A_j on cycles 1 mod 4, so about one packer row for B_j in four (37
-       a symbol) met such a write, and every steady-state frame had a corrupted
+       a symbol) met such a write, and each steady-state frame had a corrupted
        symbol.
      - medium
      - Each macro has its own write-data and address select.
@@ -64,14 +64,14 @@ the fix holds. Testbench runs are named by their plusargs.
        the next kept symbol got the SCO ramp of symbol 3 in place of 5 (about 0.58
        rad at bin 2,047 for 20 ppm) and was tagged as symbol 3.
      - medium
-     - The symbol number counts every ``afe_first``, dropped or not, and travels
+     - The symbol number counts each ``afe_first``, dropped or not, and travels
        with its buffer into the SCO ramp, the LMS step and ``bin_data[63:60]``.
      - ``+test=overflow`` with a 60 ppm offset, against the model.
    * - R6
      - The crossing bound was written as ``set_max_delay 0.941`` in constraints
-       whose time unit is 1 ps, which bounds every bridge path at under 1 ps.
+       whose time unit is 1 ps, which bounds the bridge paths at under 1 ps.
      - medium
-     - The bound is 941 ps, and every literal in the constraints is in ps and fF.
+     - The bound is 941 ps, and all literals in the constraints are in ps and fF.
      - ``signoff run --early`` in CI, and the sign-off ``sdc`` and ``slack``
        checks.
    * - R7
@@ -86,7 +86,7 @@ the fix holds. Testbench runs are named by their plusargs.
        was widened to 250.668 um for 47.0% (runs/placement.rst).
    * - R8
      - The centre between the macro rows was 51 to 58 um tall and had to hold
-       about 2,660 um2 of cells and every 512-bit bus, 54 to 71% full after
+       about 2,660 um2 of cells and all 512-bit buses, 54 to 71% full after
        growth and 86 to 98% at two butterflies.
      - medium
      - The outline is taller, for a centre of about 80 um, and the twiddle ROM
@@ -114,8 +114,8 @@ the fix holds. Testbench runs are named by their plusargs.
        against 40,000 at one), which costs about 16,000 cells and tightens the
        latency bound to 3,300 cycles for no gain in function.
      - medium
-     - None. Both values are within the customer's range, so the size rule
-       stands. Two butterflies come with their own floorplan and the
+     - None. Both values are within the range of the customer, and the size
+       rule stands. Two butterflies come with their own floorplan and the
        3,300-cycle bound.
      - The first synthesis at both values (runs/synthesis.rst): 54,277 cells at
        one and 70,747 at two, so ``BUTTERFLIES`` stays 1.

@@ -5,14 +5,14 @@ Jilin-IRX has three interfaces besides its clocks, resets and scan pins. Samples
 come in from the AFE controller on ``clk``, equalized bins leave to the demapper on
 ``clk``, and AHB-Lite on ``hclk`` carries configuration, status and tone-map reads
 of the channel table. This document gives everything that can be seen at these
-ports, so that a testbench can be written from it. The arithmetic behind the bin
-values is in doc/arithmetic.rst.
+ports, enough to write a testbench from it. The arithmetic behind the bin values is
+in doc/arithmetic.rst.
 
 Ports
 -----
 
-Every input is sampled and every output driven on the rising edge of its clock.
-The module header lists the ports in this order.
+Inputs are sampled and outputs driven on the rising edge of their clock. The module
+header lists the ports in this order.
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +137,12 @@ The module header lists the ports in this order.
      - in
      - 1
      -
-     - Scan shift enable, also the test enable of every clock gate, 0 in function
+     - Scan shift enable, also the test enable of the clock gates, 0 in function
    * - ``scan_mode``
      - in
      - 1
      -
-     - Scan mode, holds every SRAM disabled, 0 in function
+     - Scan mode, holds the SRAMs disabled, 0 in function
    * - ``scan_in``
      - in
      - 8
@@ -178,35 +178,35 @@ Sample stream
 -------------
 
 The AFE controller sends one complex sample per cycle at most, qualified by
-``afe_valid``. There is no ready. The design accepts a sample in every cycle, so
+``afe_valid``. There is no ready. The design accepts a sample in any cycle, and
 tests can run faster than 100 MS/s, which is one sample every 10.625 cycles of
 ``clk``.
 
-A symbol is the sample with ``afe_first`` high and the samples that follow it,
-4,096 of them in all for a data symbol and 512 for a preamble. ``afe_short`` is
-read only with ``afe_first`` and chooses the size. ``afe_data0`` goes to the real
-rail and ``afe_data1`` to the imaginary rail of the FFT, so port 0 leaves in bits
-[23:0] of ``bin_data`` and port 1 in bits [47:24].
+A symbol is the sample with ``afe_first`` high and the samples that follow it, 4,096
+of them in all for a data symbol and 512 for a preamble. ``afe_short`` is read only
+with ``afe_first`` and chooses the size. ``afe_data0`` goes to the real rail and
+``afe_data1`` to the imaginary rail of the FFT. Port 0 leaves in bits [23:0] of
+``bin_data`` and port 1 in bits [47:24].
 
-As an example, a preamble is 512 cycles in which ``afe_valid`` is high, the first
-of them with ``afe_first`` and ``afe_short`` high as well. Cycles with ``afe_valid`` low may fall
-anywhere in between.
+As an example, a preamble is 512 cycles in which ``afe_valid`` is high, the first of
+them with ``afe_first`` and ``afe_short`` high as well. Cycles with ``afe_valid``
+low may fall anywhere in between.
 
 The design ignores the following.
 
-* Every input of the sample port in a cycle with ``afe_valid`` low.
+* All inputs of the sample port in a cycle with ``afe_valid`` low.
 * ``afe_short`` in a cycle without ``afe_first``.
 * Samples that belong to no symbol being filled: those after the last sample of a
   symbol and before the next ``afe_first``, those of a dropped symbol, those that
-  arrive after a compute reset before the first ``afe_first``, and those of a
-  symbol that was not started.
+  arrive after a compute reset before the first ``afe_first``, and those of a symbol
+  that was not started.
 * An ``afe_first`` while CONTROL.rx_enable is 0. The symbol is not started and
   counts nowhere, neither in the symbol numbers nor in DROP_COUNT.
 
-A symbol that is still short of its last sample when the next ``afe_first``
-arrives is abandoned. It leaves nothing, is not counted as dropped, and its buffer
-goes to the new symbol. Its number is spent all the same. If that ``afe_first``
-comes while rx_enable is 0, the buffer is freed.
+A symbol that is still short of its last sample when the next ``afe_first`` arrives
+is abandoned. It leaves nothing, is not counted as dropped, and its buffer goes to
+the new symbol. Its number is spent all the same. If that ``afe_first`` comes while
+rx_enable is 0, the buffer is freed.
 
 Bin stream
 ----------
@@ -239,14 +239,14 @@ because the channel table is not valid. The table is invalid from a compute rese
 until the first preamble after it has been estimated.
 
 A word is transferred on a rising edge of ``clk`` with ``bin_valid`` and
-``bin_ready`` both high. Once ``bin_valid`` is high, ``bin_valid`` and
-``bin_data`` hold until that transfer. The only exception is a compute reset.
-Since ``rst_n`` is registered once, ``bin_valid`` is low from the second rising
-edge of ``clk`` at which ``rst_n`` is low, whatever the word. ``bin_ready`` may
-rise and fall in any cycle, with or without ``bin_valid``. With ``bin_ready``
-held high, the 2,048 bins of a symbol leave in 2,048 consecutive cycles.
+``bin_ready`` both high. Once ``bin_valid`` is high, ``bin_valid`` and ``bin_data``
+hold until that transfer. The only exception is a compute reset. Since ``rst_n`` is
+registered once, ``bin_valid`` is low from the second rising edge of ``clk`` at
+which ``rst_n`` is low, whatever the word. ``bin_ready`` may rise and fall in any
+cycle, with or without ``bin_valid``. With ``bin_ready`` held high, the 2,048 bins
+of a symbol leave in 2,048 consecutive cycles.
 
-The symbol number counts every 4,096-point ``afe_first`` since the last 512-point
+The symbol number counts each 4,096-point ``afe_first`` since the last 512-point
 ``afe_first``, whether the symbol was kept or dropped, starting from 0. A symbol
 after two drops therefore carries a number two higher than the one before it.
 
@@ -282,20 +282,18 @@ stored. Lc = 0x8000 marks a carrier without a usable channel.
 Transfers
 ~~~~~~~~~
 
-A transfer starts in a cycle with ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait
-OKAY response. Only word transfers are served, ``ahb_hsize`` = 2 at an address
-with bits [1:0] = 0.
+A transfer starts in a cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY response. Only
+word transfers are served, ``ahb_hsize`` = 2 at an address with bits [1:0] = 0.
 
-A served transfer crosses to ``clk`` through the register bridge, and its data
-phase holds ``ahb_hreadyout`` low until the compute domain has answered. A
-register write takes about six wait cycles of ``hclk``. A table read takes a few
-``clk`` cycles more, since it waits for a cycle in which the estimator and the
-equalizer leave the table free, and a transfer that follows at once also waits
-for the previous handshake to return to idle. A write has taken effect in the
-compute domain when its OKAY response is given. A read returns the value at one
-``clk`` edge during the transfer. ``ahb_hrdata`` is defined only in the last
-cycle of an OKAY read.
+A served transfer crosses to ``clk`` through the register bridge, and its data phase
+holds ``ahb_hreadyout`` low until the compute domain has answered. A register write
+takes about six wait cycles of ``hclk``. A table read takes a few ``clk`` cycles
+more, since it waits for a cycle in which the estimator and the equalizer leave the
+table free, and a transfer that follows at once also waits for the previous
+handshake to return to idle. A write has taken effect in the compute domain when its
+OKAY response is given. A read returns the value at one ``clk`` edge during the
+transfer. ``ahb_hrdata`` is defined only in the last cycle of an OKAY read.
 
 The slave gives an ERROR response, two cycles with ``ahb_hresp`` high of which the
 first has ``ahb_hreadyout`` low, for each of these transfers. None of them has any
@@ -307,17 +305,17 @@ effect.
 * Any transfer while the fabric domain sees the compute domain in reset, and for
   three ``hclk`` cycles after it sees that reset end (see Resets below).
 
-A write to a read-only register is ignored with OKAY, and so are the write data
-bits of reserved fields. Reserved bits read as 0.
+A write to a read-only register is ignored with OKAY, and so are the write data bits
+of reserved fields. Reserved bits read as 0.
 
-A table read returns whatever the table holds, even while it is not valid. After
-a compute reset that is the last estimate, and after power-up it is undefined
-until the first preamble has been estimated.
+A table read returns whatever the table holds, even while it is not valid. After a
+compute reset that is the last estimate, and after power-up it is undefined until
+the first preamble has been estimated.
 
 Registers
 ---------
 
-The register file is in the compute domain. Every offset is a byte address.
+The register file is in the compute domain. Offsets are byte addresses.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +357,7 @@ The register file is in the compute domain. Every offset is a byte address.
      - LMS_CONFIG
      - RW
      - 0x00620201
-     - [0] constellation (0 BPSK, 1 QPSK). [15:8] LMS_SYMBOLS, 255 for every data
+     - [0] constellation (0 BPSK, 1 QPSK). [15:8] LMS_SYMBOLS, 255 for all data
        symbol of the frame. [19:16] MU_START. [23:20] MU_MAX.
    * - 0x018
      - SCO_GAIN
@@ -393,44 +391,42 @@ The register file is in the compute domain. Every offset is a byte address.
      - 0x00000000
      - [15:0] preambles estimated, wrapping
 
-At reset LMS_CONFIG selects QPSK, LMS on data symbols 0 and 1 after each
-preamble, MU_START = 2 and MU_MAX = 6.
+At reset LMS_CONFIG selects QPSK, LMS on data symbols 0 and 1 after each preamble,
+MU_START = 2 and MU_MAX = 6.
 
 The status registers count only what the back end has completed. SYMBOL_COUNT and
 EXPONENT[4:0] change when the last bin of a data symbol has left, and a skipped
-symbol changes neither. PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble
-has been estimated. SCO_SLOPE is sigma after the last completed symbol. The busy
-bits are 0 once every symbol received has left or been skipped and the back end
-is idle.
+symbol changes neither. PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has
+been estimated. SCO_SLOPE is sigma after the last completed symbol. The busy bits
+are 0 once each symbol received has left or been skipped and the back end is idle.
 
 Resets
 ------
 
-Each domain can be reset alone, and neither reset needs the other. Both resets
-are synchronous, so each needs its clock running.
+Each domain can be reset alone, and neither reset needs the other. Both resets are
+synchronous and need their clock running.
 
 Compute reset
 ~~~~~~~~~~~~~
 
-``rst_n`` is registered once, so a compute reset acts from the second rising edge
+``rst_n`` is registered once, and a compute reset acts from the second rising edge
 of ``clk`` at which ``rst_n`` is low. It clears all receiver state and returns the
-register file to the reset values above, so software must write its configuration
-again afterwards. Both buffers become empty, every symbol in flight is lost and
-``bin_valid`` goes low. The channel table keeps its contents but becomes invalid,
-so every data symbol is skipped until a preamble has been estimated, and
-``bin_valid`` stays low until then. After release the packer ignores samples
-until the first ``afe_first``, which is taken even in the first cycle after
-``rst_n`` rises.
+register file to the reset values above. Software must write its configuration again
+afterwards. Both buffers become empty, all symbols in flight are lost and
+``bin_valid`` goes low. The channel table keeps its contents but becomes invalid, so
+each data symbol is skipped until a preamble has been estimated, and ``bin_valid``
+stays low until then. After release the packer ignores samples until the first
+``afe_first``, which is taken even in the first cycle after ``rst_n`` rises.
 
-The fabric side learns of the reset through a flag that the compute side raises
-in reset and keeps up until the fabric side has seen it, so that even a
-one-cycle reset is seen. From the ``hclk`` cycle in which the slave sees the flag
-until three ``hclk`` cycles after it sees the flag drop, every transfer gets an
-ERROR response. The flag drops in the cycle after the reset ends, or later if the
-fabric side has not yet seen it. A transfer that has not completed when the slave
-sees the flag also ends with ERROR. The compute side takes no request while its
-flag is up, so a write in flight is either undone by the reset or never made. The
-first transfer after that window is served as usual.
+The fabric side learns of the reset through a flag that the compute side raises in
+reset and keeps up until the fabric side has seen it, so that even a one-cycle reset
+is seen. From the ``hclk`` cycle in which the slave sees the flag until three
+``hclk`` cycles after it sees the flag drop, each transfer gets an ERROR response.
+The flag drops in the cycle after the reset ends, or later if the fabric side has
+not yet seen it. A transfer that has not completed when the slave sees the flag also
+ends with ERROR. The compute side takes no request while its flag is up, and a write
+in flight is either undone by the reset or never made. The first transfer after that
+window is served as usual.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -440,16 +436,16 @@ A fabric reset returns the AHB-Lite slave and its half of the bridge to idle, wi
 ``ahb_hresetn`` is low. The receiver carries on, the registers keep their values,
 and samples and bins are not affected.
 
-A transfer whose data phase is cut by the reset gets no response. If its request
-had already reached the compute side, which takes about three ``clk`` cycles after
-the slave has sent it, the access completes there and a write takes effect.
-Otherwise the transfer is lost. Software that resets the fabric alone should
-therefore read back, or write again, a register it was writing at the time. The
-compute side sees the fabric reset through a synchronizer, drops its acknowledge
-and takes no new request while the reset lasts, and the fabric side sends no new
-request until an old acknowledge has cleared, so no stale acknowledgment can
-complete a later transfer. A transfer in the first ``hclk`` cycle after
-``ahb_hresetn`` rises is captured and served.
+A transfer whose data phase is cut by the reset gets no response. If its request had
+already reached the compute side, which takes about three ``clk`` cycles after the
+slave has sent it, the access completes there and a write takes effect. Otherwise
+the transfer is lost. Software that resets the fabric alone should therefore read
+back, or write again, a register it was writing at the time. The compute side sees
+the fabric reset through a synchronizer, drops its acknowledge and takes no new
+request while the reset lasts, and the fabric side sends no new request until an old
+acknowledge has cleared. No stale acknowledgment can complete a later transfer. A
+transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises is captured and
+served.
 
 Where requests meet
 -------------------
@@ -465,7 +461,7 @@ Where requests meet
      - The read returns the entry either as it was before the write or as
        written, never a mix of the two, and which one is free. The estimator and
        the equalizer take the table first, but they leave it free in most cycles
-       and in every cycle of a stall, so a read waits a few ``clk`` cycles at most.
+       and in all cycles of a stall. A read waits a few ``clk`` cycles at most.
    * - AHB-Lite transfer while the compute domain is in reset, or within three
        ``hclk`` cycles after the fabric sees that reset end
      - ERROR, and no effect. A transfer that has not completed when the fabric
@@ -482,9 +478,9 @@ Where requests meet
    * - ``afe_first`` while a symbol is still being filled
      - The unfinished symbol is abandoned and the new one takes its buffer.
    * - A symbol starts while neither buffer is empty and the packer fills neither
-     - The symbol is dropped whole. STATUS.overflow is set and DROP_COUNT goes up by
-       one. The symbol's number is spent, so the next kept data symbol carries the
-       right number and SCO ramp.
+     - The symbol is dropped whole. STATUS.overflow is set and DROP_COUNT goes up
+       by one. The number of the symbol is spent, and the next kept data symbol
+       carries the right number and SCO ramp.
    * - Write of LMS_CONFIG, SCO_GAIN or SCO_TRACK_GAIN while a symbol is in the
        back end
      - The symbol in the back end keeps the values it took at its start. The new
@@ -498,7 +494,7 @@ Where requests meet
      - The back end stops with the symbol at the bin port, whose buffer stays busy
        until the separator has read it. One more symbol is kept in the other
        buffer, or two if the separator had already released the first buffer.
-       Every symbol that starts after that is dropped, counted in DROP_COUNT
+       Each symbol that starts after that is dropped, counted in DROP_COUNT
        (saturating at 0xFFFF) and flagged in STATUS.overflow, and STATUS bits 2
        and 3 stay 1. When ``bin_ready`` rises, the held symbol and then the kept
        ones leave, and the dropped ones never appear. SYMBOL_COUNT counts only

@@ -3,20 +3,20 @@ Jilin-IRX specification
 
 Jilin-IRX is the receive baseband of our IEEE 1901 power-line modem, and there is
 one per chip. It takes the two real receive ports of the AFE controller, 12-bit
-samples at 100 MS/s with the guard interval already removed, and transforms every
+samples at 100 MS/s with the guard interval already removed, and transforms each
 OFDM symbol with one memory-based FFT. The 512-point preamble symbols give a channel
 estimate for each port, and the 4,096-point data symbols leave equalized, bin by
 bin, towards the demapper. The block is one flat hard macro on ASAP7 with ten SRAM
 macros and about 50,000 placed cells, and it runs at 1.0625 GHz (941 ps).
 
-The bit-exact arithmetic of every step is in doc/arithmetic.rst, and the ports and
-registers, with every case where two requests meet, are in doc/interface.rst. This
+The bit-exact arithmetic of each step is in doc/arithmetic.rst, and the ports and
+registers, with the cases where two requests meet, are in doc/interface.rst. This
 document explains how the design is built and why it is built that way.
 
 Targets
 -------
 
-Every target holds at SS, 0.63 V, 100 C with 5% on-chip variation, and hold is also
+The targets hold at SS, 0.63 V, 100 C with 5% on-chip variation, and hold is also
 met at FF.
 
 .. list-table::
@@ -59,7 +59,7 @@ How a symbol goes through
 
 A symbol starts with ``afe_first``, and ``afe_short`` tells a 512-point preamble
 from a 4,096-point data symbol. The sample packer puts receive port 0 on the real
-rail and port 1 on the imaginary rail of one complex sample, so one FFT serves both
+rail and port 1 on the imaginary rail of one complex sample, and one FFT serves both
 ports. It collects four samples into a 128-bit bank row and writes the row into
 whichever of the two sample buffers is filling.
 
@@ -73,10 +73,11 @@ together and splits them back into the spectra of the two real ports. A vectorin
 CORDIC per port turns each bin into a log2 magnitude and a phase. From here on,
 everything is adds and subtracts in the sign/log format. A preamble goes to the
 channel estimator, which interpolates its 256 carriers by eight into the 2,048
-entries of each port's channel table. A data symbol goes to the equalizer, which
-subtracts the channel entry and the sampling-clock phase ramp from each bin and
-turns the result back into 12-bit I/Q with exp2 and a rotation CORDIC. Bins leave
-on ``bin_data`` as one 64-bit word per cycle, with both ports of one bin in it.
+entries of the channel table of each port. A data symbol goes to the equalizer,
+which subtracts the channel entry and the sampling-clock phase ramp from each bin
+and turns the result back into 12-bit I/Q with exp2 and a rotation CORDIC. Bins
+leave on ``bin_data`` as one 64-bit word per cycle, with both ports of one bin in
+it.
 
 As an example, take a data symbol at 100 MS/s. Its 4,096 samples arrive over about
 43,500 ``clk`` cycles. About 6,300 cycles after the last one, bin 0 of both ports
@@ -102,7 +103,7 @@ included, and 70,747 at two.
        overflow
      - 1,000
    * - Bank channels (4)
-     - Per bank, the read select and each macro's own address and write-data
+     - Per bank, the read select, an address and write-data select per macro
        select, and the SRAM wrappers
      - 3,500
    * - FFT sequencer
@@ -142,27 +143,27 @@ included, and 70,747 at two.
      - Configuration, status, table reads
      - 2,000
 
-The plan's total is about 50,500 cells at one butterfly and about 66,000 at two.
-The package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both.
-The rule is to keep whichever value brings the placed cell count nearest 50,000,
-since both are within the customer's range. One butterfly placed at 58,920 cells,
-and two start above 70,000 before any buffer, so ``BUTTERFLIES`` is 1. Two
-butterflies would come with their own floorplan (a taller centre) and the
+The plan's total is about 50,500 cells at one butterfly and about 66,000 at two. The
+package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both. The
+rule is to keep whichever value brings the placed cell count nearest 50,000, since
+both are within the range the customer allows. One butterfly placed at 58,920 cells,
+and two start above 70,000 before any buffer. ``BUTTERFLIES`` is therefore 1. Two
+butterflies would come with a floorplan of their own (a taller centre) and the
 3,300-cycle latency bound.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_256x128``,
 ``sram_256x256``, ``clock_gate`` and ``sync_2ff``), so that the rest of the RTL
-names no kit cell.
+names no cell of the kit.
 
 Sample buffers
 --------------
 
 Each of the two buffers (A and B) is four ``fakeram_256x128`` banks. A bank word
-holds four complex samples (lanes) of 16-bit I and Q, so a buffer holds 4,096
-samples and a 512-point symbol uses rows 0 to 63 only. Bank j of both buffers
-lives in one bank channel, macros A_j and B_j side by side. Every macro has its
-own address and write-data select, because the packer must be able to fill B_j in
-the same cycle as the FFT writes A_j.
+holds four complex samples (lanes) of 16-bit I and Q. A buffer holds 4,096 samples
+and a 512-point symbol uses rows 0 to 63 only. Bank j of both buffers lives in one
+bank channel, macros A_j and B_j side by side. Each macro has an address and
+write-data select of its own, because the packer must be able to fill B_j in the
+same cycle as the FFT writes A_j.
 
 A buffer goes through five states in a fixed order.
 
@@ -186,49 +187,48 @@ A buffer goes through five states in a fixed order.
 
 A new symbol takes the buffer that the packer is still filling (the unfinished
 symbol is abandoned) or else an empty one, buffer A first. If there is neither, the
-symbol is dropped whole, the sticky overflow bit is set and DROP_COUNT goes up.
-The engine takes the oldest full buffer, but only while it is idle and no
-transformed symbol is waiting for the separator or being read by it, because the
-two share the compute port of the bank channels. In steady operation at 100 MS/s one buffer fills while the other is
-transformed and separated, and a symbol drops only when the back end is held up
-for longer than a symbol, for example by ``bin_ready`` held low.
+symbol is dropped whole, the sticky overflow bit is set and DROP_COUNT goes up. The
+engine takes the oldest full buffer, but only while it is idle and no transformed
+symbol is waiting for the separator or being read by it, because the two share the
+compute port of the bank channels. In steady operation at 100 MS/s one buffer fills
+while the other is transformed and separated, and a symbol drops only when the back
+end is held up for longer than a symbol, for example by ``bin_ready`` held low.
 
-Every symbol carries a descriptor with its size, its number and the headroom mask
-of its samples. The number counts every ``afe_first`` whether the symbol is kept
-or dropped, so that the SCO ramp, the LMS step and ``bin_data[63:60]`` stay right
+Each symbol carries a descriptor with its size, its number and the headroom mask of
+its samples. The number counts each ``afe_first`` whether the symbol is kept or
+dropped. The SCO ramp, the LMS step and ``bin_data[63:60]`` therefore stay right
 after a drop. doc/arithmetic.rst defines the numbering.
 
 FFT
 ---
 
-The FFT is in place and decimates in frequency. At 4,096 points it runs six
-radix-4 passes, on base-4 digits d5 down to d0 of the sample index. At 512 points
-it runs one radix-2 pass on the top bit and then four radix-4 passes.
+The FFT is in place and decimates in frequency. At 4,096 points it runs six radix-4
+passes, on base-4 digits d5 down to d0 of the sample index. At 512 points it runs
+one radix-2 pass on the top bit and then four radix-4 passes.
 
 Memory mapping
 ~~~~~~~~~~~~~~
 
-Sample n is stored in lane d0 of row ``(n >> 2) & 255`` of bank ``(d5 + d4 + d3 +
-d2 + d1) mod 4``, where d5 to d0 are its base-4 digits. The 512-point mapping is
-the same over four base-4 digits and one base-2 digit, in rows 0 to 63. Since the
-bank moves by one whenever a digit above d0 moves by one, the four inputs of a
-butterfly on any of those digits always lie in four different banks, and a
-butterfly on d0 takes the four lanes of one word. Every output is written back to
-the location of the input it replaces, so the mapping is the same in every pass
-and no sample ever moves. The bit-exact mapping, pass order and twiddle exponents
-are in doc/arithmetic.rst.
+Sample n is stored in lane d0 of row ``(n >> 2) & 255`` of bank ``(d5 + d4 + d3 + d2
++ d1) mod 4``, where d5 to d0 are its base-4 digits. The 512-point mapping is the
+same over four base-4 digits and one base-2 digit, in rows 0 to 63. Since the bank
+moves by one whenever a digit above d0 moves by one, the four inputs of a butterfly
+on any of those digits always lie in four different banks, and a butterfly on d0
+takes the four lanes of one word. Each output is written back to the location of the
+input it replaces. The mapping is thus the same in all passes, and no sample moves.
+The bit-exact mapping, pass order and twiddle exponents are in doc/arithmetic.rst.
 
 Group schedule
 ~~~~~~~~~~~~~~
 
-A group is the 16 samples of four butterflies. In passes 0 to 4 at 4,096 points
-its four rows differ in the pass's digit, lie in four banks and are read with one
-512-bit access (each bank has its own row address). Butterfly l takes lane l of
-each row, rotated by the group's bank offset. In the last pass each bank word is
-one butterfly. The group is computed over four cycles, collected, and written back
-with one 512-bit access to the same rows. A new group is read every four cycles,
-so a 4,096-point pass takes 1,024 cycles and a 512-point pass 128. The table
-follows the first butterfly of a group.
+A group is the 16 samples of four butterflies. In passes 0 to 4 at 4,096 points its
+four rows differ in the digit of the pass, lie in four banks and are read with one
+512-bit access (each bank has its own row address). Butterfly l takes lane l of each
+row, rotated by the bank offset of the group. In the last pass each bank word is one
+butterfly. The group is computed over four cycles, collected, and written back with
+one 512-bit access to the same rows. A new group is read every four cycles, so a
+4,096-point pass takes 1,024 cycles and a 512-point pass 128. The table follows the
+first butterfly of a group.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ follows the first butterfly of a group.
    * - 1
      - The four bank words land in the 512-bit read staging register at the centre
    * - 2
-     - Lane select (the group's last butterfly is selected at 5)
+     - Lane select (the last butterfly of the group is selected at 5)
    * - 3, 4
      - Radix-4 butterfly, two adder stages
    * - 5 to 7
@@ -254,100 +254,102 @@ follows the first butterfly of a group.
      - Write of the whole group into the four banks
 
 Read to write-back is therefore 13 cycles, against the limit of 14. Reads fall on
-cycles 0 mod 4 and writes on 1 mod 4, so they never meet in a bank. The FFT unit
-bench measures the figure at the SRAM wrappers (``fft_read_to_writeback_cycles``),
-because no top-level port shows it.
+cycles 0 mod 4 and writes on 1 mod 4, and the two do not meet in a bank. The FFT
+unit bench measures the figure at the SRAM wrappers
+(``fft_read_to_writeback_cycles``), because no top-level port shows it.
 
 Between passes the pipeline drains, about 14 cycles, because the shift of a pass
 depends on the headroom mask of everything the previous pass wrote. The packer
-builds the mask of the stored samples while it fills, so pass 0 starts at once.
-A 4,096-point transform must finish within 6 x (1,024 + 16) cycles.
+builds the mask of the stored samples while it fills, and pass 0 starts at once. A
+4,096-point transform must finish within 6 x (1,024 + 16) cycles.
 
 With ``BUTTERFLIES`` = 2 a group is read every two cycles, reads fall on even and
-writes on odd cycles of each bank, a pass takes 512 cycles and read to write-back
-is 11 cycles.
+writes on odd cycles of each bank, a pass takes 512 cycles and read to write-back is
+11 cycles.
 
 Back end
 --------
 
 The back end takes one symbol at a time, in arrival order, and drains before it
-starts the next one. A data symbol that arrives while the channel table is not
-valid (after a compute reset and before the first preamble has been estimated) is
-skipped whole. It gives no bins and its buffer is released at once.
+starts the next one. A data symbol that arrives while the channel table is not valid
+(after a compute reset and before the first preamble has been estimated) is skipped
+whole. It gives no bins and its buffer is released at once.
 
 Separator
 ~~~~~~~~~
 
 The separator forms bin m of each port from X[m] and X[(N - m) mod N]. At 4,096
-points the bins 4a to 4a+3 sit in one row of all four banks, so it reads that
-group in one cycle and the mirror group in the next, and gives one bin per cycle.
-At 512 points it reads one sample per cycle and gives one bin every four cycles,
-which leaves the estimator a read and a write slot of the table for each bin and
-AHB-Lite the rest.
+points the bins 4a to 4a+3 sit in one row of all four banks. It reads that group in
+one cycle and the mirror group in the next, and gives one bin per cycle. At 512
+points it reads one sample per cycle and gives one bin every four cycles, which
+leaves the estimator a read and a write slot of the table for each bin and AHB-Lite
+the rest.
 
 CORDICs
 ~~~~~~~
 
-Each port has its own vectoring CORDIC, 14 iterations with two guard bits,
-followed by a log2 stage that takes the CORDIC gain off. It gives L (log2
-magnitude, 10 fraction bits), theta (a full turn is 65536) and a zero flag. Both
-preambles and data symbols use it, so it sits between the separator and the
-estimator and equalizer, which share its output.
+Each port has a vectoring CORDIC, 14 iterations with two guard bits, followed by a
+log2 stage that takes the CORDIC gain off. It gives L (log2 magnitude, 10 fraction
+bits), theta (a full turn is 65536) and a zero flag. Both preambles and data symbols
+use it, and it sits between the separator and the estimator and equalizer, which
+share its output.
 
 Channel estimator
 ~~~~~~~~~~~~~~~~~
 
-The estimator removes each preamble carrier's reference phase, unwraps the phase
-along the carriers and interpolates log magnitude and phase linearly by eight.
+The estimator removes the reference phase of each preamble carrier, unwraps the
+phase along the carriers and interpolates log magnitude and phase linearly by eight.
 Table word k (entries 8k to 8k+7) is written once carrier k+1 has arrived, and the
 last word is extrapolated from carriers 254 and 255. Before it writes a word, the
-estimator reads the old one, whose entry 0 gives the previous preamble's phase of
-carrier k for the SCO tracker. The table becomes valid once word 255 is written.
+estimator reads the old one, whose entry 0 gives the phase of carrier k in the
+previous preamble for the SCO tracker. The table becomes valid once word 255 is
+written.
 
-Each channel table is one ``fakeram7_256x256`` per port, eight 32-bit entries a
-word (16-bit Lc and 16-bit phase). An Lc of -32768 is the zero flag, and such a bin
+Each channel table is one ``fakeram7_256x256`` per port, eight 32-bit entries a word
+(16-bit Lc and 16-bit phase). An Lc of -32768 is the zero flag, and such a bin
 always leaves as zero.
 
 SCO tracker
 ~~~~~~~~~~~
 
-A sampling-clock offset turns each data symbol's carriers by a phase that grows
+A sampling-clock offset turns the carriers of each data symbol by a phase that grows
 with the carrier index and with the symbol number. The tracker keeps one slope
 sigma. A run of back-to-back preambles measures it from the phase change between
 consecutive preambles, weighted by carrier index and scaled by SCO_GAIN (7019 at
-reset, for 512-sample preambles sent back to back). The equalizer subtracts the
-ramp ``(n + 1) * sigma * m`` from bin m of data symbol n, and after each LMS
-symbol the phase errors refine sigma through SCO_TRACK_GAIN.
+reset, for 512-sample preambles sent back to back). The equalizer subtracts the ramp
+``(n + 1) * sigma * m`` from bin m of data symbol n, and after each LMS symbol the
+phase errors refine sigma through SCO_TRACK_GAIN.
 
 Equalizer and LMS
 ~~~~~~~~~~~~~~~~~
 
-Equalizing a bin is two subtractions in the log domain, the channel's log
-magnitude from the bin's and the channel phase plus the SCO ramp from the bin's
-phase. The block exponents of the symbol and of the preamble enter as integer adds
-to the log magnitude. exp2 and a rotation CORDIC then give 12-bit I and Q. Each
-table word serves eight consecutive bins and is read once per symbol.
+Equalizing a bin is two subtractions in the log domain. The log magnitude of the
+channel is subtracted from that of the bin, and the channel phase plus the SCO ramp
+from the phase of the bin. The block exponents of the symbol and of the preamble
+enter as integer adds to the log magnitude. exp2 and a rotation CORDIC then give
+12-bit I and Q. Each table word serves eight consecutive bins and is read once per
+symbol.
 
-The LMS update is decision-directed, so it needs to know the constellation of
-every carrier it slices. The block does not know the tone map, so it updates only
-on symbols whose carriers all use one constellation (BPSK or QPSK). LMS_CONFIG
+The LMS update is decision-directed and needs to know the constellation of each
+carrier it slices. The block does not know the tone map, and it therefore updates
+only on symbols whose carriers all use one constellation (BPSK or QPSK). LMS_CONFIG
 gives that constellation and the number of data symbols after each preamble that
-update the table (the frame-control symbols, or 255 for a whole robust-mode
-frame). Tone-mapped payload symbols are equalized with the table held and do not
-change sigma. On an LMS symbol each entry moves by its log-magnitude and phase
-errors, rounded by a step that shrinks from MU_START by one bit per symbol down to
-MU_MAX, and each updated word is written back once its eight entries are done.
+update the table (the frame-control symbols, or 255 for a whole robust-mode frame).
+Tone-mapped payload symbols are equalized with the table held and do not change
+sigma. On an LMS symbol each entry moves by its log-magnitude and phase errors,
+rounded by a step that shrinks from MU_START by one bit per symbol down to MU_MAX,
+and each updated word is written back once its eight entries are done.
 
 Bin output and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Bins leave in natural order 0 to 2,047, one word per cycle while ``bin_ready`` is
 high. The bin output keeps the output register and a two-word skid buffer, and it
-makes ``be_advance`` from its own registered occupancy. Every back-end pipeline
-register moves only while ``be_advance`` is high, and no table access or SRAM read
-starts while it is low. Since ``bin_ready`` arrives late in the cycle, it steers
-only the word registers, and ``be_advance`` follows it one cycle later with room
-to spare in the skid buffer.
+makes ``be_advance`` from its registered occupancy. Each back-end pipeline register
+moves only while ``be_advance`` is high, and no table access or SRAM read starts
+while it is low. Since ``bin_ready`` arrives late in the cycle, it steers only the
+word registers, and ``be_advance`` follows it one cycle later with room to spare in
+the skid buffer.
 
 While ``bin_ready`` is low the separator stops, its buffer stays in the separating
 state, and the engine cannot start the next full buffer. A third symbol that starts
@@ -357,17 +359,17 @@ Register bridge
 ---------------
 
 AHB-Lite runs on ``hclk`` and the register file and channel table on ``clk``. The
-AHB-Lite slave holds each transfer with HREADYOUT low while a four-phase request
-and acknowledge handshake, with a two-flop synchronizer each way, carries it to
-the compute side. Address, write data, the write flag and read data are held
-stable while they cross, so only the request and acknowledge go through
-synchronizers. The compute side raises a reset flag in reset and keeps it up until
-the fabric side has acknowledged it, so that the slave sees even a one-cycle
-compute reset. The compute side sees the fabric reset through a synchronizer of
-its own. The register file answers a register access in the next cycle and passes
-a table read to the channel table, which serves it in the first cycle that neither
-the estimator nor the equalizer uses the macros. Configuration registers are taken
-by the back end at the start of each symbol.
+AHB-Lite slave holds each transfer with HREADYOUT low while a four-phase request and
+acknowledge handshake, with a two-flop synchronizer each way, carries it to the
+compute side. Address, write data, the write flag and read data are held stable
+while they cross. Only the request and acknowledge go through synchronizers. The
+compute side raises a reset flag in reset and keeps it up until the fabric side has
+acknowledged it, which lets the slave see even a one-cycle compute reset. The
+compute side sees the fabric reset through another synchronizer. The register file
+answers a register access in the next cycle and passes a table read to the channel
+table, which serves it in the first cycle that neither the estimator nor the
+equalizer uses the macros. Configuration registers are taken by the back end at the
+start of each symbol.
 
 A transfer to the compute side therefore takes a handful of ``hclk`` cycles. The
 map, the transfer rules and the ERROR cases are in doc/interface.rst.
@@ -386,67 +388,66 @@ Clocks, resets and modes
    * - ``clk``
      - 941 ps
      - 10 ns
-     - Datapath, buffers, channel table, register file, the bridge's compute half
+     - Datapath, buffers, channel table, register file, compute half of the bridge
    * - ``hclk``
      - 3.0 ns
      - 10 ns
-     - AHB-Lite slave and the bridge's fabric half
+     - AHB-Lite slave, fabric half of the bridge
 
-The clocks are asynchronous. The only crossings are the bridge handshake and each
-domain's view of the other's reset. Both modes bound them with ``set_max_delay
--ignore_clock_latency 941`` (the constraints are in ps and fF) and
+The clocks are asynchronous. The only crossings are the bridge handshake and the
+reset of each domain as the other sees it. Both modes bound them with
+``set_max_delay -ignore_clock_latency 941`` (the constraints are in ps and fF) and
 ``set_false_path -hold``. No path inside a domain has an exception, the shuffle
 paths at the centre included.
 
 ``rst_n`` resets the compute domain and ``ahb_hresetn`` the fabric domain, both
-active low. The chip's reset controller releases each in step with its own clock,
-and both clocks run during reset, so both are timed inputs and both are used as
-synchronous resets. This also keeps every register scannable, since ASAP7 has no
-scan flop with an asynchronous reset. ``rst_n`` is registered once beside its pin,
-and the sample inputs are registered once at theirs, so a sample in the first cycle
-after release meets a packer that is already out of reset. ``ahb_hresetn`` is used
-directly, under the AHB-Lite input budget, so the slave captures an address phase
-in the first cycle after release. Each domain sees the other's reset through a
-two-flop synchronizer. doc/interface.rst says what a reset of each domain alone
-does at the ports.
+active low. The reset controller of the chip releases each in step with its clock,
+and both clocks run during reset. Both are therefore timed inputs and used as
+synchronous resets. This also keeps all registers scannable, since ASAP7 has no scan
+flop with an asynchronous reset. ``rst_n`` is registered once beside its pin, and
+the sample inputs are registered once at theirs. A sample in the first cycle after
+release then meets a packer that is already out of reset. ``ahb_hresetn`` is used
+directly, under the AHB-Lite input budget, and the slave captures an address phase
+in the first cycle after release. Each domain sees the reset of the other through a
+two-flop synchronizer. doc/interface.rst says what a reset of each domain alone does
+at the ports.
 
-There are two constraint modes. ``func`` covers both FFT sizes, because the size
-is chosen per symbol, and holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` is
-scan shift with both at 1 and both clocks at 10 ns. Capture runs at the shift
-clock, for stuck-at faults only.
+There are two constraint modes. ``func`` covers both FFT sizes, because the size is
+chosen per symbol, and holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` is scan
+shift with both at 1 and both clocks at 10 ns. Capture runs at the shift clock, for
+stuck-at faults only.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every unit gates its own clock through ``clock_gate``, which wraps the kit's ICG.
-The enable is the unit's own "has work" condition, and the back-end units also
-stop on ``be_advance``. The FFT datapath, the CORDICs and the equalizer are
-stopped between symbols. We force every enable on while its domain is in reset,
-because a synchronous reset needs a clock edge to act, and the test enable of
-every gate is ``scan_en``.
+Each unit gates its clock through ``clock_gate``, which wraps the ICG of the kit.
+The enable says that the unit has work, and the back-end units also stop on
+``be_advance``. The FFT datapath, the CORDICs and the equalizer are stopped between
+symbols. We force each enable on while its domain is in reset, because a synchronous
+reset needs a clock edge to act. The test enable of all gates is ``scan_en``.
 
 Scan
 ~~~~
 
-Every register becomes a scan flop after the floorplan, the synchronizers'
-included. There are eight chains, seven on ``clk`` and one on ``hclk``, stitched
-by location after global placement. No chain crosses a domain or ends on the
-first stage of a synchronizer. In the RTL ``scan_in`` is unused and ``scan_out``
-is tied low, and both are connected when the chains are stitched. ``scan_mode``
-forces the chip enable of every SRAM low, so the macros are idle during shift.
+All registers become scan flops after the floorplan, those of the synchronizers
+included. There are eight chains, seven on ``clk`` and one on ``hclk``, stitched by
+location after global placement. No chain crosses a domain or ends on the first
+stage of a synchronizer. In the RTL ``scan_in`` is unused and ``scan_out`` is tied
+low, and both are connected when the chains are stitched. ``scan_mode`` forces the
+chip enable of the SRAMs low, and the macros are idle during shift.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 RVT and LVT cells are used freely and SLVT on at most 25% of the cells. Synthesis
-and repair are given RVT and LVT only, which leaves SLVT unused unless a path
-needs it later. The first placement holds 50,615 RVT and 8,295 LVT cells.
+and repair are given RVT and LVT only, which leaves SLVT unused unless a path needs
+it later. The first placement holds 50,615 RVT and 8,295 LVT cells.
 
 Latency
 -------
 
 The latency from the last sample of a 4,096-point symbol to its first bin is
-budgeted below. The testbench's workload run measures it at the ports as
+budgeted below. The workload run of the testbench measures it at the ports as
 ``FIGURE symbol_latency_cycles``.
 
 .. list-table::
@@ -481,8 +482,8 @@ budgeted below. The testbench's workload run measures it at the ports as
      - 6,400
      - 3,300
 
-Neither latency has stages to spare, so the wire across the centre must fit in
-the cycles above.
+Neither latency has stages to spare, and the wire across the centre must fit in the
+cycles above.
 
 Floorplan
 ---------
@@ -510,10 +511,10 @@ and margins below.
 Macros
 ~~~~~~
 
-Each bank j is a unit of A_j and B_j facing a channel of 12 um. The macros' pins
-are on one long edge, with ``rd_out`` on the lower 37 um, ``wd_in`` in the middle
-and the address, controls and clock at the top. We turn every unit so that its
-read pins face the centre.
+Each bank j is a unit of A_j and B_j facing a channel of 12 um. The macros' pins are
+on one long edge, with ``rd_out`` on the lower 37 um, ``wd_in`` in the middle and
+the address, controls and clock at the top. We turn each unit so that its read pins
+face the centre.
 
 .. list-table::
    :header-rows: 1
@@ -540,17 +541,17 @@ read pins face the centre.
      -
      - Face the separator, CORDICs and equalizer
 
-Units are 8 um apart, and a back-end column of 24 um separates unit 1 and 3 from
-the channel-table macros. Every bank's read pins then lie within about 90 um of
-the centre. The notch is why the ring of banks is a sandwich and not a circle.
-Macros keep R0, MY, MX or R180, because their pins are horizontal M4 stripes.
-Each channel carries a soft blockage, so that global placement leaves it to the
-pin wiring and the hold buffers, and each macro has a halo for the same reason,
-since every fakeram input needs 50 ps of hold.
+Units are 8 um apart, and a back-end column of 24 um separates unit 1 and 3 from the
+channel-table macros. The read pins of all banks then lie within about 90 um of the
+centre. The notch is why the ring of banks is a sandwich and not a circle. Macros
+keep R0, MY, MX or R180, because their pins are horizontal M4 stripes. Each channel
+carries a soft blockage, so that global placement leaves it to the pin wiring and
+the hold buffers, and each macro has a halo for the same reason, since each fakeram
+input needs 50 ps of hold.
 
 The packer sits at the notch corner, next to the sample pins and the centre. The
-twiddle ROM sits west of the centre, because its outputs have a cycle to spare.
-The AHB-Lite slave and the register file sit in the northwest, under their pins.
+twiddle ROM sits west of the centre, because its outputs have a cycle to spare. The
+AHB-Lite slave and the register file sit in the northwest, under their pins.
 
 Pins
 ~~~~
@@ -582,7 +583,7 @@ Pins
    * - ``hclk``, ``ahb_hresetn``, AHB-Lite
      - North, above the slave
      - M5
-     - Evenly from x = 24 um to the notch's width
+     - Evenly from x = 24 um to the width of the notch
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - North, west part
      - M5
@@ -613,7 +614,7 @@ Power grid
    * - M5
      - 0.12
      - 2.16
-     - Straps across every macro, onto its M4 supply stripes
+     - Straps across each macro, onto its M4 supply stripes
    * - M6
      - 0.288
      - 5.4
@@ -627,19 +628,19 @@ Power grid
      - 21.6
      - Straps and the supply pins
 
-The chip's M9 grid feeds the M8 pins, and the sign-off power sources model its
-crossings at the chip's pitch, not the whole strap.
+The M9 grid of the chip feeds the M8 pins, and the sign-off power sources model its
+crossings at the pitch of the chip, not the whole strap.
 
 The centre
 ~~~~~~~~~~
 
-The centre is the known risk. Every pass moves 512-bit rows from the active
-buffer's banks into the read staging register, through the butterfly and the
-twiddle multipliers, and back through the write collect, and the pattern changes
-every pass. All eight buffer macros take turns as the active one, and both
-latencies are fixed, so the wire cannot hide in extra stages and no shuffle path
-gets an exception. The centre therefore holds only the shuffles, the butterfly
-and the multipliers, and it is sized from their area with room for the buses.
+The centre is the known risk. Each pass moves 512-bit rows from the banks of the
+active buffer into the read staging register, through the butterfly and the twiddle
+multipliers, and back through the write collect, and the pattern changes every pass.
+All eight buffer macros take turns as the active one, and both latencies are fixed.
+The wire cannot hide in extra stages, and no shuffle path gets an exception. The
+centre therefore holds only the shuffles, the butterfly and the multipliers, and it
+is sized from their area with room for the buses.
 
 Sizes and margins
 -----------------
@@ -683,14 +684,14 @@ It is frozen at RTL freeze.
      - 24,941 um2
      - 25,328 um2
 
-The flops are counted at the area of their scan twins, because the swap comes
-after synthesis. With plain flops the plan's cells would have come to about
-7,200 um2, and the outline would have started above 47%.
+The flops are counted at the area of their scan twins, because the swap comes after
+synthesis. With plain flops the cells of the plan would have come to about 7,200
+um2, and the outline would have started above 47%.
 
 At 47% the L must hold about 25,330 / 0.47 = 53,900 um2, and the L is about 0.86ab.
-The height is set by two macro rows of 84 um, a centre of about 80 um and the
-core margins of 1.08 um, so b = 250.02 um (926 rows). The width then follows from
-the area, and the site grid rounds it up.
+The height is set by two macro rows of 84 um, a centre of about 80 um and the core
+margins of 1.08 um, which gives b = 250.02 um (926 rows). The width then follows
+from the area, and the site grid rounds it up.
 
 .. list-table::
    :header-rows: 1
@@ -722,30 +723,29 @@ Centre area
 ~~~~~~~~~~~
 
 The bank units span x = 93.5 to 192.3 um, and the macro rows leave 79.9 um between
-them, so the centre proper is 98.9 by 79.9 um (7,897 um2). The shuffles, butterfly
-and multipliers that belong in it come to about 2,660 um2 at one butterfly in the
-plan's estimate, a third of its area, which leaves the rest for the 512-bit buses
-and their buffers. At two butterflies they grow to about 4,540 um2, more than half
-of the centre, which is why that choice comes with its own floorplan.
+them. The centre proper is 98.9 by 79.9 um (7,897 um2). The shuffles, butterfly and
+multipliers that belong in it come to about 2,660 um2 at one butterfly in the
+estimate of the plan, a third of its area, which leaves the rest for the 512-bit
+buses and their buffers. At two butterflies they grow to about 4,540 um2, more than
+half of the centre, which is why that choice needs another floorplan.
 
-The first placement (runs/placement.rst) measured the band between the macro rows
-up to the channel-table macros, x = 93.5 to 216.3 um, which also holds the back-end
+The first placement (runs/placement.rst) measured the band between the macro rows up
+to the channel-table macros, x = 93.5 to 216.3 um, which also holds the back-end
 column. It holds 4,194 um2 of cells, a density of 42.7%, and no part of it asks the
 router for more than it has.
 
 SRAM timing and the macro clock lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every fakeram input needs 50 ps of hold. The clock tree therefore clocks the ten
+Each fakeram input needs 50 ps of hold. The clock tree therefore clocks the ten
 macros about 60 ps ahead of the registers. For a register that launches at 0, the
-macro captures at -60 ps and needs the data no earlier than -60 + 50 + 8 = -2 ps
-(8 ps is the hold uncertainty), so every input meets hold without delay cells. The
-alternative would be about 58 ps of delay buffers on each of the 1,636 macro
-inputs.
+macro captures at -60 ps and needs the data no earlier than -60 + 50 + 8 = -2 ps (8
+ps is the hold uncertainty), and all inputs meet hold without delay cells. The
+alternative would be about 58 ps of delay buffers on each of the 1,636 macro inputs.
 
 The lead costs setup time on the inputs and gives it to the outputs. The fakeram
-views are typical only (0.7 V, 25 C), so the constraints derate them by 10%, twice
-the 5% of the standard cells, and every figure that rests on them is an estimate.
+views are typical only (0.7 V, 25 C). The constraints derate them by 10%, twice the
+5% of the standard cells, and figures that rest on them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -759,11 +759,11 @@ the 5% of the standard cells, and every figure that rests on them is an estimate
      - 941 + 60 - 28 - 240 (access, 218 ps derated) = 733 ps, less the flop's
        setup
 
-The read pins farthest from the staging register are about 90 um away, well
-within the read budget. The 10% derate takes 11 ps more from it than 5% would.
+The read pins farthest from the staging register are about 90 um away, well within
+the read budget. The 10% derate takes 11 ps more from it than 5% would.
 
-At FF the lead shrinks with the clock buffers' delay, to about 31 ps. The macro
-then needs the data 50 + 8 - 31 = 27 ps after the register's edge, which an LVT
+At FF the lead shrinks with the clock buffers' delay, to about 31 ps. The macro then
+needs the data 50 + 8 - 31 = 27 ps after the edge of the register, which an LVT
 launch flop at FF only just gives. This margin is a few picoseconds either side of
 zero and stays open until the sign-off hold check at FF. The flow repairs hold with
 a 10 ps margin, and the channels and halos leave room for the buffers that repair
@@ -773,8 +773,8 @@ IR drop
 ~~~~~~~
 
 The limit is 3% on each rail, which is 21 mV at the 0.7 V of the typical corner
-where the drop is computed. It is the block's own share, from its M8 pins to the
-cells and macros. The chip's grid above the pins has a share of its own, because
+where the drop is computed. It is the share of the block, from its M8 pins to the
+cells and macros. The grid of the chip above the pins has a separate share, because
 the drops add.
 
 .. list-table::
@@ -798,12 +798,12 @@ the drops add.
      - 80
      -
 
-The 256x128 macros are the densest loads of the block, so the drop into them
+The 256x128 macros are the densest loads of the block, and the drop into them
 decides the macro straps. Across a bank macro the M5 straps at 2.16 um give eight
 straps on each rail, each fed by M6 every 5.4 um, and across a table macro fifteen.
 Each feed point then carries about 60 uA (50 uA in a table macro), and with the
 flow's wire resistance an M5 segment of 5.4 um adds well under 1 mV. Nearly all of
-the 21 mV is thus left to the M6 to M8 straps and the feed points, and the
-standard cells draw their share of the grid according to the workload's power,
-which only the sign-off power run gives. The drop into each macro is confirmed
-only by the sign-off ir check.
+the 21 mV is thus left to the M6 to M8 straps and the feed points, and the standard
+cells draw their share of the grid according to the power of the workload, which
+only the sign-off power run gives. The drop into each macro is confirmed only by the
+sign-off ir check.
