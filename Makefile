@@ -48,8 +48,11 @@ $(FLOW_DIR)/settings.stamp: flow/config.mk
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
 
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/jilin_irx/base
+
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/settings.stamp
 	$(PIN) $(FLOW) floorplan
+	$(call check-flow-logs,$(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log)
 
 place: floorplan
 	$(PIN) $(FLOW) place

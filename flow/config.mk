@@ -49,6 +49,7 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply.tcl
 export MACRO_PLACE_HALO = 4 4
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

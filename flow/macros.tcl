@@ -81,7 +81,27 @@ foreach port {0 1} {
   create_blockage -region [list [expr {$table_x - 4.0}] $y $table_x [expr {$y + $ram_height}]] -soft
 }
 
-foreach inst [concat [dict values [dict get $banks 0]] [dict values [dict get $banks 1]] \
-  [dict values [dict get $banks 2]] [dict values [dict get $banks 3]] [dict values $tables]] {
+# Legality
+# Every macro must lie inside the L, clear of the notch and of the other macros.
+set macros [concat [dict values [dict get $banks 0]] [dict values [dict get $banks 1]] \
+  [dict values [dict get $banks 2]] [dict values [dict get $banks 3]] [dict values $tables]]
+set die [$block getDieArea]
+set notch_right [expr {round($notch_x * $dbu)}]
+set notch_top [expr {round($::env(NOTCH_HEIGHT) * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] ||
+      ([$box xMin] < $notch_right && [$box yMin] < $notch_top)} {
+    error "Macros: [$inst getName] lies outside the L"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst &&
+        [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "Macros: [$inst getName] overlaps [$other getName]"
+    }
+  }
   $inst setPlacementStatus FIRM
 }
