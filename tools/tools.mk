@@ -37,3 +37,10 @@ echo "liberty_files:" >> $(1)/job.yaml
 for lib in $(SS_LIBS); do echo "  - '$$lib'" >> $(1)/job.yaml; done
 cd $$(realpath $(1)) && $(PIN) eqcheck --config job.yaml
 endef
+
+# Flow logs: a constraint that names nothing, an exception left empty, or any finding of
+# the constraint check stops the flow.
+FLOW_LOG_FAULTS = \[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Warning: There (is|are) [0-9]+
+define check-flow-logs
+! grep -HE '$(FLOW_LOG_FAULTS)' $(1)
+endef
