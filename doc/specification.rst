@@ -80,7 +80,7 @@ leave on ``bin_data`` as one 64-bit word per cycle, with both ports of one bin i
 it.
 
 As an example, take a data symbol at 100 MS/s. Its 4,096 samples arrive over about
-43,500 ``clk`` cycles. About 6,300 cycles after the last one, bin 0 of both ports
+43,500 ``clk`` cycles. About 6,250 cycles after the last one, bin 0 of both ports
 leaves, and bin 2,047 leaves 2,047 cycles later unless ``bin_ready`` holds it up.
 The next symbol is already filling the other buffer by then.
 
@@ -103,8 +103,8 @@ included, and 70,747 at two.
        overflow
      - 1,000
    * - Bank channels (4)
-     - Per bank, the read select, an address and write-data select per macro
-       select, and the SRAM wrappers
+     - Per bank, the read select, an address and write-data select per macro,
+       and the SRAM wrappers
      - 3,500
    * - FFT sequencer
      - Passes, groups, per-bank row addresses, pass drain
@@ -482,8 +482,12 @@ budgeted below. The workload run of the testbench measures it at the ports as
      - 6,400
      - 3,300
 
-Neither latency has stages to spare, and the wire across the centre must fit in the
-cycles above.
+At one butterfly the workload run measures 6,246 cycles, and 2,048 cycles from the
+first to the last bin of a symbol.
+
+The read to write-back limit leaves one spare cycle in the group pipeline, and each
+stage added there also lengthens the six drains. The wire across the centre must
+therefore fit in the cycles above, without extra stages.
 
 Floorplan
 ---------
@@ -544,10 +548,10 @@ face the centre.
 Units are 8 um apart, and a back-end column of 24 um separates unit 1 and 3 from the
 channel-table macros. The read pins of all banks then lie within about 90 um of the
 centre. The notch is why the ring of banks is a sandwich and not a circle. Macros
-keep R0, MY, MX or R180, because their pins are horizontal M4 stripes. Each channel
-carries a soft blockage, so that global placement leaves it to the pin wiring and
-the hold buffers, and each macro has a halo for the same reason, since each fakeram
-input needs 50 ps of hold.
+keep R0, MY, MX or R180, because their pins are horizontal M4 stripes. Rows stop 2 um
+short of each macro. Each channel carries a soft blockage, so that global placement
+leaves it to the pin wiring and to the hold buffers that repair adds there, since
+each fakeram input needs 50 ps of hold.
 
 The packer sits at the notch corner, next to the sample pins and the centre. The
 twiddle ROM sits west of the centre, because its outputs have a cycle to spare. The
@@ -639,8 +643,8 @@ active buffer into the read staging register, through the butterfly and the twid
 multipliers, and back through the write collect, and the pattern changes every pass.
 All eight buffer macros take turns as the active one, and both latencies are fixed.
 The wire cannot hide in extra stages, and no shuffle path gets an exception. The
-centre therefore holds only the shuffles, the butterfly and the multipliers, and it
-is sized from their area with room for the buses.
+centre is meant for the shuffles, the butterfly and the multipliers, and it is sized
+from their area with room for the buses.
 
 Sizes and margins
 -----------------
@@ -739,8 +743,8 @@ SRAM timing and the macro clock lead
 
 Each fakeram input needs 50 ps of hold. The clock tree therefore clocks the ten
 macros about 60 ps ahead of the registers. For a register that launches at 0, the
-macro captures at -60 ps and needs the data no earlier than -60 + 50 + 8 = -2 ps (8
-ps is the hold uncertainty), and all inputs meet hold without delay cells. The
+macro captures at -60 ps and needs the data no earlier than -60 + 50 + 8 = -2 ps
+(8 ps is the hold uncertainty), and all inputs meet hold without delay cells. The
 alternative would be about 58 ps of delay buffers on each of the 1,636 macro inputs.
 
 The lead costs setup time on the inputs and gives it to the outputs. The fakeram
@@ -766,8 +770,8 @@ At FF the lead shrinks with the clock buffers' delay, to about 31 ps. The macro 
 needs the data 50 + 8 - 31 = 27 ps after the edge of the register, which an LVT
 launch flop at FF only just gives. This margin is a few picoseconds either side of
 zero and stays open until the sign-off hold check at FF. The flow repairs hold with
-a 10 ps margin, and the channels and halos leave room for the buffers that repair
-adds there.
+a 10 ps margin, and the channels leave room for the buffers that repair adds
+there.
 
 IR drop
 ~~~~~~~
@@ -798,8 +802,8 @@ the drops add.
      - 80
      -
 
-The 256x128 macros are the densest loads of the block, and the drop into them
-decides the macro straps. Across a bank macro the M5 straps at 2.16 um give eight
+The 256x128 macros are the denser of the two macro loads, and the drop into them
+decides the pitch of the macro straps. Across a bank macro the M5 straps at 2.16 um give eight
 straps on each rail, each fed by M6 every 5.4 um, and across a table macro fifteen.
 Each feed point then carries about 60 uA (50 uA in a table macro), and with the
 flow's wire resistance an M5 segment of 5.4 um adds well under 1 mV. Nearly all of
