@@ -182,10 +182,10 @@ The AFE controller sends one complex sample per cycle at most, qualified by
 tests can run faster than 100 MS/s, which is one sample every 10.625 cycles of
 ``clk``.
 
-A symbol is the sample with ``afe_first`` high and the samples that follow it, 4,096
-of them in all for a data symbol and 512 for a preamble. ``afe_short`` is read only
-with ``afe_first`` and chooses the size. ``afe_data0`` goes to the real rail and
-``afe_data1`` to the imaginary rail of the FFT. Port 0 leaves in bits [23:0] of
+A symbol is the sample with ``afe_first`` high and the valid samples that follow it,
+4,096 of them in all for a data symbol and 512 for a preamble. ``afe_short`` is read
+only with ``afe_first`` and chooses the size. ``afe_data0`` goes to the real rail
+and ``afe_data1`` to the imaginary rail of the FFT. Port 0 leaves in bits [23:0] of
 ``bin_data`` and port 1 in bits [47:24].
 
 As an example, a preamble is 512 cycles in which ``afe_valid`` is high, the first of
@@ -309,8 +309,8 @@ A write to a read-only register is ignored with OKAY, and so are the write data 
 of reserved fields. Reserved bits read as 0.
 
 A table read returns whatever the table holds, even while it is not valid. After a
-compute reset that is the last estimate, and after power-up it is undefined until
-the first preamble has been estimated.
+compute reset it is what the table held before the reset, and after power-up it is
+undefined until the first preamble has been estimated.
 
 Registers
 ---------
@@ -392,13 +392,15 @@ The register file is in the compute domain. Offsets are byte addresses.
      - [15:0] preambles estimated, wrapping
 
 At reset LMS_CONFIG selects QPSK, LMS on data symbols 0 and 1 after each preamble,
-MU_START = 2 and MU_MAX = 6.
+MU_START = 2 and MU_MAX = 6. SCO_GAIN = 7019 suits 512-sample preambles sent back to
+back. doc/arithmetic.rst gives the arithmetic of these fields.
 
 The status registers count only what the back end has completed. SYMBOL_COUNT and
 EXPONENT[4:0] change when the last bin of a data symbol has left, and a skipped
 symbol changes neither. PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has
-been estimated. SCO_SLOPE is sigma after the last completed symbol. The busy bits
-are 0 once each symbol received has left or been skipped and the back end is idle.
+been estimated. SCO_SLOPE reads the current sigma, which changes as a preamble
+starts or ends and as an LMS symbol ends. The busy bits are 0 once each symbol
+received has left or been skipped and the back end is idle.
 
 Resets
 ------
