@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working
-concrete cases through it. Each row gives the case that failed, its severity, the
-fix now in the specification (or why there is none) and the test or run that shows
-the fix holds. Testbench runs are named by their plusargs.
+The architecture was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row gives the case that failed, its
+severity, the fix now in the specification (or why there is none) and the test or
+run that shows the fix holds. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +123,8 @@ the fix holds. Testbench runs are named by their plusargs.
 Open cases
 ----------
 
-Two cases were worked through without a failure, and they stay open until the
-runs named here show their margins.
+Two cases were worked through without a failure, and they stay open until the runs
+named here show their margins.
 
 .. list-table::
    :header-rows: 1

@@ -87,7 +87,7 @@ The next symbol is already filling the other buffer by then.
 Units
 -----
 
-The cell counts below are the plan's estimates by unit. The first synthesis
+The cell counts below are the first estimates by unit. The first synthesis
 (runs/synthesis.rst) gave 54,277 cells in all at one butterfly, the ten macros
 included, and 70,747 at two.
 
@@ -143,8 +143,8 @@ included, and 70,747 at two.
      - Configuration, status, table reads
      - 2,000
 
-The plan's total is about 50,500 cells at one butterfly and about 66,000 at two. The
-package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both. The
+The estimated total is about 50,500 cells at one butterfly and about 66,000 at two.
+The package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both. The
 rule is to keep whichever value brings the placed cell count nearest 50,000, since
 both are within the range the customer allows. One butterfly placed at 58,920 cells,
 and two start above 70,000 before any buffer. ``BUTTERFLIES`` is therefore 1. Two
@@ -548,10 +548,10 @@ face the centre.
 Units are 8 um apart, and a back-end column of 24 um separates unit 1 and 3 from the
 channel-table macros. The read pins of all banks then lie within about 90 um of the
 centre. The notch is why the ring of banks is a sandwich and not a circle. Macros
-keep R0, MY, MX or R180, because their pins are horizontal M4 stripes. Rows stop 2 um
-short of each macro. Each channel carries a soft blockage, so that global placement
-leaves it to the pin wiring and to the hold buffers that repair adds there, since
-each fakeram input needs 50 ps of hold.
+keep R0, MY, MX or R180, because their pins are horizontal M4 stripes. Rows stop
+2 um short of each macro. Each channel carries a soft blockage, so that global
+placement leaves it to the pin wiring and to the hold buffers that repair adds
+there, since each fakeram input needs 50 ps of hold.
 
 The packer sits at the notch corner, next to the sample pins and the centre. The
 twiddle ROM sits west of the centre, because its outputs have a cycle to spare. The
@@ -652,7 +652,7 @@ Sizes and margins
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The plan sized the outline from an estimate. The first synthesis at one butterfly
+The outline was first sized from an estimate. The first synthesis at one butterfly
 (runs/synthesis.rst) gave the measured column, and the outline was redone from it.
 It is frozen at RTL freeze.
 
@@ -661,7 +661,7 @@ It is frozen at RTL freeze.
    :widths: 46 27 27
 
    * - Item
-     - Plan (estimate)
+     - First estimate
      - First synthesis
    * - Flops
      - 12,500
@@ -689,8 +689,8 @@ It is frozen at RTL freeze.
      - 25,328 um2
 
 The flops are counted at the area of their scan twins, because the swap comes after
-synthesis. With plain flops the cells of the plan would have come to about 7,200
-um2, and the outline would have started above 47%.
+synthesis. With plain flops the estimated cells would have come to about 7,200 um2,
+and the outline would have started above 47%.
 
 At 47% the L must hold about 25,330 / 0.47 = 53,900 um2, and the L is about 0.86ab.
 The height is set by two macro rows of 84 um, a centre of about 80 um and the core
@@ -702,7 +702,7 @@ from the area, and the site grid rounds it up.
    :widths: 46 27 27
 
    * - Item
-     - Plan
+     - First outline
      - Now
    * - Outline a by b
      - 247.104 by 250.02 um
@@ -728,10 +728,10 @@ Centre area
 
 The bank units span x = 93.5 to 192.3 um, and the macro rows leave 79.9 um between
 them. The centre proper is 98.9 by 79.9 um (7,897 um2). The shuffles, butterfly and
-multipliers that belong in it come to about 2,660 um2 at one butterfly in the
-estimate of the plan, a third of its area, which leaves the rest for the 512-bit
-buses and their buffers. At two butterflies they grow to about 4,540 um2, more than
-half of the centre, which is why that choice needs another floorplan.
+multipliers that belong in it come to about 2,660 um2 at one butterfly in the first
+estimate, a third of its area, which leaves the rest for the 512-bit buses and their
+buffers. At two butterflies they grow to about 4,540 um2, more than half of the
+centre, which is why that choice needs another floorplan.
 
 The first placement (runs/placement.rst) measured the band between the macro rows up
 to the channel-table macros, x = 93.5 to 216.3 um, which also holds the back-end
@@ -770,8 +770,7 @@ At FF the lead shrinks with the clock buffers' delay, to about 31 ps. The macro 
 needs the data 50 + 8 - 31 = 27 ps after the edge of the register, which an LVT
 launch flop at FF only just gives. This margin is a few picoseconds either side of
 zero and stays open until the sign-off hold check at FF. The flow repairs hold with
-a 10 ps margin, and the channels leave room for the buffers that repair adds
-there.
+a 10 ps margin, and the channels leave room for the buffers that repair adds there.
 
 IR drop
 ~~~~~~~
@@ -803,11 +802,11 @@ the drops add.
      -
 
 The 256x128 macros are the denser of the two macro loads, and the drop into them
-decides the pitch of the macro straps. Across a bank macro the M5 straps at 2.16 um give eight
-straps on each rail, each fed by M6 every 5.4 um, and across a table macro fifteen.
-Each feed point then carries about 60 uA (50 uA in a table macro), and with the
-flow's wire resistance an M5 segment of 5.4 um adds well under 1 mV. Nearly all of
-the 21 mV is thus left to the M6 to M8 straps and the feed points, and the standard
-cells draw their share of the grid according to the power of the workload, which
-only the sign-off power run gives. The drop into each macro is confirmed only by the
-sign-off ir check.
+decides the pitch of the macro straps. Across a bank macro the M5 straps at 2.16 um
+give eight straps on each rail, each fed by M6 every 5.4 um, and across a table
+macro fifteen. Each feed point then carries about 60 uA (50 uA in a table macro),
+and with the flow's wire resistance an M5 segment of 5.4 um adds well under 1 mV.
+Nearly all of the 21 mV is thus left to the M6 to M8 straps and the feed points, and
+the standard cells draw their share of the grid according to the power of the
+workload, which only the sign-off power run gives. The drop into each macro is
+confirmed only by the sign-off ir check.
