@@ -57,6 +57,9 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)
 place: floorplan
 	$(PIN) $(FLOW) place
 
+cts: place
+	$(PIN) $(FLOW) cts
+
 # Placed DEF for the early sign-off run, the check and the picture
 PLACED_DEF = build/flow/jilin_irx_placed.def
 
@@ -100,5 +103,5 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck signof
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: synth floorplan place placed-def picture check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts placed-def picture check-floorplan check-floorplan-bad \
   eqcheck signoff-bench signoff-early ci clean-flow
