@@ -115,9 +115,20 @@ check, because the sign-off configuration gives no port limits for ``rst_n``, th
 and the shift mode. With those entries added in a copy of the configuration it gave SIGNOFF
 PARTIAL (lock, placement, exceptions, constrained and sdc passed).
 
+The flow was also fed four faults to see it stop: a misspelt sample port and a bus without its
+output delay in a copy of the constraints (``STA-0366`` and three ``check_setup`` findings, the
+build stopped after the floorplan), an SRAM grid without its M4 to M5 vias (``PSM-0069``), and
+two bank units pushed into each other (``MPL-0041``).
+
+A first trial through the clock tree (``make cts``) read the constraints again after the tree,
+with reference pins from it. Setup then opened at -20.5 ps on the LMS path above and closed at
++17.1 ps after repair. Hold opened at -60 ps on the sample pin registers, whose inputs have a
+minimum delay of 0 against the tree's latency, and 759 hold buffers closed it at +10.8 ps in
+the flow's own timing of both corners.
+
 Not checked
 -----------
 
-Clocks are ideal here, so skew, the 60 ps SRAM lead and hold are not judged. The scan chains are
+Clocks are ideal in the figures above, so skew, the 60 ps SRAM lead and hold are not judged. The scan chains are
 not stitched yet, and the SI pins sit on ``scan_en``. The fast corner was loaded but only the slow
 corner was read. The two-butterfly netlist was not placed.
