@@ -253,6 +253,24 @@ if {$scan_flops == 0} {
   fail "no scan flops"
 }
 
+# Threshold flavours
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+if {$slvt > 0.25 * $cells} {
+  fail "SLVT cells exceed 25%"
+}
+
 # Routing layers
 # Signals stay on M1 to M7 and the supply pins are M8 straps.
 set settings [open $::env(FLOW_CONFIG)]
