@@ -99,7 +99,7 @@ if [ "${#top_runs[@]}" -gt 0 ]; then
     grep -q '^PASS' "${results[index]}" || status=1
     rm -f "${results[index]}"
     cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$(log_of top "${top_runs[index]}")" | tail -1)
-    total=$(echo "$total + ${cpu:-0}" | bc)
+    total=$(awk -v a="$total" -v b="${cpu:-0}" 'BEGIN { printf "%.3f", a + b }')
   done
   echo "CPU time of ${#top_runs[@]} top-level runs: $total s"
 fi
