@@ -23,7 +23,7 @@ PNR_TOOL = $(PIN) $(PNR_EXE) -exit
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
-# Equivalence of a netlist and the RTL: $(call run-eqcheck,DIR,NETLIST,STAGES,RTL_FILES)
+# Equivalence of a netlist and the RTL: $(call run-eqcheck,DIR,NETLIST,STAGES,RTL_FILES,KEYS)
 # eqcheck refuses paths through links and inputs beside its job, so it runs in the real
 # folder with the inputs one level down.
 define run-eqcheck
@@ -33,10 +33,14 @@ gatesyn ref --top jilin_irx $(addprefix --lib ,$(SS_LIBS)) -o $(1)/in/ref.v \
 cp $(2) $(1)/in/jilin_irx.v
 cp -r $(3) $(1)/in/stages
 cp tools/eqcheck.yaml $(1)/job.yaml
+$(if $(5),echo "$(5)" >> $(1)/job.yaml)
 echo "liberty_files:" >> $(1)/job.yaml
 for lib in $(SS_LIBS); do echo "  - '$$lib'" >> $(1)/job.yaml; done
 cd $$(realpath $(1)) && $(PIN) eqcheck --config job.yaml
 endef
+
+# A placed netlist holds scan flops whose enable must be off to match the RTL.
+EQ_LAYOUT_KEYS = constants: {scan_en: 0}
 
 # Flow logs: a constraint that names nothing, an exception left empty, or any finding of
 # the constraint check stops the flow.
