@@ -63,8 +63,10 @@ cts: place
 # Placed DEF for the early sign-off run, the check and the picture
 PLACED_DEF = build/flow/jilin_irx_placed.def
 
+PLACED_NETLIST = build/flow/jilin_irx_placed.v
+
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
-	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_TOOL) flow/write_def.tcl
+	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(PLACED_NETLIST) $(PNR_TOOL) flow/write_def.tcl
 
 placed-def: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
@@ -91,6 +93,10 @@ EQ_DIR = build/eqcheck
 eqcheck: $(NETLIST)
 	$(call run-eqcheck,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
+# The same for the last netlist of the flow, the placed one
+eqcheck-place: placed-def
+	$(call run-eqcheck,build/eqcheck_place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS))
+
 # Sign-off
 signoff-bench:
 	signoff run signoff/jilin_irx.toml --only lock,design,bench
@@ -98,10 +104,10 @@ signoff-bench:
 signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
-ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck signoff-early
+ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqcheck-place signoff-early
 
 clean-flow:
 	rm -rf build/flow
 
 .PHONY: synth floorplan place cts placed-def picture check-floorplan check-floorplan-bad \
-  eqcheck signoff-bench signoff-early ci clean-flow
+  eqcheck eqcheck-place signoff-bench signoff-early ci clean-flow
