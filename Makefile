@@ -26,6 +26,8 @@ $(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
 # redo every stage on each call. A new netlist then restarts it from the floorplan.
 FLOW_DIR = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_DIR)/results/asap7/jilin_irx/base
+# The barred cells go on the command line, since the platform's settings overwrite the
+# design's. Flops without a scan twin stay barred after the swap.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \

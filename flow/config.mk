@@ -9,6 +9,9 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/jilin_irx.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/jilin_irx.sdc
 export PROJECT_SDC = $(SDC_FILE)
+
+# The flow takes the period out of the constraints by pattern and finds a Tcl variable
+# there, so it is given here.
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Libraries
