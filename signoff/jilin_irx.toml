@@ -16,6 +16,36 @@ sdc = ["constraints/jilin_irx.sdc"]
 name = "shift"
 sdc = ["constraints/jilin_irx.sdc"]
 
+# Port limits beside the specification's: the compute reset, the clock drivers, and every
+# port in scan shift
+
+# rst_n is registered beside its pin, so the reset controller gets half the period
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "hclk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# In shift the functional ports keep their budgets and the tester gets 30% of the 10 ns
+# period on the scan ports, so these bounds hold for every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # SRAM macros of the kit
 [[macro]]
 name = "fakeram_256x128"
