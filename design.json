@@ -75,11 +75,13 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
+      "+test=backpressure +seed=4 +case=mixed",
       "+test=overflow",
       "+test=mixed",
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=ahb",
+      "+test=ahb +seed=2 +clk_ns=4.0",
       "+test=table_reads",
       "+test=tonemap",
       "+test=fullscale"
