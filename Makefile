@@ -56,19 +56,68 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)
 	$(PIN) $(FLOW) floorplan
 	$(call check-flow-logs,$(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log)
 
-place: floorplan
+# The flow does not track these hooks either, so a change restarts it from their stage.
+$(FLOW_DIR)/scan.stamp: flow/scan_stitch.tcl
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+$(FLOW_DIR)/cts.stamp: flow/clock_tree.tcl flow/cts.tcl flow/report_clock.tcl
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	touch $@
+
+place: floorplan $(FLOW_DIR)/scan.stamp
 	$(PIN) $(FLOW) place
 
-cts: place
+cts: place $(FLOW_DIR)/cts.stamp
 	$(PIN) $(FLOW) cts
+	$(call check-flow-logs,$(FLOW_LOGS)/4_1_cts.log)
+
+# Routing, the ECO on the routed database, the final database and its GDS
+route: cts
+	$(PIN) $(FLOW) route
+
+eco: route
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_DIR)/reports/asap7/jilin_irx/base \
+	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_TOOL) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
+FINAL_DEF = build/flow/jilin_irx_final.def
+FINAL_GDS = build/flow/jilin_irx_final.gds
+FINAL_NETLIST = build/flow/jilin_irx_final.v
+FINAL_FUNCTIONAL_NETLIST = build/flow/jilin_irx_final_functional.v
+
+final: eco
+	$(PIN) $(FLOW) do-6_final.sdc do-6_report
+	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) \
+	  STAGE_FUNCTIONAL_NETLIST=$(FINAL_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
+
+gds: final
+	$(PIN) $(FLOW) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+routed-picture: final
+	STAGE_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen ROUTED=1 \
+	  $(VIEW_TOOL) scripts/picture.tcl
+
+# Insertion delay and skew at every clock sink of a stage, one corner a run
+CLOCK_STAGE ?= 6_final
+clock-report:
+	for corner in SS TT FF; do \
+	  STAGE_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb PROJECT_SDC=$(SDC) CORNER=$$corner \
+	    $(PNR_TOOL) flow/report_clock.tcl | grep -v '^\[' | tee build/flow/clock_$$corner.txt; \
+	done
 
 # Placed DEF for the early sign-off run, the check and the picture
 PLACED_DEF = build/flow/jilin_irx_placed.def
 
 PLACED_NETLIST = build/flow/jilin_irx_placed.v
+PLACED_FUNCTIONAL_NETLIST = build/flow/jilin_irx_placed_functional.v
 
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
-	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(PLACED_NETLIST) $(PNR_TOOL) flow/write_def.tcl
+	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(PLACED_NETLIST) \
+	  STAGE_FUNCTIONAL_NETLIST=$(PLACED_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
 
 placed-def: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
@@ -95,9 +144,12 @@ EQ_DIR = build/eqcheck
 eqcheck: $(NETLIST)
 	$(call run-eqcheck,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
-# The same for the last netlist of the flow, the placed one
+# The same for the placed and the final netlist, whose scan outputs are left out
 eqcheck-place: placed-def
-	$(call run-eqcheck,build/eqcheck_place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS))
+	$(call run-eqcheck,build/eqcheck_place,$(PLACED_FUNCTIONAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF))
+
+eqcheck-final:
+	$(call run-eqcheck,build/eqcheck_final,$(FINAL_FUNCTIONAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF))
 
 # Sign-off
 signoff-bench:
@@ -111,5 +163,7 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqchec
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: synth floorplan place cts placed-def picture check-floorplan check-floorplan-bad \
-  eqcheck eqcheck-place signoff-bench signoff-early ci clean-flow
+.PHONY: synth floorplan place cts route eco final gds routed-picture clock-report placed-def picture check-floorplan check-floorplan-bad \
+  eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early ci clean-flow
+
+include checks.mk

@@ -66,12 +66,34 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# Scan chains, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(PROJECT_DIR)/build/flow/jilin_irx_scan_chains.txt
+
 # Repair
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
+# Our own script builds the trees before the flow's step, which then only keeps them.
+# Trunks get no wider rule, because the estimates price such nets higher than the
+# SRAM branches are timed against when they are built.
 # The port budgets follow the built tree, so the constraints are read again after it.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
+export CLOCK_MAX_SKEW = 20
+export CLOCK_MAX_SINK_SLEW = 70
+export SRAM_CLOCK_LEAD = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+
+# Routing
+# Signals and clocks stay on M2 to M7, under the M8 supply pins.
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final
+# The kit ships no layout for the SRAM macros, so the GDS holds them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -7,9 +7,27 @@ proc bus {name width} {
   return $bits
 }
 
-proc place_row {ports layer x y step_x step_y} {
+# Each pin is put on the nearest track of its layer. A pin on an edge of the notch is
+# moved inward by half its length, since the notch is an obstruction on every layer and
+# the router finds no access to a pin that reaches into it.
+proc snap {layer_name value along_x} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set pattern [expr {$along_x ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
+  lassign $pattern origin count pitch
+  set dbu [$block getDbUnitsPerMicron]
+  set position [expr {round($value * $dbu)}]
+  expr {($origin + round(($position - $origin) / double($pitch)) * $pitch) / double($dbu)}
+}
+
+proc place_row {ports layer x y step_x step_y {inward_x 0} {inward_y 0}} {
   foreach port $ports {
-    place_pin -pin_name $port -layer $layer -location [list $x $y]
+    if {$step_y == 0} {
+      set location [list [snap $layer $x 1] [expr {$y + $inward_y}]]
+    } else {
+      set location [list [expr {$x + $inward_x}] [snap $layer $y 0]]
+    }
+    place_pin -pin_name $port -layer $layer -location $location
     set x [expr {$x + $step_x}]
     set y [expr {$y + $step_y}]
   }
@@ -21,12 +39,12 @@ set notch_x $::env(NOTCH_WIDTH)
 set notch_y $::env(NOTCH_HEIGHT)
 
 # Clock and reset at the notch corner
-place_row {clk rst_n} M5 [expr {$notch_x - 1.5}] $notch_y -1.5 0
+place_row {clk rst_n} M5 [expr {$notch_x - 1.5}] $notch_y -1.5 0 0 0.042
 
 # Samples on the notch's inner edges
 set samples [concat {afe_valid afe_first afe_short} [bus afe_data0 12]]
-place_row $samples M5 [expr {$notch_x - 5.0}] $notch_y -1.0 0
-place_row [bus afe_data1 12] M4 $notch_x [expr {$notch_y - 2.0}] 0 -1.0
+place_row $samples M5 [expr {$notch_x - 5.0}] $notch_y -1.0 0 0 0.042
+place_row [bus afe_data1 12] M4 $notch_x [expr {$notch_y - 2.0}] 0 -1.0 0.042 0
 
 # Bins on the east edge, between the channel-table macros
 set bins [concat {bin_ready bin_valid} [bus bin_data 64]]
