@@ -23,13 +23,13 @@ PNR_TOOL = $(PIN) $(PNR_EXE) -exit
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
-# Equivalence of a netlist and the RTL: $(call run-eqcheck,DIR,NETLIST,STAGES,RTL_FILES,KEYS)
+# Equivalence of a netlist and the RTL: $(call run-eqcheck,DIR,NETLIST,STAGES,RTL_FILES,KEYS,REF_OPTIONS)
 # eqcheck refuses paths through links and inputs beside its job, so it runs in the real
 # folder with the inputs one level down.
 define run-eqcheck
 rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top jilin_irx $(addprefix --lib ,$(SS_LIBS)) -o $(1)/in/ref.v \
-  --findings $(1)/in/findings.txt $(4)
+  --findings $(1)/in/findings.txt $(6) $(4)
 cp $(2) $(1)/in/jilin_irx.v
 cp -r $(3) $(1)/in/stages
 cp tools/eqcheck.yaml $(1)/job.yaml
@@ -39,8 +39,10 @@ for lib in $(SS_LIBS); do echo "  - '$$lib'" >> $(1)/job.yaml; done
 cd $$(realpath $(1)) && $(PIN) eqcheck --config job.yaml
 endef
 
-# A placed netlist holds scan flops whose enable must be off to match the RTL.
+# A placed netlist holds scan flops whose enable must be off to match the RTL. Its scan
+# outputs come from the chains, so they are left out of both sides.
 EQ_LAYOUT_KEYS = constants: {scan_en: 0}
+EQ_LAYOUT_REF = --remove-port scan_out
 
 # Flow logs: a constraint that names nothing, an exception left empty, or any finding of
 # the constraint check stops the flow.
