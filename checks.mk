@@ -102,8 +102,13 @@ check-scan-bad: $(PLACED_DEF) $(SCAN_CHAINS)
 model-selftest:
 	python3 -m model.selftest
 
+# The checks' bad inputs (folders ending in _bad) share tests/cases with the model's
+# cases, so the model's cases are compared in a copy without them.
 model-cases:
-	python3 -m model.gen_cases --check
+	rm -rf $(CHECKS_DIR)/cases
+	mkdir -p $(CHECKS_DIR)/cases
+	rsync -a --exclude '*_bad' tests/cases/ $(CHECKS_DIR)/cases/
+	python3 -m model.gen_cases --check --out $(CHECKS_DIR)/cases
 
 # CI
 ci-checks: check-reset check-reset-bad check-vt-share-placed check-vt-share-bad \
