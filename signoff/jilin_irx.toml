@@ -2,10 +2,14 @@
 include = "signoff/jilin_irx.limits.toml"
 design = "design.json"
 
+# The layout under judgement; -D layout=build/flow/jilin_irx_placed judges the placement
+[vars]
+layout = "build/flow/jilin_irx_final"
+
 [files]
 synth = "build/synth/jilin_irx.v"
-def = "build/flow/jilin_irx_final.def"
-gds = "build/flow/jilin_irx_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # Modes: one SDC, the mode chosen by SIGNOFF_MODE
 [[mode]]
@@ -59,3 +63,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Register bridge between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_compute.ack", "u_bridge_compute.compute_reset", "u_bridge_fabric.req", "u_bridge_fabric.seen"]
+reason = "four-phase request and acknowledge, and each domain's view of the other's reset, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge_fabric.fabric_reset"]
+reason = "the registered fabric reset reaches the compute half only through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_compute.ack_rdata"]
+to = ["u_bridge_fabric.rdata"]
+reason = "read data is held stable from before the acknowledge rises until the request falls, and is captured after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.req_write", "u_bridge_fabric.req_wdata", "u_bridge_fabric.req_addr"]
+to = ["u_bridge_compute.reg_write", "u_bridge_compute.reg_wdata", "u_bridge_compute.reg_addr"]
+reason = "address, write data and direction are held stable while the request is high, and are captured after the synchronized request"
+
+# Bus inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats SEQ like NONSEQ"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 23"
