@@ -167,3 +167,4 @@ clean-flow:
   eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early ci clean-flow
 
 include checks.mk
+include handoff.mk

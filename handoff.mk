@@ -1,0 +1,65 @@
+# Hand-off views of the final database, included by the Makefile
+# They are built from the files of the last 'make gds' and never start the flow.
+
+HANDOFF_DIR = build/handoff
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF ?= build/flow/jilin_irx_final.def
+FINAL_GDS ?= build/flow/jilin_irx_final.gds
+FINAL_NETLIST ?= build/flow/jilin_irx_final.v
+VIEWS = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_ODB) PROJECT_SDC=$(SDC)
+
+handoff: $(addprefix $(HANDOFF_DIR)/jilin_irx,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.txt)
+
+# Layout and netlist
+$(HANDOFF_DIR)/jilin_irx.gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/jilin_irx.v: $(FINAL_NETLIST)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/jilin_irx_pins.txt: $(FINAL_DEF) scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $(FINAL_DEF) $@
+
+# Abstract with the L outline
+$(HANDOFF_DIR)/jilin_irx.lef: $(FINAL_ODB) $(FINAL_DEF) scripts/write_views.tcl scripts/abstract_lef.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW=lef $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
+	tclsh scripts/abstract_lef.tcl $(HANDOFF_DIR)/jilin_irx_tool.lef $(FINAL_DEF) $@
+
+# Parasitics
+$(HANDOFF_DIR)/jilin_irx.spef: $(FINAL_ODB) scripts/write_views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	VIEW=spef $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
+
+# Constraints as read on the final layout, with the reference pins of the built tree
+$(HANDOFF_DIR)/jilin_irx_%.sdc: $(HANDOFF_DIR)/jilin_irx.spef $(SDC)
+	VIEW=sdc MODE=$* $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
+
+# Timing models, one corner a session
+# They are written from a copy of the constraints without set_driving_cell, since the
+# clock port's driver would otherwise be counted into every arc.
+$(HANDOFF_DIR)/jilin_irx_views.sdc: $(SDC)
+	mkdir -p $(HANDOFF_DIR)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	if grep -q set_driving_cell $@; then echo "set_driving_cell is left in $@"; exit 1; fi
+
+$(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib: $(HANDOFF_DIR)/jilin_irx_%.lib: \
+  $(HANDOFF_DIR)/jilin_irx.spef $(HANDOFF_DIR)/jilin_irx_views.sdc scripts/write_views.tcl
+	VIEW=$* $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl 2>&1 | tee $(HANDOFF_DIR)/$*.log
+
+# One view at a time
+handoff-gds: $(HANDOFF_DIR)/jilin_irx.gds
+handoff-lef: $(HANDOFF_DIR)/jilin_irx.lef
+handoff-lib: $(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib
+handoff-netlist: $(HANDOFF_DIR)/jilin_irx.v
+handoff-spef: $(HANDOFF_DIR)/jilin_irx.spef
+handoff-sdc: $(HANDOFF_DIR)/jilin_irx_func.sdc $(HANDOFF_DIR)/jilin_irx_shift.sdc
+handoff-pins: $(HANDOFF_DIR)/jilin_irx_pins.txt
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
+  handoff-pins handoff-clean
