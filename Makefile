@@ -78,28 +78,44 @@ cts: place $(FLOW_DIR)/cts.stamp
 route: cts
 	$(PIN) $(FLOW) route
 
-eco: route
+ECO_ODB = $(FLOW_RESULTS)/6_1_fill.odb
+
+$(ECO_ODB): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_DIR)/reports/asap7/jilin_irx/base \
 	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_TOOL) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO_ODB)
 
 FINAL_DEF = build/flow/jilin_irx_final.def
 FINAL_GDS = build/flow/jilin_irx_final.gds
 FINAL_NETLIST = build/flow/jilin_irx_final.v
 FINAL_FUNCTIONAL_NETLIST = build/flow/jilin_irx_final_functional.v
 
-final: eco
+$(FINAL_DEF): $(ECO_ODB) flow/final.tcl flow/write_def.tcl
 	$(PIN) $(FLOW) do-6_final.sdc do-6_report
 	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) \
 	  STAGE_FUNCTIONAL_NETLIST=$(FINAL_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
 
-gds: final
+final: eco
+	$(MAKE) --no-print-directory $(FINAL_DEF)
+
+$(FINAL_GDS): $(FINAL_DEF)
 	$(PIN) $(FLOW) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+gds: final
+	$(MAKE) --no-print-directory $(FINAL_GDS)
 
 routed-picture: final
 	STAGE_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen ROUTED=1 \
 	  $(VIEW_TOOL) scripts/picture.tcl
+
+# Cells, area, utilization and flavours of a stage
+LAYOUT_STAGE ?= 6_final
+layout-report:
+	STAGE_ODB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb $(PNR_TOOL) flow/report_layout.tcl | grep -v '^\['
 
 # Insertion delay and skew at every clock sink of a stage, one corner a run
 CLOCK_STAGE ?= 6_final
@@ -163,7 +179,7 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqchec
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: synth floorplan place cts route eco final gds routed-picture clock-report placed-def picture check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts route eco final gds routed-picture clock-report layout-report placed-def picture check-floorplan check-floorplan-bad \
   eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early ci clean-flow
 
 include checks.mk

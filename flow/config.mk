@@ -91,9 +91,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 # Routing
 # Signals and clocks stay on M2 to M7, under the M8 supply pins.
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final
 # The kit ships no layout for the SRAM macros, so the GDS holds them as empty cells.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -23,8 +23,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # Repair
@@ -35,15 +35,20 @@ set hold_margin 2.0
 if {$setup < $setup_margin || $hold < $hold_margin} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  }
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(FLOW_REPORTS)/5_4_eco_drc.rpt -verbose 1
   filler_placement {FILLER* DECAP*}
   global_connect
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts [format "ECO: after, setup %.1f ps, hold %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  puts [format "ECO: after, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 report_tns
 write_db $results/6_1_fill.odb

@@ -1,4 +1,4 @@
-# Placement picture from DEF
+# Layout picture from DEF
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -8,12 +8,19 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(STAGE_DEF)
 
-# Cells are drawn only in the detailed view. Supply straps, wires and taps would hide them.
-save_image -resolution 0.5 \
-  -display_option {{Misc/Detailed view} true} \
-  -display_option {{Misc/Instances/Names} false} \
-  -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} \
-  -display_option {{Shape Types/Routing/*} false} \
-  -display_option {{Instances/Physical/*} false} \
-  $::env(PICTURE)
+# A placement shows its cells, which only the detailed view draws, with supply straps,
+# wires and taps hidden. A routed layout shows its signal wires over the cells instead.
+set options [list {{Misc/Instances/Names} false} {{Nets/Power} false} {{Nets/Ground} false} \
+  {{Instances/Physical/*} false}]
+if {[info exists ::env(ROUTED)]} {
+  lappend options {{Misc/Detailed view} false}
+  set resolution 0.8
+} else {
+  lappend options {{Misc/Detailed view} true} {{Shape Types/Routing/*} false}
+  set resolution 0.5
+}
+set display {}
+foreach option $options {
+  lappend display -display_option $option
+}
+save_image -resolution $resolution {*}$display $::env(PICTURE)
