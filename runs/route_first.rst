@@ -31,8 +31,8 @@ Flavours                        87.3% RVT, 12.7% LVT, no SLVT
 Faults on the way
 -----------------
 
-The first global route stopped with ``DRT-0073`` on 27 sample pins. Laypnr covers the
-notch with an obstruction on every layer, and the pins on its edges reached into it by
+The first global route stopped with ``DRT-0073`` on 27 sample pins. The floorplan covers
+the notch with an obstruction on every layer, and the pins on its edges reached into it by
 half their length. Once they stood inside, the router still reported a short and an
 end-of-line spacing fault on each of them, since touching the obstruction counts as a
 short and the obstruction counts as wide metal. The pins on the notch now stand 72 nm
