@@ -97,3 +97,15 @@ reason = "only HTRANS[1] tells NONSEQ and SEQ from IDLE and BUSY, and the slave 
 what = "unread_input"
 names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable bit above bit 23"
+
+# Supply feed points: the chip's bumps, 50 um apart with VDD and VSS alternating, each on
+# the nearest M8 strap of its net. Bumps over the notch belong to the AFE controller.
+[power]
+sources.VDD = [["M8", 125.0, 29.28], ["M8", 225.0, 29.28], ["M8", 175.0, 72.48],
+  ["M8", 25.0, 115.68], ["M8", 125.0, 115.68], ["M8", 225.0, 115.68],
+  ["M8", 75.0, 180.48], ["M8", 175.0, 180.48],
+  ["M8", 25.0, 223.68], ["M8", 125.0, 223.68], ["M8", 225.0, 223.68]]
+sources.VSS = [["M8", 175.0, 26.68], ["M8", 125.0, 69.88], ["M8", 225.0, 69.88],
+  ["M8", 75.0, 134.68], ["M8", 175.0, 134.68],
+  ["M8", 25.0, 177.88], ["M8", 125.0, 177.88], ["M8", 225.0, 177.88],
+  ["M8", 75.0, 221.08], ["M8", 175.0, 221.08]]
