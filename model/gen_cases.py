@@ -51,10 +51,11 @@ class Frame:
         self.offset = offset
         self.data_count = 0
 
-    def preambles(self, count):
+    def preambles(self, count, dropped=()):
         for index in range(count):
             drift = tx.preamble_drift(self.offset, index, count)
-            self.case.symbols.append(Symbol(True, tx.preamble(self.channels, drift, self.source)))
+            ports = tx.preamble(self.channels, drift, self.source)
+            self.case.symbols.append(Symbol(True, ports, index in dropped))
         self.data_count = 0
 
     def data(self, order=QPSK, orders=None, dropped=False):
@@ -151,12 +152,42 @@ def fullscale():
     return case
 
 
+def preamble_drops():
+    # The kept preamble of the second frame follows a data symbol in the back end, so it
+    # must leave the slope alone although its number is one above the last one estimated.
+    case = Case()
+    source = tx.Source(106)
+    frame = Frame(case, source, CHANNEL_B, 60e-6)
+    frame.preambles(2)
+    frame.data()
+    frame.data()
+
+    frame = Frame(case, source, CHANNEL_A, -40e-6)
+    frame.preambles(3, dropped=(0, 1))
+    frame.data()
+    return case
+
+
+def tones():
+    # A few strong carriers on each port, so that their bins reach the top of the CORDIC
+    # range, where the last iterations see large x
+    case = Case()
+    source = tx.Source(387)
+    carriers0 = sorted({int(k) for k in source.integers(8, 254) + 1})
+    carriers1 = sorted({int(k) for k in source.integers(8, 254) + 1} - set(carriers0))
+    ports = [tx.tones(carriers0, 120.0, source), tx.tones(carriers1, 120.0, source)]
+    case.symbols.append(Symbol(True, ports))
+    return case
+
+
 SYMBOL_CASES = {
     "workload": workload,
     "overflow": overflow,
     "mixed": mixed,
     "tonemap": tonemap,
     "fullscale": fullscale,
+    "preamble_drops": preamble_drops,
+    "tones": tones,
 }
 
 

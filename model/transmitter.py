@@ -117,6 +117,16 @@ def data_symbol(channels, points, drift, source, noise=0.3, amplitude=CARRIER_AM
     return ports
 
 
+def tones(carriers, amplitude, source, points=512):
+    """Real cosines of one amplitude on the given carriers, each with a random phase."""
+    n = np.arange(points)
+    signal = np.zeros(points)
+    for k in carriers:
+        phase = 2 * math.pi * source.uniform()
+        signal += amplitude * np.cos(2 * math.pi * k * n / points + phase)
+    return quantize(signal, np.zeros(points), clip=False)
+
+
 def preamble_drift(offset, index, count):
     """Timing drift of preamble `index` of a run of `count`, relative to the last one."""
     return (index - (count - 1)) * PREAMBLE_SPACING * offset
