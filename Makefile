@@ -112,6 +112,14 @@ routed-picture: final
 	STAGE_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen ROUTED=1 \
 	  $(VIEW_TOOL) scripts/picture.tcl
 
+# Scan chains of the final layout, for the shift simulation
+FINAL_SCAN_CHAINS = build/flow/jilin_irx_final_scan_chains.txt
+scan-chains: final
+	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_CHAIN_FILE=$(FINAL_SCAN_CHAINS) \
+	  $(PNR_TOOL) flow/scan_chains.tcl | grep '^Scan'
+	diff <(grep -v '^#' $(FINAL_SCAN_CHAINS) | cut -d' ' -f1-3) \
+	  <(grep -v '^#' build/flow/jilin_irx_scan_chains.txt | sed 's/^chain \([0-9]*\) [a-z]* /chain \1 /' | cut -d' ' -f1-3)
+
 # Cells, area, utilization and flavours of a stage
 LAYOUT_STAGE ?= 6_final
 layout-report:
@@ -179,7 +187,7 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqchec
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: synth floorplan place cts route eco final gds routed-picture clock-report layout-report placed-def picture check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts route eco final gds routed-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
   eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early ci clean-flow
 
 include checks.mk
