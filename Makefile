@@ -57,7 +57,7 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)
 	$(call check-flow-logs,$(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log)
 
 # The flow does not track these hooks either, so a change restarts it from their stage.
-$(FLOW_DIR)/scan.stamp: flow/scan_stitch.tcl
+$(FLOW_DIR)/scan.stamp: flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
@@ -117,8 +117,7 @@ FINAL_SCAN_CHAINS = build/flow/jilin_irx_final_scan_chains.txt
 scan-chains: final
 	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_CHAIN_FILE=$(FINAL_SCAN_CHAINS) \
 	  $(PNR_TOOL) flow/scan_chains.tcl | grep '^Scan'
-	diff <(grep -v '^#' $(FINAL_SCAN_CHAINS) | cut -d' ' -f1-3) \
-	  <(grep -v '^#' build/flow/jilin_irx_scan_chains.txt | sed 's/^chain \([0-9]*\) [a-z]* /chain \1 /' | cut -d' ' -f1-3)
+	diff <(grep -v '^#' $(FINAL_SCAN_CHAINS)) <(grep -v '^#' build/flow/jilin_irx_scan_chains.txt)
 
 # Cells, area, utilization and flavours of a stage
 LAYOUT_STAGE ?= 6_final

@@ -95,11 +95,11 @@ foreach inst $srams {
 }
 
 # SRAM branches
-# A branch is a chain of buffers at most 100 um apart from the SRAM root to the macros'
+# A branch is a chain of buffers at most 120 um apart from the SRAM root to the macros'
 # clock pins. Its length in stages is tried from the shortest up, and the last two
 # buffers are then sized, to bring the macros nearest the target.
-set branch_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set spacing [expr {100.0 * $dbu}]
+set branch_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set spacing [expr {120.0 * $dbu}]
 
 proc build_branch {block master name members root_x root_y x y net stages} {
   set buffers {}
@@ -153,7 +153,7 @@ set mean [register_mean]
 set target [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
 puts [format "Clock tree: with the branches, register latency %.1f ps, SRAM target %.1f ps" $mean $target]
 
-set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 for {set index 0} {$index < [llength $branches]} {incr index} {
   lassign [lindex $branches $index] members x y shortest buffers
 

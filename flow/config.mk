@@ -67,7 +67,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Scan chains, stitched by location after global placement
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export SCAN_CHAIN_FILE = $(PROJECT_DIR)/build/flow/jilin_irx_scan_chains.txt
 
 # Repair

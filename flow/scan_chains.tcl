@@ -31,11 +31,32 @@ proc next_links {net inverted} {
   return $found
 }
 
+# Clock port of a flop, through the tree's buffers and the clock gates
+proc clock_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
+}
+
 set file [open $::env(SCAN_CHAIN_FILE) w]
 puts $file "# One chain per block: a header line, then the flops from scan_in to scan_out."
 puts $file "# PARITY is the number of inversions, mod 2, between scan_in and the flop's stored bit,"
 puts $file "# and out_parity the same between scan_in and scan_out after LENGTH shifts."
-puts $file "# chain CHAIN scan_in scan_out LENGTH out_parity"
+puts $file "# chain CHAIN CLOCK scan_in scan_out LENGTH out_parity"
 puts $file "# POSITION PARITY INSTANCE, the instance named as in the DEF"
 set faults 0
 set total 0
@@ -65,7 +86,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     puts "Scan chains: chain $chain ends at '$end'"
     incr faults
   }
-  puts $file "chain $chain scan_in\[$chain\] $end [llength $flops] $parity"
+  set clock [clock_source [[[$block findInst [lindex $flops 0 0]] findITerm CLK] getNet]]
+  puts $file "chain $chain $clock scan_in\[$chain\] $end [llength $flops] $parity"
   set position 0
   foreach flop $flops {
     puts $file "$position [lindex $flop 1] [lindex $flop 0]"
