@@ -20,6 +20,11 @@ SYNTH_TOOL = THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
 PNR_EXE = /usr/local/bin/laypnr
 PNR_TOOL = $(PIN) $(PNR_EXE) -exit
 
+# flow/clock_tree.tcl builds the trees ahead of the flow's clock tree step. laypnr's
+# -keep_tree has that step keep them, and the builder's own options stand in a hook here.
+PNR_FLOW_SETTINGS = CTS_ARGS="-keep_tree -apply_ndr none" \
+  CLOCK_TREE_OPTIONS=$(CURDIR)/tools/clock_tree_options.tcl
+
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
