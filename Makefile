@@ -32,7 +32,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(PNR_FLOW_SETTINGS) \
   -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
@@ -62,7 +62,7 @@ $(FLOW_DIR)/scan.stamp: flow/global_place.tcl flow/scan_stitch.tcl flow/port_buf
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_DIR)/cts.stamp: flow/clock_tree.tcl flow/cts.tcl flow/report_clock.tcl
+$(FLOW_DIR)/cts.stamp: flow/clock_tree.tcl flow/cts.tcl flow/report_clock.tcl tools/clock_tree_options.tcl
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@

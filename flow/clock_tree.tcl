@@ -25,9 +25,14 @@ foreach inst [$block getInsts] {
 }
 
 # Register trees
+# Options that only the layout tool has, such as its skew and slew aims, come from the
+# file that CLOCK_TREE_OPTIONS names.
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  source $::env(CLOCK_TREE_OPTIONS)
+}
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L -no_inverters \
-  -max_skew $::env(CLOCK_MAX_SKEW) -max_sink_slew $::env(CLOCK_MAX_SINK_SLEW) -apply_ndr none
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L -apply_ndr none {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
