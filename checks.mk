@@ -82,6 +82,7 @@ check-latency-bad:
 # Chains are stitched after global placement, so the placed netlist already has them.
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_CHAINS ?= build/flow/jilin_irx_scan_chains.txt
+FINAL_SCAN_CHAINS ?= build/flow/jilin_irx_final_scan_chains.txt
 FINAL_NETLIST ?= build/flow/jilin_irx_final.v
 
 check-scan: check-scan-placed
@@ -89,8 +90,10 @@ check-scan: check-scan-placed
 check-scan-placed: $(PLACED_DEF) $(SCAN_CHAINS)
 	scripts/scan_shift.sh $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/placed
 
-check-scan-final: $(FINAL_DEF) $(SCAN_CHAINS)
-	scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/final
+# The final layout has its own chain file, traced through the buffers that repair put
+# into the links.
+check-scan-final: $(FINAL_DEF) $(FINAL_SCAN_CHAINS)
+	scripts/scan_shift.sh $(FINAL_NETLIST) $(FINAL_SCAN_CHAINS) $(SCAN_DIR)/final
 
 check-scan-bad: $(PLACED_DEF) $(SCAN_CHAINS)
 	mkdir -p $(SCAN_DIR)/bad

@@ -8,7 +8,12 @@ FINAL_GDS ?= build/flow/jilin_irx_final.gds
 FINAL_NETLIST ?= build/flow/jilin_irx_final.v
 VIEWS = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_ODB) PROJECT_SDC=$(SDC)
 
-handoff: $(addprefix $(HANDOFF_DIR)/jilin_irx,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.txt)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jilin_irx,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.txt)
+
+# The views are read back, and the abstract, the models and the netlist must have the
+# same signal pins.
+handoff: $(HANDOFF_VIEWS)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(VIEW_TOOL) scripts/check_views.tcl
 
 # Layout and netlist
 $(HANDOFF_DIR)/jilin_irx.gds: $(FINAL_GDS)

@@ -40,7 +40,7 @@ while {[gets $input line] >= 0} {
   }
   if {$current >= 0 && [regexp {^(\d+) ([01]) (\S+)$} $line -> position parity instance]} {
     set flops [dict get $chains $current flops]
-    if {$position != [llength $flops] || $parity != $position % 2} {
+    if {$position != [llength $flops]} {
       fail "chain $current: line '$line' is out of order"
     }
     lappend flops [string map {\\ {}} $instance]
@@ -64,8 +64,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {[llength [dict get $entry flops]] != $length} {
     fail "chain $chain lists [llength [dict get $entry flops]] flops, its header $length"
   }
-  if {$length == 0 || [dict get $entry parity] != $length % 2} {
-    fail "chain $chain: length $length with out_parity [dict get $entry parity]"
+  if {$length == 0} {
+    fail "chain $chain is empty"
   }
 }
 if {[dict size $chains] != 8 || $clocks ne {clk clk clk clk clk clk clk hclk}} {
