@@ -69,9 +69,9 @@ measured from the inner corner of the notch at (87.75, 99.9) along the edge.
      - M4
      - 2.0 to 13.0 um, 1 um apart
 
-For example, ``afe_data0[4]`` sits 12 um west of the corner, at x = 75.75 um on the
-notch's north edge, and ``afe_data1[4]`` 6 um below it, at y = 93.9 um on the notch's
-east edge. Every sample input and ``rst_n`` is registered once beside its pin, so the
+For example, ``afe_data0[4]`` sits 12 um west of the corner, at about x = 75.75 um on
+the notch's north edge, and ``afe_data1[4]`` 6 um below it, at about y = 93.9 um on the
+notch's east edge. The snap to the track moves a pin by at most half a track pitch. Every sample input and ``rst_n`` is registered once beside its pin, so the
 AFE controller should drive them from registers beside its own edge.
 
 Other edges
