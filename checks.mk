@@ -4,6 +4,7 @@ CHECKS_DIR = build/checks
 CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 SRAM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv
 FINAL_DEF ?= build/flow/jilin_irx_final.def
+FINAL_NETLIST ?= build/flow/jilin_irx_final.v
 REFUSES = scripts/expect_refusal.sh
 
 $(CELL_MODELS): scripts/cell_models.sh
@@ -19,6 +20,11 @@ check-reset-netlist: $(NETLIST) $(CELL_MODELS)
 	tclsh scripts/reset_watch.tcl netlist $(NETLIST) $(RESET_DIR)/netlist/watch.sv
 	tools/reset_sim.sh $(RESET_DIR)/netlist/sim.log $(NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(RESET_DIR)/netlist/watch.sv
+
+check-reset-final: $(FINAL_DEF) $(CELL_MODELS)
+	tclsh scripts/reset_watch.tcl netlist $(FINAL_NETLIST) $(RESET_DIR)/final/watch.sv
+	tools/reset_sim.sh $(RESET_DIR)/final/sim.log $(FINAL_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(RESET_DIR)/final/watch.sv
 
 check-reset-rtl: $(NETLIST)
 	tclsh scripts/reset_watch.tcl rtl $(NETLIST) $(RESET_DIR)/rtl/watch.sv
@@ -83,7 +89,6 @@ check-latency-bad:
 SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_CHAINS ?= build/flow/jilin_irx_scan_chains.txt
 FINAL_SCAN_CHAINS ?= build/flow/jilin_irx_final_scan_chains.txt
-FINAL_NETLIST ?= build/flow/jilin_irx_final.v
 
 check-scan: check-scan-placed
 
@@ -118,7 +123,7 @@ ci-checks: check-reset check-reset-bad check-vt-share-placed check-vt-share-bad 
   check-utilization check-utilization-bad check-latency check-latency-bad \
   check-scan-placed check-scan-bad model-selftest model-cases
 
-.PHONY: check-reset check-reset-netlist check-reset-rtl check-reset-bad \
+.PHONY: check-reset check-reset-netlist check-reset-final check-reset-rtl check-reset-bad \
   check-vt-share check-vt-share-placed check-vt-share-final check-vt-share-bad \
   check-utilization check-utilization-bad check-latency check-latency-bad \
   check-scan check-scan-placed check-scan-final check-scan-bad model-selftest model-cases ci-checks
