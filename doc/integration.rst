@@ -222,3 +222,14 @@ corners, and the constraints derate their delays by 10% where the standard cells
 holds for the internal read and write paths on which the models' closure rests. The
 parasitics come from the kit's single set of extraction rules and serve both corners.
 The arcs at the block's ports run through standard cells and wires only.
+
+What is checked
+---------------
+
+``make handoff`` reads the abstract and both timing models back, and the abstract, the
+models and the netlist must have the same 204 signal pins. The abstract is refused if
+a pin shape reaches into the notch. The scan shift and the four-state reset check run
+on the final netlist with ``make check-scan-final`` and ``make check-reset-final``.
+The models have not been compared with flat timing of the block inside a chip, and
+the abstract has not been placed in a chip floorplan. The views follow the database
+of the last layout, which is signed off only once the README says so.
