@@ -31,23 +31,45 @@ Flavours                        87.3% RVT, 12.7% LVT, no SLVT
 Faults on the way
 -----------------
 
-The first global route stopped with ``DRT-0073`` on 27 sample pins. The floorplan covers
-the notch with an obstruction on every layer, and the pins on its edges reached into it by
-half their length. Once they stood inside, the router still reported a short and an
-end-of-line spacing fault on each of them, since touching the obstruction counts as a
-short and the obstruction counts as wide metal. The pins on the notch now stand 72 nm
-inside its edges. The pins on the north and east edges were centred on the edge and
-reached outside the die (``GRT-0036``), so every pin now lies inside the die and touches
-its edge, except those on the notch.
+Three runs (4 to 6 in ``runs.rst``) failed before this one, all on the pins and the grid:
 
-The router also left 12 spacing faults on M8, one for each pair of supply straps. The
-straps are 1.6 um wide, and the rules ask for 1 um between such wide, long shapes, not the
-0.4 um of the grid. The straps now stand 1 um apart.
+=====  =====================================================  ================  ==========
+Run    Pins on the notch, M8 straps                           Overflow          Violations
+=====  =====================================================  ================  ==========
+4      centred on the edge, 0.4 um apart                      stopped           n/a
+5      inside, touching the edge, 0.4 um apart                2                 70
+6      30 nm inside, 1 um apart                               0                 29
+7      72 nm inside, 1 um apart                               0                 0
+=====  =====================================================  ================  ==========
 
-The first global route ended with overflow on two gcell edges beside the east side of
+The first global route stopped with ``DRT-0073`` on 27 sample pins::
+
+  [ERROR DRT-0073] No access point for PIN/afe_data0[0]. 27 pins have none.
+
+The floorplan covers the notch with an obstruction on every layer, and the pins on its
+edges reached into it by half their length. Once they stood inside, each still had a short
+and an end-of-line fault against the obstruction (58 of the 70 violations of run 5),
+since touching it counts as a short. At 30 nm they had a spacing fault (the 29 of run 6),
+because the obstruction counts as wide metal, which needs 72 nm on M4 and M5. The pins on
+the notch now stand 72 nm inside its edges. The pins on the north and east edges were
+centred on the edge and reached outside the die (``GRT-0036``), so they now lie inside
+and touch it.
+
+The other 12 violations of run 5 were spacing faults on M8, one for each pair of supply
+straps::
+
+  violation type: Metal Spacing
+    srcs: net:VDD net:VSS
+    bbox = (1.0800, 113.8800) - (249.5880, 114.2800) on Layer M8
+
+The straps are 1.6 um wide, and the rules ask for 1 um between such wide, long shapes, not
+the 0.4 um of the grid. The straps now stand 1 um apart.
+
+Run 5 also ended global routing with overflow on two gcell edges beside the east side of
 ``B_2``, where wires cross the upper macro row east to west. The SRAMs block M1 to M4, so
 such wires have M6 alone. With 15% of M6 and M7 kept back, in place of 25%, the route
-ends without overflow.
+ends without overflow, and the tightest gcell asks for 104% of what detailed routing fills
+with ease.
 
 Not checked
 -----------
