@@ -50,6 +50,19 @@ output_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# Scan ports in func, where scan_en holds the chains still; the tester's budget is that of shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.28]
+load_ff = 5
+
 # SRAM macros of the kit
 [[macro]]
 name = "fakeram_256x128"
