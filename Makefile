@@ -176,12 +176,12 @@ eqcheck-final:
 
 # Sign-off
 signoff-bench:
-	signoff run signoff/jilin_irx.toml --only lock,design,bench
+	signoff run signoff/jilin_irx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
-ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqcheck-place signoff-early
+ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqcheck-place signoff-early ci-checks
 
 clean-flow:
 	rm -rf build/flow

@@ -113,10 +113,7 @@ model-selftest:
 # The checks' bad inputs (folders ending in _bad) share tests/cases with the model's
 # cases, so the model's cases are compared in a copy without them.
 model-cases:
-	rm -rf $(CHECKS_DIR)/cases
-	mkdir -p $(CHECKS_DIR)/cases
-	rsync -a --exclude '*_bad' tests/cases/ $(CHECKS_DIR)/cases/
-	python3 -m model.gen_cases --check --out $(CHECKS_DIR)/cases
+	python3 -m model.gen_cases --check
 
 # CI
 ci-checks: check-reset check-reset-bad check-vt-share-placed check-vt-share-bad \
