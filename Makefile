@@ -129,6 +129,7 @@ CLOCK_STAGE ?= 6_final
 clock-report:
 	for corner in SS TT FF; do \
 	  STAGE_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb PROJECT_SDC=$(SDC) CORNER=$$corner \
+	    STAGE_SPEF=$(wildcard $(FLOW_RESULTS)/$(CLOCK_STAGE).spef) \
 	    $(PNR_TOOL) flow/report_clock.tcl | grep -v '^\[' | tee build/flow/clock_$$corner.txt; \
 	done
 

@@ -18,7 +18,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   source $::env(PROJECT_SDC)
   set_propagated_clock [all_clocks]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if {[info exists ::env(STAGE_SPEF)]} {
+  if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
     read_spef $::env(STAGE_SPEF)
   } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
