@@ -42,11 +42,8 @@ Run    Pins on the notch, M8 straps                           Overflow          
 7      72 nm inside, 1 um apart                               0                 0
 =====  =====================================================  ================  ==========
 
-The first global route stopped with ``DRT-0073`` on 27 sample pins::
-
-  [ERROR DRT-0073] No access point for PIN/afe_data0[0]. 27 pins have none.
-
-The floorplan covers the notch with an obstruction on every layer, and the pins on its
+The first global route stopped on 27 sample pins, for which the router found no access
+point (``DRT-0073``). The floorplan covers the notch with an obstruction on every layer, and the pins on its
 edges reached into it by half their length. Once they stood inside, each still had a short
 and an end-of-line fault against the obstruction (58 of the 70 violations of run 5),
 since touching it counts as a short. At 30 nm they had a spacing fault (the 29 of run 6),
@@ -55,14 +52,9 @@ the notch now stand 72 nm inside its edges. The pins on the north and east edges
 centred on the edge and reached outside the die (``GRT-0036``), so they now lie inside
 and touch it.
 
-The other 12 violations of run 5 were spacing faults on M8, one for each pair of supply
-straps::
-
-  violation type: Metal Spacing
-    srcs: net:VDD net:VSS
-    bbox = (1.0800, 113.8800) - (249.5880, 114.2800) on Layer M8
-
-The straps are 1.6 um wide, and the rules ask for 1 um between such wide, long shapes, not
+The other 12 violations of run 5 were spacing faults on M8 between VDD and VSS, one for
+each pair of supply straps, along their whole length (for example from x = 1.08 to
+249.588 um at y = 113.88 um). The straps are 1.6 um wide, and the rules ask for 1 um between such wide, long shapes, not
 the 0.4 um of the grid. The straps now stand 1 um apart.
 
 Run 5 also ended global routing with overflow on two gcell edges beside the east side of

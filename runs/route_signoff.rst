@@ -53,10 +53,7 @@ Hold in the ECO stage
 The ECO stage of run 7 read setup at +58.5 ps and hold at -40.5 ps after extraction. Its
 repair resized 4,692 cells, found no hold fault, and the design was routed again, which
 left setup at +23.7 ps. Sign-off read +9.3 ps of hold on the result. The stage's timer had
-seen none of the extracted parasitics, so every wire counted as empty::
-
-  [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
-
+seen none of the extracted parasitics, so every wire counted as empty (``STA-9772``).
 The worst path was ``scan_in[1]`` into the first flop of chain 1, whose clock arrives
 35 ps after the mean that the input delay counts from. The stage now writes the extracted
 parasitics to a SPEF file and reads it back before it times anything. In run 9 it then
