@@ -724,6 +724,32 @@ from the area, and the site grid rounds it up.
 The placed design holds 58,920 cells, the ten macros and about 5,000 timing, slew
 and port buffers included.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``71b132c``. The last change before the freeze gave the
+compute half of the bridge a registered copy of the fabric reset, because the first
+placement showed the raw ``ahb_hresetn`` pin reaching the compute clock's synchronizer
+(runs/placement.rst). The outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - Frozen value
+   * - a by b
+     - 250.668 by 250.02 um
+   * - Notch (southwest)
+     - 87.75 by 99.9 um (0.35a and 0.4b on the site and row grid)
+   * - Area of the L
+     - 53,906 um2, from 25,328 um2 of measured cells and macros at 47%
+   * - Bounding box of the die
+     - 62,672 um2
+
+Any later change to the RTL goes in as an ECO on the routed database, with its RTL as a
+patch that the build applies to a copy.
+
 Centre area
 ~~~~~~~~~~~
 
