@@ -43,9 +43,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-# The flow tracks its hook scripts but not the settings, so a change of the settings
-# restarts it from the floorplan.
-$(FLOW_DIR)/settings.stamp: flow/config.mk
+# The flow tracks most hook scripts but not the settings, nor the routing layer settings,
+# which the floorplan stores, so a change of either restarts it from the floorplan.
+$(FLOW_DIR)/settings.stamp: flow/config.mk flow/fastroute.tcl
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@

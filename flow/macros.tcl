@@ -81,6 +81,17 @@ foreach port {0 1} {
   create_blockage -region [list [expr {$table_x - 4.0}] $y $table_x [expr {$y + $ram_height}]] -soft
 }
 
+# Gaps without pins
+# No pins face the gaps between two units or the strip between the notch and A_0. Logic
+# placed there reached its macro by wires across the macro rows, which overflowed the
+# M6 tracks over them, so global placement keeps out of them. The blockages are soft,
+# since the rows there already hold their taps.
+set gap_x [expr {$left_unit_x + $unit_width}]
+foreach y [list $margin $top_y] {
+  create_blockage -region [list $gap_x $y [expr {$gap_x + $unit_gap}] [expr {$y + $ram_height}]] -soft
+}
+create_blockage -region [list $notch_x $margin $left_unit_x [expr {$margin + $ram_height}]] -soft
+
 # Legality
 # Every macro must lie inside the L, clear of the notch and of the other macros.
 set macros [concat [dict values [dict get $banks 0]] [dict values [dict get $banks 1]] \
