@@ -111,14 +111,22 @@ what = "unread_input"
 names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register has a writable bit above bit 23"
 
-# Supply feed points: the chip's bumps, 50 um apart with VDD and VSS alternating, each on
-# the nearest M8 strap of its net. Bumps over the notch belong to the AFE controller.
+# Supply feed points: the chip's bumps stand 50 um apart with VDD and VSS alternating, and
+# each bump's 16 um pad feeds the M8 straps of its net that lie under it. Bumps over the
+# notch belong to the AFE controller.
 [power]
-sources.VDD = [["M8", 125.0, 29.28], ["M8", 225.0, 29.28], ["M8", 175.0, 72.48],
-  ["M8", 25.0, 115.68], ["M8", 125.0, 115.68], ["M8", 225.0, 115.68],
-  ["M8", 75.0, 180.48], ["M8", 175.0, 180.48],
-  ["M8", 25.0, 223.68], ["M8", 125.0, 223.68], ["M8", 225.0, 223.68]]
-sources.VSS = [["M8", 175.0, 26.68], ["M8", 125.0, 69.88], ["M8", 225.0, 69.88],
-  ["M8", 75.0, 134.68], ["M8", 175.0, 134.68],
-  ["M8", 25.0, 177.88], ["M8", 125.0, 177.88], ["M8", 225.0, 177.88],
-  ["M8", 75.0, 221.08], ["M8", 175.0, 221.08]]
+sources.VDD = [["M8", 25.0, 120.08], ["M8", 25.0, 126.08], ["M8", 25.0, 132.08],
+  ["M8", 25.0, 222.08], ["M8", 25.0, 228.08], ["M8", 75.0, 168.08], ["M8", 75.0, 174.08],
+  ["M8", 75.0, 180.08], ["M8", 125.0, 18.08], ["M8", 125.0, 24.08], ["M8", 125.0, 30.08],
+  ["M8", 125.0, 120.08], ["M8", 125.0, 126.08], ["M8", 125.0, 132.08], ["M8", 125.0, 222.08],
+  ["M8", 125.0, 228.08], ["M8", 175.0, 72.08], ["M8", 175.0, 78.08], ["M8", 175.0, 168.08],
+  ["M8", 175.0, 174.08], ["M8", 175.0, 180.08], ["M8", 225.0, 18.08], ["M8", 225.0, 24.08],
+  ["M8", 225.0, 30.08], ["M8", 225.0, 120.08], ["M8", 225.0, 126.08], ["M8", 225.0, 132.08],
+  ["M8", 225.0, 222.08], ["M8", 225.0, 228.08]]
+sources.VSS = [["M8", 25.0, 171.08], ["M8", 25.0, 177.08], ["M8", 75.0, 117.08],
+  ["M8", 75.0, 123.08], ["M8", 75.0, 129.08], ["M8", 75.0, 219.08], ["M8", 75.0, 225.08],
+  ["M8", 75.0, 231.08], ["M8", 125.0, 69.08], ["M8", 125.0, 75.08], ["M8", 125.0, 81.08],
+  ["M8", 125.0, 171.08], ["M8", 125.0, 177.08], ["M8", 175.0, 21.08], ["M8", 175.0, 27.08],
+  ["M8", 175.0, 117.08], ["M8", 175.0, 123.08], ["M8", 175.0, 129.08], ["M8", 175.0, 219.08],
+  ["M8", 175.0, 225.08], ["M8", 175.0, 231.08], ["M8", 225.0, 69.08], ["M8", 225.0, 75.08],
+  ["M8", 225.0, 81.08], ["M8", 225.0, 171.08], ["M8", 225.0, 177.08]]
