@@ -4,7 +4,7 @@ Runs
 One line for each layout run that decided something. Setup slacks are at SS in ``func``, hold over both corners;
 figures at placement have ideal clocks. Area is that of the placed standard cells and macros. From run 4 on, the
 overflow is that of global routing and DRC counts the router's violations. The slacks of runs 7 and 8 are sign-off's
-(``signoff run --only slack``), those of run 9 the flow's own, from extracted wires.
+(``signoff run --only slack``), those of runs 9 to 13 the flow's own, from extracted wires.
 
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC    Area (um2)  Record
@@ -18,6 +18,10 @@ Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC  
 7      GDS                +23.4      0           +9.3       0              0      25,929      ``route_signoff.rst``, first sign-off
 8      GDS                +31.0      0           +9.7       0              0      not read    ``route_signoff.rst``, port buffers
 9      GDS                +25.9      0           +10.1      0              0      25,975      ``route_signoff.rst``, no ECO reroute
+10     GDS                +18.7      0           +9.6       1              0      not read    ``grid_drop.rst``, denser grid
+11     GDS                +16.7      0           +9.4       5              0      not read    ``grid_drop.rst``, more M3
+12     GDS                +29.1      0           +8.5       2              0      not read    ``grid_drop.rst``, gaps kept free
+13     GDS                +17.5      0           +9.8       0              0      25,991      ``grid_drop.rst``, more M6
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 
 Synthesis runs are in ``synthesis.rst``.
