@@ -35,9 +35,10 @@ run that shows the fix holds. Testbench runs are named by their plusargs.
        LMS enables could write up to 6 table words.
      - high
      - Each clock-gate enable is forced on while its domain is in reset.
-     - Sign-off ``gatesim`` (from three random starts and from all ones), and the
+     - Sign-off ``gatesim`` (from three random starts and from all ones), the
        four-state simulation of all testbench runs, in which no checked output
-       is unknown after reset.
+       is unknown after reset, and ``make check-reset`` on the RTL and the
+       synthesized and final netlists, in CI.
    * - R3
      - The LMS sliced each carrier against the one constellation register. On a
        tone-mapped payload with a 1024-QAM carrier and the register at QPSK, one
@@ -81,7 +82,8 @@ run that shows the fix holds. Testbench runs are named by their plusargs.
      - medium
      - The outline is sized from the scan-flop area, about 247 by 250 um, and is
        redone from the first synthesis.
-     - The utilization band of ``make check-floorplan`` on the placed design, in
+     - ``make check-utilization`` (the starting figure over the L) and the
+       utilization band of ``make check-floorplan`` on the placed design, in
        CI. The first synthesis gave 8,506 um2 with scan flops, and the outline
        was widened to 250.668 um for 47.0% (runs/placement.rst).
    * - R8
