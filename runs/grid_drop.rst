@@ -78,6 +78,31 @@ horizontal layer over the macros, where wires from the west of the block cross t
 macro row, and it went away when M6 kept more of its tracks. Every one of these runs
 routed in detail without a violation.
 
+Sign-off on run 13
+------------------
+
+``signoff run signoff/jilin_irx.toml --only slack,electrical,clocks,sdc,constrained,grid,ir,power``
+took 20 minutes and passed all eight checks::
+
+  PASS  ir           2 of 2 items passed, 1184 s
+        note: static, with ideal supplies: VDD at the 29 points of power.sources; VSS at the 26 points of power.sources
+  figures: power_mw=90.578 period_ns=0.941 setup_slack_ns=0.022663 hold_slack_ns=0.008909 timed_endpoints=43418
+
+===========================  ===============  ===============
+Figure                       Run 9            Run 13
+===========================  ===============  ===============
+Drop on VDD                  3.79%            1.17%
+Drop on VSS                  4.14%            1.35%
+Power, workload at TT        90.6 mW          90.6 mW
+Setup at SS                  not read         +22.7 ps
+Hold at FF                   not read         +8.9 ps
+Clock skew, port skew        not read         13.3 ps, 6.6 ps
+Clock-pin slew at TT         not read         27.2 ps
+===========================  ===============  ===============
+
+The worst setup paths are in the vectoring CORDICs, from one pair stage to the next
+(``u_cordic_vector0.g_pair[3].y_q[14]`` to ``g_pair[4].y_q[12]``), as at placement.
+
 Not checked
 -----------
 

@@ -42,10 +42,10 @@ Both runs failed ``sdc`` on the scan ports::
   fail load/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: no [[timing.port]] gives load_ff
 
 The chains now drive ``scan_out`` and take ``scan_in``, so these ports have paths in
-``func`` too, and the sign-off configuration gives limits for them only in ``shift``. The
+``func`` too, and the sign-off configuration gave limits for them only in ``shift``. The
 constraints give them 30% of the period each way (282 ps on ``clk``, 900 ps on ``hclk``),
-a 5 fF load and the common driver. The configuration needs entries of its own for them in
-``func``, which is not a layout matter.
+a 5 fF load and the common driver. The configuration now has entries of its own for them
+in ``func``, and ``sdc`` passed on run 13 (``grid_drop.rst``).
 
 Hold in the ECO stage
 ---------------------

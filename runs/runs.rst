@@ -3,8 +3,8 @@ Runs
 
 One line for each layout run that decided something. Setup slacks are at SS in ``func``, hold over both corners;
 figures at placement have ideal clocks. Area is that of the placed standard cells and macros. From run 4 on, the
-overflow is that of global routing and DRC counts the router's violations. The slacks of runs 7 and 8 are sign-off's
-(``signoff run --only slack``), those of runs 9 to 13 the flow's own, from extracted wires.
+overflow is that of global routing and DRC counts the router's violations. The slacks of runs 7, 8 and 13 are
+sign-off's (``signoff run --only slack``), those of runs 9 to 12 the flow's own, from extracted wires.
 
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC    Area (um2)  Record
@@ -21,7 +21,7 @@ Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC  
 10     GDS                +18.7      0           +9.6       1              0      not read    ``grid_drop.rst``, denser grid
 11     GDS                +16.7      0           +9.4       5              0      not read    ``grid_drop.rst``, more M3
 12     GDS                +29.1      0           +8.5       2              0      not read    ``grid_drop.rst``, gaps kept free
-13     GDS                +17.5      0           +9.8       0              0      25,991      ``grid_drop.rst``, more M6
+13     GDS                +22.7      0           +8.9       0              0      25,991      ``grid_drop.rst``, more M6
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 
 Synthesis runs are in ``synthesis.rst``.
