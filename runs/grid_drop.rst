@@ -103,6 +103,41 @@ Clock-pin slew at TT         not read         27.2 ps
 The worst setup paths are in the vectoring CORDICs, from one pair stage to the next
 (``u_cordic_vector0.g_pair[3].y_q[14]`` to ``g_pair[4].y_q[12]``), as at placement.
 
+Other checks on run 13
+----------------------
+
+============================================  =============================================
+Check                                         Result
+============================================  =============================================
+Final netlist against the RTL, ``scan_en`` 0  equivalent (``make eqcheck-final``)
+Placed netlist against the RTL                equivalent (``make eqcheck-place``)
+Chains traced in the final database           same order and parity as stitched
+                                              (``make scan-chains``)
+Shift through every chain, final netlist      pass (``scripts/scan_shift.sh``, 1.7 min)
+Floorplan and scan targets, placed DEF        pass (``make check-floorplan``)
+Early sign-off on the placed DEF              partial, 5 of 5 checks passed
+============================================  =============================================
+
+The chain file of the stitching is ``build/flow/jilin_irx_scan_chains.txt`` and that traced
+from the final database ``build/flow/jilin_irx_final_scan_chains.txt``. Each chain starts
+with a line ``chain N CLOCK scan_in[N] scan_out[N] LENGTH OUT_PARITY``, and each flop
+follows with its position from ``scan_in``, its parity and its name as in the DEF. Every
+flop drives the next from its inverting output, so the flop at position k holds the bit
+shifted in inverted k times, and ``scan_out`` shows the bit inverted LENGTH times.
+
+=====  =====  =======  ======
+Chain  Clock  Flops    Parity
+=====  =====  =======  ======
+0      clk    1,410    0
+1      clk    1,411    1
+2      clk    1,410    0
+3      clk    1,411    1
+4      clk    1,410    0
+5      clk    1,411    1
+6      clk    1,411    1
+7      hclk   100      0
+=====  =====  =======  ======
+
 Not checked
 -----------
 
