@@ -123,7 +123,9 @@ from the final database ``build/flow/jilin_irx_final_scan_chains.txt``. Each cha
 with a line ``chain N CLOCK scan_in[N] scan_out[N] LENGTH OUT_PARITY``, and each flop
 follows with its position from ``scan_in``, its parity and its name as in the DEF. Every
 flop drives the next from its inverting output, so the flop at position k holds the bit
-shifted in inverted k times, and ``scan_out`` shows the bit inverted LENGTH times.
+shifted in inverted k times, and ``scan_out`` shows the bit inverted LENGTH times. The
+first stage of each of the five synchronizers is followed in its chain by its own second
+stage, so no chain ends on one.
 
 =====  =====  =======  ======
 Chain  Clock  Flops    Parity
