@@ -182,13 +182,19 @@ signoff-bench:
 signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
+# Whole sign-off of the final layout, then the project's own checks on it
+signoff: gds
+	signoff run signoff/jilin_irx.toml
+	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
+	  check-latency check-utilization
+
 ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqcheck-place signoff-early ci-checks
 
 clean-flow:
 	rm -rf build/flow
 
 .PHONY: synth floorplan place cts route eco final gds routed-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
-  eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early ci clean-flow
+  eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early signoff ci clean-flow
 
 include checks.mk
 include handoff.mk
