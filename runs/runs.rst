@@ -24,4 +24,6 @@ Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC  
 13     GDS                +22.7      0           +8.9       0              0      25,991      ``grid_drop.rst``, more M6
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 
-Synthesis runs are in ``synthesis.rst``.
+Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
+run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave
+SIGNOFF PASS (``signoff_run2.rst``, figures in ``signoff.csv``).
