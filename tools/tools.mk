@@ -28,10 +28,10 @@ PNR_FLOW_SETTINGS = CTS_ARGS="-keep_tree -apply_ndr none" \
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
-# Equivalence of a netlist and the RTL: $(call run-eqcheck,DIR,NETLIST,STAGES,RTL_FILES,KEYS,REF_OPTIONS)
+# Equivalence of a netlist and the RTL: $(call run-equivalence,DIR,NETLIST,STAGES,RTL_FILES,KEYS,REF_OPTIONS)
 # eqcheck refuses paths through links and inputs beside its job, so it runs in the real
 # folder with the inputs one level down.
-define run-eqcheck
+define run-equivalence
 rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top jilin_irx $(addprefix --lib ,$(SS_LIBS)) -o $(1)/in/ref.v \
   --findings $(1)/in/findings.txt $(6) $(4)
