@@ -163,17 +163,17 @@ check-floorplan-bad:
 	fi
 
 # Equivalence of the synthesized netlist and the RTL
-EQ_DIR = build/eqcheck
+EQ_DIR = build/equivalence
 
-eqcheck: $(NETLIST)
-	$(call run-eqcheck,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
+equivalence: $(NETLIST)
+	$(call run-equivalence,$(EQ_DIR),$(NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # The same for the placed and the final netlist, whose scan outputs are left out
-eqcheck-place: placed-def
-	$(call run-eqcheck,build/eqcheck_place,$(PLACED_FUNCTIONAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF))
+equivalence-place: placed-def
+	$(call run-equivalence,build/equivalence_place,$(PLACED_FUNCTIONAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF))
 
-eqcheck-final:
-	$(call run-eqcheck,build/eqcheck_final,$(FINAL_FUNCTIONAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF))
+equivalence-final:
+	$(call run-equivalence,build/equivalence_final,$(FINAL_FUNCTIONAL_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF))
 
 # Sign-off
 signoff-bench:
@@ -188,13 +188,13 @@ signoff: gds
 	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
 	  check-latency check-utilization
 
-ci: signoff-bench synth place check-floorplan check-floorplan-bad eqcheck eqcheck-place signoff-early ci-checks
+ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence equivalence-place signoff-early ci-checks
 
 clean-flow:
 	rm -rf build/flow
 
 .PHONY: synth floorplan place cts route eco final gds routed-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
-  eqcheck eqcheck-place eqcheck-final signoff-bench signoff-early signoff ci clean-flow
+  equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci clean-flow
 
 include checks.mk
 include handoff.mk

@@ -109,8 +109,8 @@ Other checks on run 13
 ============================================  =============================================
 Check                                         Result
 ============================================  =============================================
-Final netlist against the RTL, ``scan_en`` 0  equivalent (``make eqcheck-final``)
-Placed netlist against the RTL                equivalent (``make eqcheck-place``)
+Final netlist against the RTL, ``scan_en`` 0  equivalent (``make equivalence-final``)
+Placed netlist against the RTL                equivalent (``make equivalence-place``)
 Chains traced in the final database           same order and parity as stitched
                                               (``make scan-chains``)
 Shift through every chain, final netlist      pass (``scripts/scan_shift.sh``, 1.7 min)

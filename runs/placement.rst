@@ -109,8 +109,8 @@ Checks
 ------
 
 The placed netlist, with its scan flops, repair buffers and resized cells, was proved equal to
-the RTL with ``scan_en`` held at 0 (``make eqcheck-place``, 52 s), and so was the synthesized
-netlist (``make eqcheck``). ``make check-floorplan`` passed on the placed DEF: 9,974 scan flops, every clock gate's test
+the RTL with ``scan_en`` held at 0 (``make equivalence-place``, 52 s), and so was the synthesized
+netlist (``make equivalence``). ``make check-floorplan`` passed on the placed DEF: 9,974 scan flops, every clock gate's test
 enable on ``scan_en``, the ten macros in the orientations of the floorplan, the notch free of
 cells, wires and pins. ``signoff run --early`` on the first placement failed only its ``sdc``
 check, because the sign-off configuration gives no port limits for ``rst_n``, the clock drivers
