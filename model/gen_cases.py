@@ -11,8 +11,8 @@ import numpy as np
 
 from . import fft, packer
 from . import transmitter as tx
-from .receiver import (DROP_COUNT, EXPONENT, LMS_CONFIG, PREAMBLE_COUNT, SCO_GAIN, SCO_SLOPE,
-                       SCO_TRACK_GAIN, STATUS, SYMBOL_COUNT, Receiver)
+from .receiver import (DROP_COUNT, EXPONENT, GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, PREAMBLE_COUNT,
+                       SCO_GAIN, SCO_SLOPE, SCO_TRACK_GAIN, STATUS, SYMBOL_COUNT, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -42,13 +42,14 @@ class Case:
 
 
 class Frame:
-    """Preambles then data symbols of one frame, sharing a channel and a clock offset."""
+    """Preambles then data symbols of one frame, sharing a channel, a clock offset and its guards."""
 
-    def __init__(self, case, source, channels, offset):
+    def __init__(self, case, source, channels, offset, guards=None):
         self.case = case
         self.source = source
         self.channels = channels
         self.offset = offset
+        self.guards = guards or packer.Guards()
         self.data_count = 0
 
     def preambles(self, count, dropped=()):
@@ -63,7 +64,7 @@ class Frame:
             points = tx.mapped_points(self.source, orders)
         else:
             points = tx.constellation_points(self.source, 2047, order)
-        drift = tx.data_drift(self.offset, self.data_count)
+        drift = tx.data_drift(self.offset, tx.data_start(self.guards, self.data_count))
         ports = tx.data_symbol(self.channels, points, drift, self.source)
         self.case.symbols.append(Symbol(False, ports, dropped))
         self.data_count += 1
@@ -168,6 +169,44 @@ def preamble_drops():
     return case
 
 
+def guards():
+    # Guards of three lengths and a dropped symbol in mid-frame, whose number and samples
+    # still move the ramp of the symbols after it
+    frame_guards = packer.Guards(first=2088, head=756, head_symbols=1, payload=4712)
+    start, payload = frame_guards.registers()
+    case = Case(writes=[(GUARD_START, start), (GUARD_PAYLOAD, payload)])
+    frame = Frame(case, tx.Source(107), CHANNEL_B, 40e-6, frame_guards)
+    frame.preambles(3)
+    for number in range(12):
+        frame.data(dropped=number == 6)
+    return case
+
+
+def preamble_gap():
+    # LMS is off, so each frame's data symbols keep the slope that its preambles left.
+    # The second frame's middle preamble is dropped while a data symbol holds a buffer,
+    # so its third preamble follows the first and must not measure a slope. The third
+    # frame ends on the same pattern, and sigma must stay at the 0 of its preamble 0.
+    case = Case(writes=[(LMS_CONFIG, 0x00620001)])
+    source = tx.Source(108)
+    frame = Frame(case, source, CHANNEL_C, -30e-6)
+    frame.preambles(2)
+    frame.data()
+    frame.data()
+
+    frame = Frame(case, source, CHANNEL_A, 20e-6)
+    frame.preambles(4, dropped=(1,))
+    case.snapshots.append(len(case.symbols) - 1)
+    for _ in range(3):
+        frame.data()
+
+    frame = Frame(case, source, CHANNEL_B, 20e-6)
+    frame.preambles(3, dropped=(1,))
+    frame.data()
+    frame.data()
+    return case
+
+
 def tones():
     # A few strong carriers on each port, so that their bins reach the top of the CORDIC
     # range, where the last iterations see large x
@@ -188,6 +227,8 @@ SYMBOL_CASES = {
     "fullscale": fullscale,
     "preamble_drops": preamble_drops,
     "tones": tones,
+    "guards": guards,
+    "preamble_gap": preamble_gap,
 }
 
 
@@ -261,7 +302,7 @@ def table_lines(receiver, port):
 
 
 STATUS_READS = [STATUS, DROP_COUNT, LMS_CONFIG, SCO_GAIN, SCO_TRACK_GAIN, SCO_SLOPE, EXPONENT,
-                SYMBOL_COUNT, PREAMBLE_COUNT]
+                SYMBOL_COUNT, PREAMBLE_COUNT, GUARD_START, GUARD_PAYLOAD]
 
 
 def write_symbol_case(folder, case):

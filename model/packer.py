@@ -1,4 +1,6 @@
-"""Sample packer and the bank, row and lane of every stored sample."""
+"""Sample packer: stored samples, their bank, row and lane, and the elapsed count of each symbol."""
+
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -9,6 +11,9 @@ SHORT_POINTS = 512
 BANKS = 4
 ROWS = 256
 LANES = 4
+ELAPSED_BITS = 24
+ELAPSED_MASK = (1 << ELAPSED_BITS) - 1
+GUARD_MASK = 0x1FFF
 
 
 def location(index, points):
@@ -65,3 +70,44 @@ def from_memory(words, points):
         real[index] = sign_extend(sample & 0xFFFF, 16)
         imag[index] = sign_extend(sample >> 16, 16)
     return real, imag
+
+
+@dataclass
+class Guards:
+    """Guard lengths in samples, as GUARD_START and GUARD_PAYLOAD hold them."""
+
+    first: int = 1832
+    head: int = 756
+    head_symbols: int = 2
+    payload: int = 556
+
+    @classmethod
+    def from_registers(cls, start, payload):
+        return cls(first=start & GUARD_MASK, head=(start >> 16) & GUARD_MASK,
+                   head_symbols=(payload >> 16) & 0xF, payload=payload & GUARD_MASK)
+
+    def registers(self):
+        start = (self.head << 16) | self.first
+        payload = (self.head_symbols << 16) | self.payload
+        return start, payload
+
+    def before(self, number):
+        """Guard ahead of data symbol `number`."""
+        if number == 0:
+            return self.first
+        if number <= self.head_symbols:
+            return self.head
+        return self.payload
+
+
+def preamble_elapsed(elapsed, number, kept):
+    """Count after a preamble starts; a dropped preamble p >= 1 adds its 512 samples."""
+    if kept or number == 0:
+        return SHORT_POINTS
+    return (elapsed + SHORT_POINTS) & ELAPSED_MASK
+
+
+def data_elapsed(elapsed, number, guards):
+    """The symbol's own elapsed value and the count after it."""
+    start = (elapsed + guards.before(number)) & ELAPSED_MASK
+    return start, (start + LONG_POINTS) & ELAPSED_MASK

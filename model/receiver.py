@@ -1,4 +1,4 @@
-"""Symbol-level receiver: numbering over drops, table_valid, skipped symbols, per-symbol configuration."""
+"""Symbol-level receiver: numbering and elapsed count over drops, table_valid, skipped symbols, per-symbol configuration."""
 
 from dataclasses import dataclass, field
 
@@ -8,6 +8,8 @@ from . import cordic, estimator, fft, packer, sco, separator
 from .equalizer import equalize
 from .output import symbol_words
 
+ID = 0x000
+VERSION = 0x004
 CONTROL = 0x008
 STATUS = 0x00C
 DROP_COUNT = 0x010
@@ -18,9 +20,15 @@ SCO_SLOPE = 0x020
 EXPONENT = 0x024
 SYMBOL_COUNT = 0x028
 PREAMBLE_COUNT = 0x02C
+GUARD_START = 0x030
+GUARD_PAYLOAD = 0x034
 
-RESET_VALUES = {CONTROL: 0x00000001, LMS_CONFIG: 0x00620201, SCO_GAIN: 7019, SCO_TRACK_GAIN: 256}
-WRITE_MASKS = {CONTROL: 0x1, LMS_CONFIG: 0x00FFFF01, SCO_GAIN: 0xFFFF, SCO_TRACK_GAIN: 0xFFFF}
+ID_VALUE = 0x4A495258
+VERSION_VALUE = 0x00020000
+RESET_VALUES = {CONTROL: 0x00000001, LMS_CONFIG: 0x00620201, SCO_GAIN: 6180, SCO_TRACK_GAIN: 256,
+                GUARD_START: 0x02F40728, GUARD_PAYLOAD: 0x0002022C}
+WRITE_MASKS = {CONTROL: 0x1, LMS_CONFIG: 0x00FFFF01, SCO_GAIN: 0xFFFF, SCO_TRACK_GAIN: 0xFFFF,
+               GUARD_START: 0x1FFF1FFF, GUARD_PAYLOAD: 0x000F1FFF}
 
 
 @dataclass
@@ -39,6 +47,7 @@ class SymbolRecord:
     preamble: bool
     number: int
     dropped: bool
+    elapsed: int = 0
     exponent: int = -1
     skipped: bool = False
     bins: list = field(default_factory=list)
@@ -68,6 +77,7 @@ class Receiver:
         self.sigma = 0
         self.data_number = 0
         self.preamble_number = 0
+        self.elapsed = 0
         self.previous = None
         self.overflow = False
         self.drop_count = 0
@@ -92,8 +102,8 @@ class Receiver:
             EXPONENT: self.data_exponent | (self.preamble_exponent << 8),
             SYMBOL_COUNT: self.symbol_count,
             PREAMBLE_COUNT: self.preamble_count,
-            0x000: 0x4A495258,
-            0x004: 0x00010000,
+            ID: ID_VALUE,
+            VERSION: VERSION_VALUE,
         }
         return values.get(offset, self.registers.get(offset, 0))
 
@@ -108,12 +118,19 @@ class Receiver:
             sco_track_gain=self.registers[SCO_TRACK_GAIN],
         )
 
+    def guards(self):
+        return packer.Guards.from_registers(self.registers[GUARD_START], self.registers[GUARD_PAYLOAD])
+
     def table_entries(self, port):
         return [((int(p) & 0xFFFF) << 16) | (int(l) & 0xFFFF)
                 for l, p in zip(self.table_level[port], self.table_phase[port])]
 
-    def receive(self, preamble, port0, port1, dropped=False):
-        """One symbol from its afe_first on, in arrival order."""
+    def receive(self, preamble, port0, port1, dropped=False, abandoned=False):
+        """One symbol from its afe_first on, in arrival order.
+
+        An abandoned symbol was started in a buffer and cut short by the next afe_first. It
+        spends its number and moves the elapsed count as a kept one does, and goes no further.
+        """
         if not self.registers[CONTROL] & 1:
             return None
 
@@ -121,13 +138,19 @@ class Receiver:
             number = self.preamble_number
             self.preamble_number = (self.preamble_number + 1) & 0xFFF
             self.data_number = 0
+            self.elapsed = packer.preamble_elapsed(self.elapsed, number, not dropped)
+            elapsed = self.elapsed
         else:
             number = self.data_number
             self.data_number = (self.data_number + 1) & 0xFFF
             self.preamble_number = 0
+            elapsed, self.elapsed = packer.data_elapsed(self.elapsed, number, self.guards())
 
-        record = SymbolRecord(self.arrivals, preamble, number, dropped)
+        record = SymbolRecord(self.arrivals, preamble, number, dropped, elapsed)
         self.arrivals += 1
+        if abandoned:
+            record.sigma = self.sigma
+            return record
         if dropped:
             self.overflow = True
             self.drop_count = min(self.drop_count + 1, 0xFFFF)
@@ -149,9 +172,13 @@ class Receiver:
         record.sigma = self.sigma
         return record
 
+    def follows(self, number):
+        """A preamble measures the slope only against preamble number - 1 just before it."""
+        return number >= 1 and self.previous == (True, number - 1)
+
     def estimate(self, record, ports, config):
         number = record.number
-        follows = number >= 1 and self.previous == (True, number - 1)
+        follows = self.follows(number)
         if number == 0:
             self.sigma = 0
 
@@ -173,7 +200,7 @@ class Receiver:
         number = record.number
         lms = number < config.lms_symbols or config.lms_symbols == 255
         step = min(config.mu_start + number, config.mu_max)
-        ramp = sco.ramp(self.sigma, number, 2048)
+        ramp = sco.ramp(self.sigma, record.elapsed, 2048)
 
         results = []
         for port, (level, theta, zero) in enumerate(ports):

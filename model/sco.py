@@ -4,6 +4,8 @@ import numpy as np
 
 from .fixed import wrap_signed
 
+RAMP_MASK = (1 << 48) - 1
+
 
 def sat32(value):
     return max(-(1 << 31), min((1 << 31) - 1, value))
@@ -14,12 +16,11 @@ def preamble_slope(total, gain):
     return sat32((wrap_signed(total, 34) * gain) >> 16)
 
 
-def ramp(sigma, number, bins):
-    """Phase ramp of data symbol `number` on bins 0..bins-1."""
-    step = (number + 1) * sigma
+def ramp(sigma, elapsed, bins):
+    """Phase ramp on bins 0..bins-1 of a data symbol that starts `elapsed` samples after its preamble."""
+    step = (elapsed * sigma) & RAMP_MASK
     m = np.arange(bins, dtype=np.int64)
-    product = (m * step) & ((1 << 36) - 1)
-    return ((product + (1 << 19)) >> 20) & 0xFFFF
+    return ((m * step + (1 << 31)) & RAMP_MASK) >> 32
 
 
 def tracking_step(sigma, total, gain):

@@ -5,10 +5,10 @@ import sys
 
 import numpy as np
 
-from . import cordic, fft, fixed, packer
+from . import cordic, fft, fixed, packer, sco
 from . import transmitter as tx
 from .output import unpack
-from .receiver import LMS_CONFIG, Receiver
+from .receiver import GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, Receiver
 
 FFT_MAX_ERROR = 12.0
 FFT_RMS_ERROR = 2.0
@@ -18,6 +18,15 @@ ROTATE_ERROR = (1.5, 0.004)
 QPSK_POINT = 362
 QPSK_MAX_ERROR = 16
 QPSK_MEAN_ERROR = 3.0
+PREAMBLE_CARRIERS = np.arange(1, 256)
+SLOPE_SUM_WEIGHT = int(np.sum(PREAMBLE_CARRIERS ** 2))
+
+# Rounding to 12 bits adds 1/12 LSB^2 to the stimulus noise
+SAMPLE_NOISE = math.sqrt(0.3 ** 2 + 1 / 12)
+TABLE_ERROR_DEGREES = 0.5
+
+MULTIPATH = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
+             tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
 
 failures = []
 
@@ -41,9 +50,9 @@ def constants():
     check(fixed.PREAMBLE_OFFSET - fixed.DATA_OFFSET == 6144, "net offset 8192 - 2048 = 6144")
     check(fixed.LMS_TARGET == 6144 + 1024 * 3, "LMS target 9216 = 6144 + 1024*log2(4096/512)")
 
-    carriers = sum(k * k for k in range(1, 256))
-    gain_value = round(2 ** 32 * tx.DATA_PERIOD / (tx.PREAMBLE_SPACING * carriers))
-    check(gain_value == 7019, f"SCO_GAIN reset value {gain_value} from a {tx.DATA_PERIOD}-sample data period")
+    # sigma = 16 * delta * 2^32 per sample, D = 2 * 128 * spacing * delta * sum k^2
+    gain_value = round(16 * 2 ** 48 / (2 * 128 * tx.PREAMBLE_SPACING * SLOPE_SUM_WEIGHT))
+    check(gain_value == 6180, f"SCO_GAIN reset value {gain_value} = 2^35 / {SLOPE_SUM_WEIGHT}")
 
     margins = [
         rounding_margin([16384 * math.sin(2 * math.pi * i / 4096) + 0.5 for i in range(1, 1024)]),
@@ -181,6 +190,138 @@ def symbol_rules():
     check(before == after, "table and slope held over a symbol that is not an LMS symbol")
 
 
+def elapsed_count():
+    zeros_long = [np.zeros(4096, dtype=np.int64)] * 2
+    zeros_short = [np.zeros(512, dtype=np.int64)] * 2
+    receiver = Receiver()
+    for _ in range(2):
+        receiver.receive(True, *zeros_short)
+    starts = [receiver.receive(False, *zeros_long).elapsed for _ in range(4)]
+    check(starts == [2344, 7196, 12048, 16700], f"elapsed values of D0 to D3 with the reset guards: {starts}")
+    check(all(start == tx.data_start(packer.Guards(), n) for n, start in enumerate(starts)),
+          "the transmitter places data symbols where the elapsed count puts them")
+
+    # a dropped preamble after a kept one adds 512, a dropped data symbol and an abandoned
+    # one still move the count
+    receiver.receive(True, *zeros_short)
+    receiver.receive(True, *zeros_short, dropped=True)
+    first = receiver.receive(False, *zeros_long, abandoned=True)
+    second = receiver.receive(False, *zeros_long, dropped=True)
+    third = receiver.receive(False, *zeros_long)
+    check((first.elapsed, second.elapsed, third.elapsed) == (2856, 7708, 12560),
+          "dropped preamble, abandoned and dropped data symbols count in the elapsed value")
+
+    # the count wraps at 2^24, and a payload guard of 4,712 after HEAD_SYMBOLS = 0
+    receiver = Receiver()
+    receiver.write(GUARD_PAYLOAD, 0x00001268)
+    receiver.elapsed = (1 << 24) - 100
+    wrapped = receiver.receive(False, *zeros_long, dropped=True).elapsed
+    payload = receiver.receive(False, *zeros_long, dropped=True).elapsed
+    check((wrapped, payload) == (1732, 1732 + 4096 + 4712), "elapsed count wraps at 2^24, HEAD_SYMBOLS = 0")
+
+    # the integer ramp against m * t * sigma / 2^32, taken exactly modulo a turn
+    worst = 0.0
+    for sigma in (2748779, -2748779, 123, -(1 << 31), (1 << 31) - 1):
+        for elapsed in (2344, 95532, (1 << 24) - 1):
+            exact = np.array([(m * elapsed * sigma) % (1 << 48) for m in range(2048)], dtype=np.float64) / 2 ** 32
+            error = np.abs(((sco.ramp(sigma, elapsed, 2048) - exact + 32768) % 65536) - 32768)
+            worst = max(worst, error.max())
+    check(worst <= 0.5, f"ramp against m*t*sigma/2^32: worst {worst:.4f} units")
+
+
+def slope_deviation(channels, amplitude, offset):
+    """Relative deviation (1 sigma) of the slope that one pair of preambles measures."""
+    # phase noise of the difference of two preambles on a carrier of |X| = 256 * amplitude
+    difference = SAMPLE_NOISE * math.sqrt(tx.PREAMBLE_SPACING) / (256 * amplitude) * 65536 / (2 * math.pi)
+    weight = sum(np.sum(PREAMBLE_CARRIERS ** 2 / np.abs(channel.response(PREAMBLE_CARRIERS / 512.0)) ** 2)
+                 for channel in channels)
+    slope_sum = 2 * 128 * tx.PREAMBLE_SPACING * offset * SLOPE_SUM_WEIGHT
+    return difference * math.sqrt(weight) / slope_sum
+
+
+def phase_errors(symbols, writes=()):
+    """Mean phase error in degrees of each data symbol on port 0 bins 1,800 to 2,047."""
+    receiver = Receiver()
+    for offset, value in writes:
+        receiver.write(offset, value)
+    means = []
+    for preamble, ports, points in symbols:
+        record = receiver.receive(preamble, *ports)
+        if preamble:
+            continue
+        words = [unpack(word) for word in record.bins[1800:]]
+        got = np.array([word["real0"] + 1j * word["imag0"] for word in words])
+        means.append(float(np.angle(got * np.conj(points[1799:]), deg=True).mean()))
+    return np.array(means)
+
+
+def guard_timing():
+    # Preambles at three times the data amplitude measure the slope to about 0.2%, so the
+    # bound tests the ramp's timing rather than the noise of one preamble pair.
+    offset = 40e-6
+    amplitude = 3 * tx.CARRIER_AMPLITUDE
+    guards = packer.Guards()
+    source = tx.Source(21)
+    symbols = []
+    for index in range(8):
+        drift = tx.preamble_drift(offset, index, 8)
+        symbols.append((True, tx.preamble(MULTIPATH, drift, source, amplitude=amplitude), None))
+    for number in range(20):
+        points = tx.constellation_points(source, 2047, 4)
+        drift = tx.data_drift(offset, tx.data_start(guards, number))
+        symbols.append((False, tx.data_symbol(MULTIPATH, points, drift, source), points))
+
+    # A slope error e turns bin m of the last symbol by 16*m*t*offset*e; three deviations
+    # of e at the mean bin of the band, plus the table's own error
+    last = tx.data_start(guards, 19)
+    degrees_per_error = 16 * np.mean(np.arange(1800, 2048)) * last * offset * 360 / 65536
+    deviation = slope_deviation(MULTIPATH, amplitude, offset)
+    bound = TABLE_ERROR_DEGREES + 3 * deviation * degrees_per_error
+
+    good = np.abs(phase_errors(symbols)).max()
+    every_guard_556 = [(GUARD_START, 556 << 16 | 556), (GUARD_PAYLOAD, 2 << 16 | 556)]
+    bad = np.abs(phase_errors(symbols, every_guard_556)).max()
+    check(good <= bound < bad,
+          f"guards 1832/756/756/556 at 40 ppm, bins 1800..2047 of 20 symbols: mean phase error at most "
+          f"{good:.2f} deg, bound {bound:.2f} deg (slope deviation {100 * deviation:.2f}%); "
+          f"registers as if every guard were 556: {bad:.2f} deg")
+
+
+class NonAdjacentReceiver(Receiver):
+    """The tracker rule with the adjacency test reduced to any preamble before this one."""
+
+    def follows(self, number):
+        return number >= 1 and self.previous is not None and self.previous[0]
+
+
+def preamble_slopes(receiver_class, pattern, offset, source):
+    """sigma after a run of preambles, with the dropped ones marked in pattern."""
+    receiver = receiver_class()
+    for index, dropped in enumerate(pattern):
+        drift = tx.preamble_drift(offset, index, len(pattern))
+        receiver.receive(True, *tx.preamble(MULTIPATH, drift, source), dropped=dropped)
+    return receiver.sigma
+
+
+def preamble_drop():
+    offset = 20e-6
+    true_slope = 16 * offset * 2 ** 32
+    tolerance = 3 * slope_deviation(MULTIPATH, tx.CARRIER_AMPLITUDE, offset)
+
+    def verdict(receiver_class):
+        source = tx.Source(22)
+        kept = preamble_slopes(receiver_class, [False, True, False, False], offset, source) / true_slope
+        gap = preamble_slopes(receiver_class, [False, True, False], offset, source) / true_slope
+        return abs(kept - 1) <= tolerance and gap == 0, kept, gap
+
+    good, kept, gap = verdict(Receiver)
+    bad, bad_kept, bad_gap = verdict(NonAdjacentReceiver)
+    check(good and not bad,
+          f"preambles at 20 ppm, sigma over the true slope: P0 P2 P3 kept, P1 dropped {kept:.4f} "
+          f"(tolerance {100 * tolerance:.1f}%), P0 P2 kept, P1 dropped {gap:.4f}; a rule that compares "
+          f"P2 with P0 gives {bad_kept:.4f} and {bad_gap:.4f}")
+
+
 def main():
     constants()
     mapping()
@@ -189,6 +330,9 @@ def main():
     rotation()
     clean_channel()
     symbol_rules()
+    elapsed_count()
+    guard_timing()
+    preamble_drop()
     print(f"{len(failures)} failures" if failures else "all checks passed")
     return 1 if failures else 0
 

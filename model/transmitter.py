@@ -7,8 +7,8 @@ import numpy as np
 
 from .fixed import REF
 
-DATA_PERIOD = 4652
 PREAMBLE_SPACING = 512
+DATA_POINTS = 4096
 CARRIER_AMPLITUDE = 10.0
 
 
@@ -132,5 +132,10 @@ def preamble_drift(offset, index, count):
     return (index - (count - 1)) * PREAMBLE_SPACING * offset
 
 
-def data_drift(offset, number):
-    return (number + 1) * DATA_PERIOD * offset
+def data_start(guards, number):
+    """Samples from the start of the last preamble to the first sample of data symbol `number`."""
+    return PREAMBLE_SPACING + sum(guards.before(n) for n in range(number + 1)) + number * DATA_POINTS
+
+
+def data_drift(offset, start):
+    return start * offset
