@@ -84,7 +84,14 @@ Number formats
      - Two's complement unwrapped preamble phase.
    * - sigma
      - 32
-     - Two's complement clock-offset slope.
+     - Two's complement clock-offset slope, 2^-32 phase units per data carrier
+       per sample.
+   * - t
+     - 24
+     - Unsigned elapsed value of a data symbol, in samples.
+   * - A
+     - 48
+     - Ramp step of a data symbol, ``t * sigma`` modulo 2^48.
    * - D, T
      - 34, 40
      - Two's complement sums of the SCO tracker.
@@ -458,10 +465,15 @@ is output as 0, and its entry is never updated.
 SCO tracker
 -----------
 
-A sampling-clock offset delays each symbol a little more than the last one, which
-turns into a phase that grows linearly with the carrier index. The tracker keeps
-one slope sigma, in 2^-20 phase units per data carrier per data symbol, and the
-equalizer subtracts ``(n + 1) * sigma * m / 2^20`` from bin m of data symbol n.
+A sampling-clock offset delta makes a symbol that starts t samples after the
+preamble arrive ``t * delta`` samples late. A delay of tau samples turns carrier m
+of a 4,096-point symbol by ``16 * m * tau`` phase units and carrier k of a
+preamble by ``128 * k * tau``, so the error grows linearly with both the carrier
+index and the time since the preamble. The tracker keeps one slope sigma, in
+2^-32 phase units per data carrier per sample, and the equalizer subtracts
+``m * t * sigma / 2^32`` from bin m of a data symbol with elapsed value t (see
+Symbols). A clock offset delta gives ``sigma = 16 * delta * 2^32``, which is
+1,374,390 at 20 ppm.
 
 The preambles set the slope. A preamble with number 0 sets sigma to 0 at its
 start. A preamble with number p >= 1 whose predecessor in processing order was the
@@ -472,8 +484,16 @@ two, summed over both ports::
     sigma = sat32((D * SCO_GAIN) >>> 16)                at the preamble's end
 
 Any other preamble leaves sigma unchanged. This happens when the previous
-preamble of the run was dropped. A dropped preamble never reaches the tracker, so
-when preamble 0 itself is dropped, sigma keeps the value of the previous frame.
+preamble of the run was dropped. For example, when preamble 1 of a run is dropped,
+preamble 2 follows preamble 0 and leaves sigma at 0, and preamble 3 measures it
+against preamble 2. Preambles 0 and 2 are 1,024 samples apart, so comparing them
+with the gain below would give twice the slope. A dropped preamble never reaches
+the tracker, so when preamble 0 itself is dropped, sigma keeps the value of the
+previous frame.
+
+The model's self-test runs both patterns at 20 ppm. Preambles 0, 2 and 3 with
+preamble 1 dropped give 0.994 of the true slope, and preambles 0 and 2 give 0. A
+rule that compared preamble 2 with preamble 0 would give 2.003 there.
 
 On LMS symbols only (see Equalizer), the phase errors refine sigma once the
 symbol's last bin has been equalized::
@@ -483,30 +503,37 @@ symbol's last bin has been equalized::
 
 where etheta is 0 for every bin that was not updated.
 
-The reset value of SCO_GAIN is 7019. A timing drift of tau samples turns preamble
-carrier k by ``128*k*tau`` phase units and data carrier m by ``16*m*tau``. Over
-one data symbol period of 4,652 samples (4,096 plus the 556-sample guard interval)
-a clock offset delta gives ``sigma = 16 * 4652 * delta * 2^20``, and two preambles
-that start T_p samples apart give ``D = 2 * 128 * T_p * delta * 5,559,680`` (the
-sum of k^2 for k = 1 to 255, over two ports). Equating ``D * SCO_GAIN / 2^16``
-with sigma gives ``SCO_GAIN = 2^32 * 4652 / (T_p * 5,559,680)``, which is 7019
-for preambles sent back to back (T_p = 512). Software writes another value for
-another guard interval or preamble spacing.
+The reset value of SCO_GAIN is 6180. Two preambles that start T_p samples apart
+give ``D = 2 * 128 * T_p * delta * 5,559,680``, where 5,559,680 is the sum of k^2
+for k = 1 to 255 and the factor 2 counts the two ports. Equating
+``D * SCO_GAIN / 2^16`` with ``16 * delta * 2^32`` gives
+``SCO_GAIN = 2^44 / (T_p * 5,559,680)``, which is 6180.2 for preambles sent back
+to back (T_p = 512). Rounding it to 6180 makes every measured slope 0.003% low.
+The gain does not depend on the guards, because t carries them, so software
+writes another value only for another preamble spacing.
 
 Equalizer
 ---------
 
-Bin m of a data symbol with number n and block exponent E meets its table entry
-(Lc, phic)::
+Bin m of a data symbol with number n, elapsed value t and block exponent E meets
+its table entry (Lc, phic)::
 
-    A       = (n + 1) * sigma                           sigma as at the symbol's start
-    ramp[m] = ((m * A + 2^19) >>> 20) mod 65536
+    A       = (t * sigma) mod 2^48                      sigma as at the symbol's start
+    ramp[m] = ((m * A + 2^31) mod 2^48) >> 32
     V       = L + 1024*E - Lc - 2048
     te      = (theta - phic - ramp[m]) mod 65536
 
-Only bits 0 to 35 of ``m * A`` affect the ramp. When z is set for the bin or Lc is
-the zero code, the bin leaves as I = Q = 0, the entry is not updated and etheta is
-0.
+t is unsigned (see Symbols) and sigma is sign-extended, so A holds the low 48 bits of the two's complement product. ramp[m] is bits
+[47:32] of ``m * A + 2^31``, which is ``m * t * sigma / 2^32`` rounded half up
+modulo a turn. A 48-bit accumulator that starts at 2^31 and adds A once per bin
+gives the ramp of every bin in order. When z is set for the bin or Lc is the zero
+code, the bin leaves as I = Q = 0, the entry is not updated and etheta is 0.
+
+As an example, take sigma = 1,374,390 (20 ppm) and data symbol 1 after a run of
+kept preambles with the reset guards, so t = 7,196. Then A = 9,890,110,440, and
+ramp[1] = 2, ramp[1000] = 2,303 and ramp[2047] = 4,714, against an exact
+``16 * 2047 * 7196 * 20e-6`` = 4,713.7. With sigma = -1,374,390, A is
+0xFFFD_B280_E418 and ramp[2047] = 60,822, which is -4,714 modulo a turn.
 
 Log offsets
 ~~~~~~~~~~~
@@ -699,12 +726,59 @@ after a compute reset and before the first estimated preamble are skipped.
 
 LMS_CONFIG, SCO_GAIN and SCO_TRACK_GAIN are sampled as the back end starts a
 symbol. A register write while a symbol is in flight takes effect from the next
-symbol.
+symbol. GUARD_START and GUARD_PAYLOAD are read by the packer at each started
+symbol, so a write to them applies from the next symbol that starts.
 
 The status registers count only what the back end completed. SYMBOL_COUNT and
 EXPONENT[4:0] change when a data symbol has been output, not when one is skipped.
 PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has been estimated.
 SCO_SLOPE is sigma after the last completed symbol.
+
+Elapsed count
+~~~~~~~~~~~~~
+
+The AFE controller removes the guard intervals, so the packer cannot see how long
+ago the preamble started. It keeps a 24-bit count instead, ``elapsed``, which
+wraps and is cleared by a compute reset. The count changes at every started
+symbol (``afe_valid``, ``afe_first`` and rx_enable), whether the symbol is kept,
+dropped or later abandoned, and the packer reads GUARD_START and GUARD_PAYLOAD in
+that same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Started symbol
+     - Update
+   * - Preamble, kept or number 0
+     - ``elapsed = 512``
+   * - Preamble, dropped, number >= 1
+     - ``elapsed = (elapsed + 512) mod 2^24``
+   * - Data symbol, number n
+     - ``t = (elapsed + G) mod 2^24``, then ``elapsed = (t + 4096) mod 2^24``
+
+G is FIRST_GUARD for n = 0, HEAD_GUARD for 1 <= n <= HEAD_SYMBOLS and
+PAYLOAD_GUARD for larger n, with n compared as the full 12-bit number. t travels
+with the symbol's buffer and is used only if the symbol is equalized. A preamble
+counts as kept when it takes a buffer at its ``afe_first``, even if the next
+``afe_first`` abandons it later. An abandoned data symbol moves the count by
+4,096 all the same.
+
+Since the preambles of a run are sent back to back, t is the number of sample
+periods from the start of the last kept preamble of the run (or of its first
+preamble, when all were dropped) to the symbol's first sample. This is the
+preamble whose phases are in the table. With the reset guards (1,832, then 756
+for symbols 1 and 2, then 556), a run of kept preambles followed by data symbols
+0 to 3 gives t = 2,344, 7,196, 12,048 and 16,700. A dropped data symbol between
+them changes no value, because its number and its 4,096 samples still count.
+
+The model's self-test sends a frame at 40 ppm with these guards, eight preambles
+and 20 QPSK symbols. Its preambles are three times as strong as the data
+carriers, so that one pair measures the slope to 0.18% (one standard deviation).
+The mean phase error of port 0 over bins 1,800 to 2,047 stays below 0.3 degrees
+in every symbol, against a bound of 3.8 degrees that allows three standard
+deviations of the slope at the last symbol. With every guard register set to 556
+the same frame shows 8.7 degrees.
 
 Test stimulus
 -------------
@@ -713,10 +787,13 @@ The generator in ``model/gen_cases.py`` builds the samples from a transmitter
 model, so that the cases look like real traffic. Every port sees the same
 transmitted carriers through its own channel of a few real taps, and the
 carriers of a preamble and of a data symbol have one amplitude (10 LSB), so
-that equalized QPSK lands near (+-362, +-362). A clock offset delta is applied
-as a timing drift of ``(n + 1) * 4652 * delta`` samples on data symbol n and
-``(i - last) * 256 * delta`` samples on preamble i of a run, each carrier turned
-by its share of that drift. Gaussian noise of 0.3 LSB is added before rounding,
-and no sample clips except in the ``fullscale`` case. The random numbers come from
-Python's own generator with fixed seeds, so the cases do not depend on the NumPy
-version. The format of the cases is described in tests/cases/README.rst.
+that equalized QPSK lands near (+-362, +-362). Each symbol is placed at its true
+start time. A clock offset delta is applied as a timing drift of
+``(i - last) * 512 * delta`` samples on preamble i of a run and ``t * delta``
+samples on data symbol n, where t is the elapsed value of the Symbols section
+computed with the frame's own guards (the reset values unless the case writes
+GUARD_START and GUARD_PAYLOAD). Each carrier is turned by its share of that
+drift. Gaussian noise of 0.3 LSB is added before rounding, and no sample clips
+except in the ``fullscale`` case. The random numbers come from Python's own
+generator with fixed seeds, so the cases do not depend on the NumPy version.
+The format of the cases is described in tests/cases/README.rst.

@@ -205,7 +205,8 @@ The design ignores the following.
 
 A symbol that is still short of its last sample when the next ``afe_first`` arrives
 is abandoned. It leaves nothing, is not counted as dropped, and its buffer goes to
-the new symbol. Its number is spent all the same. If that ``afe_first`` comes while
+the new symbol. Its number is spent all the same, and it moves the elapsed count
+of doc/arithmetic.rst as a kept symbol does. If that ``afe_first`` comes while
 rx_enable is 0, the buffer is freed.
 
 Bin stream
@@ -249,6 +250,12 @@ of a symbol leave in 2,048 consecutive cycles.
 The symbol number counts each 4,096-point ``afe_first`` since the last 512-point
 ``afe_first``, whether the symbol was kept or dropped, starting from 0. A symbol
 after two drops therefore carries a number two higher than the one before it.
+
+The SCO ramp of a data symbol grows with the time since the start of its preamble
+run. Since the guard intervals never reach the sample port, the packer adds the
+guard lengths of GUARD_START and GUARD_PAYLOAD to the 512 or 4,096 samples of every
+symbol it starts, kept or dropped (doc/arithmetic.rst, Elapsed count). The guard
+registers must therefore describe the frame being received.
 
 AHB-Lite
 --------
@@ -334,7 +341,7 @@ The register file is in the compute domain. Offsets are byte addresses.
    * - 0x004
      - VERSION
      - RO
-     - 0x00010000
+     - 0x00020000
      -
    * - 0x008
      - CONTROL
@@ -362,7 +369,7 @@ The register file is in the compute domain. Offsets are byte addresses.
    * - 0x018
      - SCO_GAIN
      - RW
-     - 0x00001B6B (7019)
+     - 0x00001824 (6180)
      - [15:0] unsigned gain from the preamble phase drift to the slope
    * - 0x01C
      - SCO_TRACK_GAIN
@@ -373,7 +380,8 @@ The register file is in the compute domain. Offsets are byte addresses.
      - SCO_SLOPE
      - RO
      - 0x00000000
-     - [31:0] sigma, two's complement
+     - [31:0] sigma, two's complement, 2^-32 phase units per data carrier per
+       sample
    * - 0x024
      - EXPONENT
      - RO
@@ -390,10 +398,28 @@ The register file is in the compute domain. Offsets are byte addresses.
      - RO
      - 0x00000000
      - [15:0] preambles estimated, wrapping
+   * - 0x030
+     - GUARD_START
+     - RW
+     - 0x02F40728
+     - [12:0] FIRST_GUARD (1,832), samples that do not reach the port between
+       the end of the last preamble and data symbol 0. [28:16] HEAD_GUARD (756),
+       the guard before each of data symbols 1 to HEAD_SYMBOLS.
+   * - 0x034
+     - GUARD_PAYLOAD
+     - RW
+     - 0x0002022C
+     - [12:0] PAYLOAD_GUARD (556), the guard before every later data symbol.
+       [19:16] HEAD_SYMBOLS (2).
 
 At reset LMS_CONFIG selects QPSK, LMS on data symbols 0 and 1 after each preamble,
-MU_START = 2 and MU_MAX = 6. SCO_GAIN = 7019 suits 512-sample preambles sent back to
-back. doc/arithmetic.rst gives the arithmetic of these fields.
+MU_START = 2 and MU_MAX = 6. SCO_GAIN = 6180 suits 512-sample preambles sent back to
+back, whatever the guards. The guard registers hold sample counts at 100 MS/s. At
+reset, data symbol 0 follows the last preamble after a guard of 1,832 samples,
+symbols 1 and 2 follow after 756 and every later symbol after 556. A write to them
+takes effect from the next symbol that starts at the sample port, because the
+packer reads them in the cycle of that symbol's ``afe_first``. doc/arithmetic.rst
+gives the arithmetic of these fields.
 
 The status registers count only what the back end has completed. SYMBOL_COUNT and
 EXPONENT[4:0] change when the last bin of a data symbol has left, and a skipped
@@ -413,12 +439,13 @@ Compute reset
 
 ``rst_n`` is registered once, and a compute reset acts from the second rising edge
 of ``clk`` at which ``rst_n`` is low. It clears all receiver state and returns the
-register file to the reset values above. Software must write its configuration again
-afterwards. Both buffers become empty, all symbols in flight are lost and
-``bin_valid`` goes low. The channel table keeps its contents but becomes invalid, so
-each data symbol is skipped until a preamble has been estimated, and ``bin_valid``
-stays low until then. After release the packer ignores samples until the first
-``afe_first``, which is taken even in the first cycle after ``rst_n`` rises.
+register file to the reset values above, the guard registers included. Software
+must write its configuration again afterwards. Both buffers become empty, all
+symbols in flight are lost and ``bin_valid`` goes low. The channel table keeps its
+contents but becomes invalid, so each data symbol is skipped until a preamble has
+been estimated, and ``bin_valid`` stays low until then. After release the packer
+ignores samples until the first ``afe_first``, which is taken even in the first
+cycle after ``rst_n`` rises.
 
 The fabric side learns of the reset through a flag that the compute side raises in
 reset and keeps up until the fabric side has seen it, so that even a one-cycle reset
@@ -489,6 +516,11 @@ Where requests meet
        value applies from the next symbol that the back end starts, which may be
        one that was already received. A write that lands in the same ``clk``
        cycle as a symbol starts applies from the symbol after it.
+   * - Write of GUARD_START or GUARD_PAYLOAD while symbols are in flight
+     - Symbols already started keep the elapsed values they took at their
+       ``afe_first``. The new value applies from the next ``afe_first`` that
+       starts a symbol, kept or dropped. A write that lands in the same ``clk``
+       cycle as that ``afe_first`` applies from the symbol after it.
    * - Write of CONTROL.rx_enable while a symbol is being filled
      - The symbol being filled completes. Clearing rx_enable stops only the next
        ``afe_first``.

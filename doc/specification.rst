@@ -314,12 +314,16 @@ SCO tracker
 ~~~~~~~~~~~
 
 A sampling-clock offset turns the carriers of each data symbol by a phase that grows
-with the carrier index and with the symbol number. The tracker keeps one slope
-sigma. A run of back-to-back preambles measures it from the phase change between
-consecutive preambles, weighted by carrier index and scaled by SCO_GAIN (7019 at
-reset, for 512-sample preambles sent back to back). The equalizer subtracts the ramp
-``(n + 1) * sigma * m`` from bin m of data symbol n, and after each LMS symbol the
-phase errors refine sigma through SCO_TRACK_GAIN.
+with the carrier index and with the time since the preamble. The tracker keeps one
+slope sigma per sample. A run of back-to-back preambles measures it from the phase
+change between consecutive preambles, weighted by carrier index and scaled by
+SCO_GAIN (6180 at reset, for 512-sample preambles sent back to back). The time
+comes from the packer, which counts the samples of every symbol it starts, kept or
+dropped, and adds the guard lengths that GUARD_START and GUARD_PAYLOAD give, since
+the guards never reach the sample port. Each data symbol carries its count t in its
+descriptor. The equalizer subtracts the ramp ``m * t * sigma`` from bin m with a
+48-bit accumulator, and after each LMS symbol the phase errors refine sigma through
+SCO_TRACK_GAIN.
 
 Equalizer and LMS
 ~~~~~~~~~~~~~~~~~
@@ -329,7 +333,8 @@ channel is subtracted from that of the bin, and the channel phase plus the SCO r
 from the phase of the bin. The block exponents of the symbol and of the preamble
 enter as integer adds to the log magnitude. exp2 and a rotation CORDIC then give
 12-bit I and Q. Each table word serves eight consecutive bins and is read once per
-symbol.
+symbol. The ramp step ``t * sigma`` is multiplied out serially as the symbol starts,
+and the first bin is not taken before it is complete.
 
 The LMS update is decision-directed and needs to know the constellation of each
 carrier it slices. The block does not know the tone map, and it therefore updates
