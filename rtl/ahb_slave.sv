@@ -14,7 +14,7 @@ module ahb_slave
   input  logic [1:0]  ahb_htrans,
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
-  // No register has write bits above 23
+  // No register has write bits above 28
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] ahb_hwdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -26,7 +26,7 @@ module ahb_slave
   output logic        bus_start,
   output logic        bus_write,
   output logic [14:2] bus_addr,
-  output logic [23:0] bus_wdata,
+  output logic [28:0] bus_wdata,
   input  logic        bus_ready,
   input  logic        bus_blocked,
   input  logic        bus_done,
@@ -50,7 +50,7 @@ module ahb_slave
   logic legal;
 
   assign transfer = ahb_hsel & ahb_hready & ((ahb_htrans == 2'b10) | (ahb_htrans == 2'b11)) & ((state == IDLE) | (state == ERROR_LAST));
-  assign register_hit = (ahb_haddr[14:6] == 9'd0) & (ahb_haddr[5:2] <= REG_PREAMBLE_COUNT[5:2]);
+  assign register_hit = (ahb_haddr[14:6] == 9'd0) & (ahb_haddr[5:2] <= REG_GUARD_PAYLOAD[5:2]);
   assign table_hit = ahb_haddr[14] & ~ahb_hwrite;
   assign legal = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0) & (register_hit | table_hit) & ~bus_blocked;
 
@@ -117,6 +117,6 @@ module ahb_slave
 
   // Write data is taken in the data phase as the bridge starts
   assign bus_start = (state == DATA) & bus_ready;
-  assign bus_wdata = ahb_hwdata[23:0];
+  assign bus_wdata = ahb_hwdata[28:0];
 
 endmodule

@@ -13,6 +13,7 @@ module backend_control (
   input  logic        desc_buf,
   input  logic        desc_short,
   input  logic [11:0] desc_number,
+  input  logic [23:0] desc_elapsed,
   output logic        sep_busy,
   output logic        buf_release,
   output logic        buf_release_id,
@@ -28,6 +29,7 @@ module backend_control (
   output logic        ctx_start,
   output logic        ctx_preamble,
   output logic [11:0] ctx_number,
+  output logic [23:0] ctx_elapsed,
   output logic [4:0]  ctx_exponent,
   output logic        sym_skip,
   output logic        pre_done,
@@ -52,11 +54,13 @@ module backend_control (
   logic        pending_buf;
   logic        pending_short;
   logic [11:0] pending_number;
+  logic [23:0] pending_elapsed;
   logic [4:0]  pending_exponent;
 
   logic        next_buf;
   logic        next_short;
   logic [11:0] next_number;
+  logic [23:0] next_elapsed;
   logic [4:0]  next_exponent;
   logic        launch;
   logic        skip;
@@ -97,10 +101,17 @@ module backend_control (
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (fft_done) begin
+      pending_elapsed <= desc_elapsed;
+    end
+  end
+
   // A done pulse never meets a waiting symbol, because sep_busy holds off the engine
   assign next_buf = fft_done ? desc_buf : pending_buf;
   assign next_short = fft_done ? desc_short : pending_short;
   assign next_number = fft_done ? desc_number : pending_number;
+  assign next_elapsed = fft_done ? desc_elapsed : pending_elapsed;
   assign next_exponent = fft_done ? fft_exponent : pending_exponent;
 
   assign launch = (state == IDLE) && (fft_done || pending);
@@ -164,6 +175,13 @@ module backend_control (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The elapsed count is read only at ctx_start, so it needs no reset
+  always_ff @(posedge gclk) begin
+    if (launch && !skip) begin
+      ctx_elapsed <= next_elapsed;
     end
   end
 

@@ -12,6 +12,7 @@ module buffer_control (
   input  logic        claim_buf,
   input  logic        claim_short,
   input  logic [11:0] claim_number,
+  input  logic [23:0] claim_elapsed,
   input  logic        abandon,
   input  logic        abandon_buf,
   input  logic        complete,
@@ -34,7 +35,8 @@ module buffer_control (
   input  logic        buf_release_id,
   output logic        desc_buf,
   output logic        desc_short,
-  output logic [11:0] desc_number
+  output logic [11:0] desc_number,
+  output logic [23:0] desc_elapsed
 );
 
   typedef enum logic [2:0] {
@@ -48,6 +50,7 @@ module buffer_control (
   buffer_state_t state [2];
   logic [1:0] short_symbol;
   logic [1:0][11:0] number;
+  logic [1:0][23:0] elapsed;
   logic [1:0][14:0] mask;
   logic oldest;
   logic [1:0] full;
@@ -94,6 +97,7 @@ module buffer_control (
       desc_buf <= launch_buf;
       desc_short <= short_symbol[launch_buf];
       desc_number <= number[launch_buf];
+      desc_elapsed <= elapsed[launch_buf];
     end
   end
 
@@ -153,6 +157,7 @@ module buffer_control (
       if (claim && (claim_buf == 1'(b))) begin
         short_symbol[b] <= claim_short;
         number[b] <= claim_number;
+        elapsed[b] <= claim_elapsed;
       end
     end
 

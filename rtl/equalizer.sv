@@ -14,6 +14,7 @@ module equalizer
   input  logic         ctx_start,
   input  logic         ctx_preamble,
   input  logic [11:0]  ctx_number,
+  input  logic [23:0]  ctx_elapsed,
   input  logic [4:0]   ctx_exponent,
   input  logic         table_valid,
   input  logic [31:0]  sigma,
@@ -65,7 +66,7 @@ module equalizer
   // and the entry picked at stage 2, the LMS update and exp2 start after stage 4, and the
   // rotation CORDIC ends at stage 20, which feeds the bin output register.
   localparam int DEPTH = 20;
-  localparam int MULTIPLY_STEPS = 7;
+  localparam int MULTIPLY_STEPS = 8;
 
   logic data_bin;
   logic take;
@@ -135,47 +136,67 @@ module equalizer
     end
   end
 
-  // Ramp slope A = (n + 1) * sigma
-  // Only A mod 2^36 reaches the ramp, so a serial radix-4 multiply over seven cycles is
-  // enough. The first bin must come at least eight cycles after ctx_start, which the
-  // separator and the vectoring CORDICs take anyway.
-  logic [35:0] multiplicand;
-  logic [13:0] multiplier;
-  logic [35:0] slope;
-  logic [2:0]  multiply_count;
-  logic [35:0] partial;
+  // Ramp slope A = (t * sigma) mod 2^48, with t the symbol's elapsed count
+  // The product is built radix 8 over eight cycles, three multiplier bits a cycle, with 3 *
+  // sigma taken at ctx_start. It moves right as it grows, so the multiplier's bits leave the
+  // low word as the product's enter it and each step is one 35-bit sum of three terms. The
+  // first bin comes 14 cycles after ctx_start, behind the separator and the vectoring CORDICs.
+  logic signed [31:0] multiplicand;
+  logic signed [33:0] triple;
+  logic signed [31:0] product_high;
+  logic [23:0]        product_low;
+  logic [3:0]         multiply_count;
+  logic signed [34:0] low_term;
+  logic signed [34:0] high_term;
+  logic signed [34:0] product_sum;
+  logic [47:0]        slope;
 
-  assign multiplying = multiply_count != 3'd0;
-  assign partial = (multiplier[0] ? multiplicand : 36'd0) + (multiplier[1] ? {multiplicand[34:0], 1'b0} : 36'd0);
+  assign multiplying = multiply_count != 4'd0;
+
+  always_comb begin
+    case (product_low[1:0])
+      2'd1: low_term = 35'(multiplicand);
+      2'd2: low_term = 35'(multiplicand) <<< 1;
+      2'd3: low_term = 35'(triple);
+      default: low_term = '0;
+    endcase
+  end
+
+  assign high_term = product_low[2] ? 35'(multiplicand) <<< 2 : '0;
+  assign product_sum = 35'(product_high) + low_term + high_term;
+  assign slope = {product_high[23:0], product_low};
 
   always_ff @(posedge context_clk) begin
     if (rst) begin
-      multiply_count <= 3'd0;
+      multiply_count <= 4'd0;
     end else if (ctx_start) begin
-      multiply_count <= ctx_preamble ? 3'd0 : 3'(MULTIPLY_STEPS);
+      multiply_count <= ctx_preamble ? 4'd0 : 4'(MULTIPLY_STEPS);
     end else if (multiplying) begin
-      multiply_count <= multiply_count - 3'd1;
+      multiply_count <= multiply_count - 4'd1;
     end
   end
 
   always_ff @(posedge context_clk) begin
     if (ctx_start) begin
-      multiplicand <= 36'(signed'(sigma));
-      multiplier <= 14'(ctx_number) + 14'd1;
-      slope <= '0;
+      multiplicand <= sigma;
+      triple <= 34'(signed'(sigma)) + (34'(signed'(sigma)) <<< 1);
+      product_high <= '0;
+      product_low <= ctx_elapsed;
     end else if (multiplying) begin
-      multiplicand <= {multiplicand[33:0], 2'b00};
-      multiplier <= {2'b00, multiplier[13:2]};
-      slope <= slope + partial;
+      product_high <= product_sum[34:3];
+      product_low <= {product_sum[2:0], product_low[23:3]};
     end
   end
 
-  // Ramp accumulator, m * A + 2^19 for the next bin
-  logic [35:0] ramp_sum;
+  // A bin taken before the last step would meet a partial slope
+  assert property (@(posedge clk) disable iff (rst) !(take && multiplying));
+
+  // Ramp accumulator, m * A + 2^31 for the next bin
+  logic [47:0] ramp_sum;
 
   always_ff @(posedge context_clk) begin
     if (ctx_start) begin
-      ramp_sum <= 36'd1 << 19;
+      ramp_sum <= 48'd1 << 31;
     end else if (take) begin
       ramp_sum <= ramp_sum + slope;
     end
@@ -217,7 +238,7 @@ module equalizer
   always_ff @(posedge pipe_clk) begin
     for (int p = 0; p < 2; p++) begin
       level1[p] <= 17'(signed'(bin_level[p])) + 17'(level_offset);
-      angle1[p] <= bin_theta[p] - ramp_sum[35:20];
+      angle1[p] <= bin_theta[p] - ramp_sum[47:32];
     end
     zero1 <= bin_zero;
   end

@@ -74,6 +74,10 @@ module jilin_irx
   logic [3:0] cfg_mu_max;
   logic [15:0] cfg_sco_gain;
   logic [15:0] cfg_sco_track_gain;
+  logic [12:0] cfg_first_guard;
+  logic [12:0] cfg_head_guard;
+  logic [12:0] cfg_payload_guard;
+  logic [3:0] cfg_head_symbols;
   logic overflow_clear;
   logic overflow;
   logic [15:0] drop_count;
@@ -96,7 +100,7 @@ module jilin_irx
   logic bus_start;
   logic bus_write;
   logic [14:2] bus_addr;
-  logic [23:0] bus_wdata;
+  logic [28:0] bus_wdata;
   logic bus_ready;
   logic bus_blocked;
   logic bus_done;
@@ -104,7 +108,7 @@ module jilin_irx
   logic bridge_req;
   logic bridge_write;
   logic [14:2] bridge_addr;
-  logic [23:0] bridge_wdata;
+  logic [28:0] bridge_wdata;
   logic bridge_seen;
   logic fabric_reset;
   logic bridge_ack;
@@ -113,7 +117,7 @@ module jilin_irx
   logic reg_req;
   logic reg_write;
   logic [14:2] reg_addr;
-  logic [23:0] reg_wdata;
+  logic [28:0] reg_wdata;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
@@ -206,6 +210,10 @@ module jilin_irx
     .cfg_mu_max         (cfg_mu_max),
     .cfg_sco_gain       (cfg_sco_gain),
     .cfg_sco_track_gain (cfg_sco_track_gain),
+    .cfg_first_guard    (cfg_first_guard),
+    .cfg_head_guard     (cfg_head_guard),
+    .cfg_payload_guard  (cfg_payload_guard),
+    .cfg_head_symbols   (cfg_head_symbols),
     .overflow_clear     (overflow_clear),
     .overflow           (overflow),
     .drop_count         (drop_count),
@@ -224,6 +232,7 @@ module jilin_irx
   logic claim_buf;
   logic claim_short;
   logic [11:0] claim_number;
+  logic [23:0] claim_elapsed;
   logic abandon;
   logic abandon_buf;
   logic complete;
@@ -239,6 +248,10 @@ module jilin_irx
     .rst            (rst),
     .scan_en        (scan_en),
     .rx_enable      (rx_enable),
+    .first_guard    (cfg_first_guard),
+    .head_guard     (cfg_head_guard),
+    .payload_guard  (cfg_payload_guard),
+    .head_symbols   (cfg_head_symbols),
     .in_valid       (in_valid),
     .in_first       (in_first),
     .in_short       (in_short),
@@ -249,6 +262,7 @@ module jilin_irx
     .claim_buf      (claim_buf),
     .claim_short    (claim_short),
     .claim_number   (claim_number),
+    .claim_elapsed  (claim_elapsed),
     .abandon        (abandon),
     .abandon_buf    (abandon_buf),
     .complete       (complete),
@@ -275,6 +289,7 @@ module jilin_irx
   logic desc_buf;
   logic desc_short;
   logic [11:0] desc_number;
+  logic [23:0] desc_elapsed;
 
   buffer_control u_buffer_control (
     .clk             (clk),
@@ -284,6 +299,7 @@ module jilin_irx
     .claim_buf       (claim_buf),
     .claim_short     (claim_short),
     .claim_number    (claim_number),
+    .claim_elapsed   (claim_elapsed),
     .abandon         (abandon),
     .abandon_buf     (abandon_buf),
     .complete        (complete),
@@ -302,7 +318,8 @@ module jilin_irx
     .buf_release_id  (buf_release_id),
     .desc_buf        (desc_buf),
     .desc_short      (desc_short),
-    .desc_number     (desc_number)
+    .desc_number     (desc_number),
+    .desc_elapsed    (desc_elapsed)
   );
 
   // FFT engine
@@ -369,6 +386,7 @@ module jilin_irx
   logic ctx_start;
   logic ctx_preamble;
   logic [11:0] ctx_number;
+  logic [23:0] ctx_elapsed;
   // The register file counts symbols from the control's own pulses
   /* verilator lint_off UNUSEDSIGNAL */
   logic sym_skip;
@@ -387,6 +405,7 @@ module jilin_irx
     .desc_buf       (desc_buf),
     .desc_short     (desc_short),
     .desc_number    (desc_number),
+    .desc_elapsed   (desc_elapsed),
     .sep_busy       (sep_busy),
     .buf_release    (buf_release),
     .buf_release_id (buf_release_id),
@@ -400,6 +419,7 @@ module jilin_irx
     .ctx_start      (ctx_start),
     .ctx_preamble   (ctx_preamble),
     .ctx_number     (ctx_number),
+    .ctx_elapsed    (ctx_elapsed),
     .ctx_exponent   (ctx_exponent),
     .sym_skip       (sym_skip),
     .pre_done       (pre_done),
@@ -610,6 +630,7 @@ module jilin_irx
     .ctx_start         (ctx_start),
     .ctx_preamble      (ctx_preamble),
     .ctx_number        (ctx_number),
+    .ctx_elapsed       (ctx_elapsed),
     .ctx_exponent      (ctx_exponent),
     .table_valid       (table_valid),
     .sigma             (sigma),

@@ -37,14 +37,18 @@ package jilin_irx_pkg;
   localparam logic [11:0] REG_EXPONENT = 12'h024;
   localparam logic [11:0] REG_SYMBOL_COUNT = 12'h028;
   localparam logic [11:0] REG_PREAMBLE_COUNT = 12'h02C;
+  localparam logic [11:0] REG_GUARD_START = 12'h030;
+  localparam logic [11:0] REG_GUARD_PAYLOAD = 12'h034;
 
   // Register reset values
   localparam logic [31:0] ID_VALUE = 32'h4A49_5258;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
   localparam logic [31:0] LMS_CONFIG_RESET = 32'h0062_0201;
-  localparam logic [15:0] SCO_GAIN_RESET = 16'd7019;
+  localparam logic [15:0] SCO_GAIN_RESET = 16'd6180;
   localparam logic [15:0] SCO_TRACK_GAIN_RESET = 16'd256;
+  localparam logic [31:0] GUARD_START_RESET = 32'h02F4_0728;
+  localparam logic [31:0] GUARD_PAYLOAD_RESET = 32'h0002_022C;
 
   // Compute reset seen by the fabric, extra hclk cycles of ERROR
   localparam int RESET_ERROR_CYCLES = 3;

@@ -9,7 +9,7 @@ module reg_bridge_compute (
   input  logic        req,
   input  logic        req_write,
   input  logic [14:2] req_addr,
-  input  logic [23:0] req_wdata,
+  input  logic [28:0] req_wdata,
   input  logic        seen,
   input  logic        fabric_reset,
   output logic        ack,
@@ -20,7 +20,7 @@ module reg_bridge_compute (
   output logic        reg_req,
   output logic        reg_write,
   output logic [14:2] reg_addr,
-  output logic [23:0] reg_wdata,
+  output logic [28:0] reg_wdata,
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata
 );

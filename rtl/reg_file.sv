@@ -12,7 +12,7 @@ module reg_file
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [14:2] reg_addr,
-  input  logic [23:0] reg_wdata,
+  input  logic [28:0] reg_wdata,
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
 
@@ -31,6 +31,10 @@ module reg_file
   output logic [3:0]  cfg_mu_max,
   output logic [15:0] cfg_sco_gain,
   output logic [15:0] cfg_sco_track_gain,
+  output logic [12:0] cfg_first_guard,
+  output logic [12:0] cfg_head_guard,
+  output logic [12:0] cfg_payload_guard,
+  output logic [3:0]  cfg_head_symbols,
 
   // status
   output logic        overflow_clear,
@@ -78,6 +82,10 @@ module reg_file
       cfg_mu_max <= LMS_CONFIG_RESET[23:20];
       cfg_sco_gain <= SCO_GAIN_RESET;
       cfg_sco_track_gain <= SCO_TRACK_GAIN_RESET;
+      cfg_first_guard <= GUARD_START_RESET[12:0];
+      cfg_head_guard <= GUARD_START_RESET[28:16];
+      cfg_payload_guard <= GUARD_PAYLOAD_RESET[12:0];
+      cfg_head_symbols <= GUARD_PAYLOAD_RESET[19:16];
     end else if (register_write) begin
       case (offset)
         REG_CONTROL: begin
@@ -94,6 +102,14 @@ module reg_file
         end
         REG_SCO_TRACK_GAIN: begin
           cfg_sco_track_gain <= reg_wdata[15:0];
+        end
+        REG_GUARD_START: begin
+          cfg_first_guard <= reg_wdata[12:0];
+          cfg_head_guard <= reg_wdata[28:16];
+        end
+        REG_GUARD_PAYLOAD: begin
+          cfg_payload_guard <= reg_wdata[12:0];
+          cfg_head_symbols <= reg_wdata[19:16];
         end
         default: begin
         end
@@ -152,6 +168,8 @@ module reg_file
       REG_EXPONENT: register_value = {19'd0, preamble_exponent, 3'd0, data_exponent};
       REG_SYMBOL_COUNT: register_value = {16'd0, symbol_count};
       REG_PREAMBLE_COUNT: register_value = {16'd0, preamble_count};
+      REG_GUARD_START: register_value = {3'd0, cfg_head_guard, 3'd0, cfg_first_guard};
+      REG_GUARD_PAYLOAD: register_value = {12'd0, cfg_head_symbols, 3'd0, cfg_payload_guard};
       default: register_value = '0;
     endcase
   end

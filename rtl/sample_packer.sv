@@ -1,8 +1,8 @@
 // Sample packer: pairs the two receive ports into complex samples and writes them into the
 // buffer that is filling, four samples to a bank row. A symbol starts on afe_first and takes
 // the buffer it was already filling or an empty one, else it is dropped whole. Symbol numbers
-// count every started symbol, dropped or not, and the headroom mask of the stored samples is
-// built while the buffer fills.
+// and the elapsed sample count move on every started symbol, dropped or not, and the headroom
+// mask of the stored samples is built while the buffer fills.
 module sample_packer
   import jilin_irx_pkg::*;
 (
@@ -10,6 +10,10 @@ module sample_packer
   input  logic         rst,
   input  logic         scan_en,
   input  logic         rx_enable,
+  input  logic [12:0]  first_guard,
+  input  logic [12:0]  head_guard,
+  input  logic [12:0]  payload_guard,
+  input  logic [3:0]   head_symbols,
 
   // samples from the pin registers
   input  logic         in_valid,
@@ -24,6 +28,7 @@ module sample_packer
   output logic         claim_buf,
   output logic         claim_short,
   output logic [11:0]  claim_number,
+  output logic [23:0]  claim_elapsed,
   output logic         abandon,
   output logic         abandon_buf,
   output logic         complete,
@@ -102,6 +107,47 @@ module sample_packer
         data_number <= data_number + 12'd1;
         preamble_number <= '0;
       end
+    end
+  end
+
+  // Elapsed sample count
+  // A data symbol's count is the sample periods since the start of its preamble run, guards
+  // included. A kept preamble, or the first of a run, starts the run again, and a dropped
+  // later one only adds its own length, because the run's start is then an earlier preamble.
+  logic [23:0] elapsed;
+  logic [12:0] guard;
+  logic [23:0] data_elapsed;
+
+  always_comb begin
+    if (data_number == 12'd0) begin
+      guard = first_guard;
+    end else if (data_number <= 12'(head_symbols)) begin
+      guard = head_guard;
+    end else begin
+      guard = payload_guard;
+    end
+  end
+
+  assign data_elapsed = elapsed + 24'(guard);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      elapsed <= '0;
+    end else if (symbol_start) begin
+      if (!in_short) begin
+        elapsed <= data_elapsed + 24'(POINTS_LONG);
+      end else if (keep || (preamble_number == 12'd0)) begin
+        elapsed <= 24'(POINTS_SHORT);
+      end else begin
+        elapsed <= elapsed + 24'(POINTS_SHORT);
+      end
+    end
+  end
+
+  // Only data symbols use their count, so a preamble carries whatever its cycle gives
+  always_ff @(posedge gclk) begin
+    if (symbol_start & keep) begin
+      claim_elapsed <= data_elapsed;
     end
   end
 
