@@ -6,6 +6,13 @@ SHELL = /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Content stamps
+# A checkout gives every committed file a new date. Steps therefore depend on a stamp
+# that holds the digests of their committed inputs and changes its date only when one
+# of them changes. The stamps are checked on every call, also under make -n.
+STAMP_DIR = build/stamps
+CONTENT_STAMP = scripts/content_stamp.sh
+
 # RTL, package first
 RTL_FILES = rtl/jilin_irx_pkg.sv $(filter-out rtl/jilin_irx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -16,7 +23,10 @@ SDC = constraints/jilin_irx.sdc
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC) tools/synth.tcl
+$(STAMP_DIR)/synth.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ $(RTL_FILES) $(SDC) tools/synth.tcl
+
+$(NETLIST): $(STAMP_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -29,23 +39,37 @@ FLOW_RESULTS = $(FLOW_DIR)/results/asap7/jilin_irx/base
 # The barred cells go on the command line, since the platform's settings overwrite the
 # design's. Flops without a scan twin stay barred after the swap.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+# The flow redoes a stage when one of these hooks is newer than its database. It is told
+# to take them as old, and the stamps below restart it when their content changes.
+# Its calls carry a +, so that make -n also lists the flow's own steps.
+FLOW_DATED_HOOKS = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/fastroute.tcl
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(PNR_FLOW_SETTINGS) \
-  -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
+  -o $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(addprefix -o $(CURDIR)/,$(FLOW_DATED_HOOKS))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC)
-	mkdir -p $(FLOW_RESULTS)
-	cp $< $@
+$(STAMP_DIR)/constraints.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ $(SDC)
 
-# The flow tracks most hook scripts but not the settings, nor the routing layer settings,
-# which the floorplan stores, so a change of either restarts it from the floorplan.
-$(FLOW_DIR)/settings.stamp: flow/config.mk flow/fastroute.tcl
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMP_DIR)/constraints.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SDC) $@
+
+# Restarts
+# A change of a stage's settings or hooks removes the stage's first database, and the
+# flow then redoes it and every stage after. The floorplan stores the routing layers, so
+# their hook counts as one of its own.
+$(STAMP_DIR)/floorplan.sha256: FORCE
+	+@$(CONTENT_STAMP) -s 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' $@ flow/config.mk \
+	  flow/repair.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl \
+	  flow/pdn.tcl flow/supply.tcl flow/fastroute.tcl
+
+$(FLOW_DIR)/settings.stamp: $(STAMP_DIR)/floorplan.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	touch $@
@@ -53,34 +77,43 @@ $(FLOW_DIR)/settings.stamp: flow/config.mk flow/fastroute.tcl
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/jilin_irx/base
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_DIR)/settings.stamp
-	$(PIN) $(FLOW) floorplan
+	+$(PIN) $(FLOW) floorplan
 	$(call check-flow-logs,$(FLOW_LOGS)/1_synth.log $(FLOW_LOGS)/2_1_floorplan.log)
 
-# The flow does not track these hooks either, so a change restarts it from their stage.
-$(FLOW_DIR)/scan.stamp: flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+$(STAMP_DIR)/place.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+
+$(FLOW_DIR)/scan.stamp: $(STAMP_DIR)/place.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_DIR)/cts.stamp: flow/clock_tree.tcl flow/cts.tcl flow/report_clock.tcl tools/clock_tree_options.tcl
+$(STAMP_DIR)/cts.sha256: FORCE
+	+@$(CONTENT_STAMP) -s '$(subst $(CURDIR)/,,$(PNR_FLOW_SETTINGS))' $@ flow/clock_tree.tcl \
+	  flow/cts.tcl flow/report_clock.tcl tools/clock_tree_options.tcl $(SDC)
+
+$(FLOW_DIR)/cts.stamp: $(STAMP_DIR)/cts.sha256
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	touch $@
 
 place: floorplan $(FLOW_DIR)/scan.stamp
-	$(PIN) $(FLOW) place
+	+$(PIN) $(FLOW) place
 
 cts: place $(FLOW_DIR)/cts.stamp
-	$(PIN) $(FLOW) cts
+	+$(PIN) $(FLOW) cts
 	$(call check-flow-logs,$(FLOW_LOGS)/4_1_cts.log)
 
 # Routing, the ECO on the routed database, the final database and its GDS
 route: cts
-	$(PIN) $(FLOW) route
+	+$(PIN) $(FLOW) route
 
 ECO_ODB = $(FLOW_RESULTS)/6_1_fill.odb
 
-$(ECO_ODB): $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+$(STAMP_DIR)/eco.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ flow/eco.tcl
+
+$(ECO_ODB): $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/eco.sha256
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_DIR)/reports/asap7/jilin_irx/base \
 	  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_TOOL) flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
@@ -93,8 +126,14 @@ FINAL_GDS = build/flow/jilin_irx_final.gds
 FINAL_NETLIST = build/flow/jilin_irx_final.v
 FINAL_FUNCTIONAL_NETLIST = build/flow/jilin_irx_final_functional.v
 
-$(FINAL_DEF): $(ECO_ODB) flow/final.tcl flow/write_def.tcl
-	$(PIN) $(FLOW) do-6_final.sdc do-6_report
+$(STAMP_DIR)/final.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ flow/final.tcl
+
+$(STAMP_DIR)/write_def.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ flow/write_def.tcl
+
+$(FINAL_DEF): $(ECO_ODB) $(STAMP_DIR)/final.sha256 $(STAMP_DIR)/write_def.sha256
+	+$(PIN) $(FLOW) do-6_final.sdc do-6_report
 	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb STAGE_DEF=$(FINAL_DEF) STAGE_NETLIST=$(FINAL_NETLIST) \
 	  STAGE_FUNCTIONAL_NETLIST=$(FINAL_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
 
@@ -102,7 +141,7 @@ final: eco
 	$(MAKE) --no-print-directory $(FINAL_DEF)
 
 $(FINAL_GDS): $(FINAL_DEF)
-	$(PIN) $(FLOW) do-gds
+	+$(PIN) $(FLOW) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
 
 gds: final
@@ -139,7 +178,7 @@ PLACED_DEF = build/flow/jilin_irx_placed.def
 PLACED_NETLIST = build/flow/jilin_irx_placed.v
 PLACED_FUNCTIONAL_NETLIST = build/flow/jilin_irx_placed_functional.v
 
-$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/write_def.sha256
 	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(PLACED_NETLIST) \
 	  STAGE_FUNCTIONAL_NETLIST=$(PLACED_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
 
@@ -193,7 +232,7 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence eq
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: synth floorplan place cts route eco final gds routed-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
+.PHONY: FORCE synth floorplan place cts route eco final gds routed-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
   equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci clean-flow
 
 include checks.mk

@@ -7,7 +7,10 @@ FINAL_DEF ?= build/flow/jilin_irx_final.def
 FINAL_NETLIST ?= build/flow/jilin_irx_final.v
 REFUSES = scripts/expect_refusal.sh
 
-$(CELL_MODELS): scripts/cell_models.sh
+$(STAMP_DIR)/cell_models.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ scripts/cell_models.sh
+
+$(CELL_MODELS): $(STAMP_DIR)/cell_models.sha256
 	scripts/cell_models.sh $@
 
 # Four-state reset
