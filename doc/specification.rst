@@ -194,10 +194,11 @@ compute port of the bank channels. In steady operation at 100 MS/s one buffer fi
 while the other is transformed and separated, and a symbol drops only when the back
 end is held up for longer than a symbol, for example by ``bin_ready`` held low.
 
-Each symbol carries a descriptor with its size, its number and the headroom mask of
-its samples. The number counts each ``afe_first`` whether the symbol is kept or
-dropped. The SCO ramp, the LMS step and ``bin_data[63:60]`` therefore stay right
-after a drop. doc/arithmetic.rst defines the numbering.
+Each symbol carries a descriptor with its size, its number, its elapsed sample
+count and the headroom mask of its samples. The number and the count both advance
+at each ``afe_first`` whether the symbol is kept or dropped. The SCO ramp, the LMS
+step and ``bin_data[63:60]`` therefore stay right after a drop. doc/arithmetic.rst
+defines the numbering and the count.
 
 FFT
 ---
