@@ -108,8 +108,8 @@ reason = "only HTRANS[1] tells NONSEQ and SEQ from IDLE and BUSY, and the slave 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no register has a writable bit above bit 23"
+names = ["ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 28"
 
 # Supply feed points: the chip's bumps stand 50 um apart with VDD and VSS alternating, and
 # each bump's 16 um pad feeds the M8 straps of its net that lie under it. Bumps over the
