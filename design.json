@@ -79,7 +79,7 @@
       "+test=overflow",
       "+test=mixed",
       "+test=reset_compute",
-      "+test=reset_fabric",
+      "+test=reset_fabric+reset_short",
       "+test=ahb",
       "+test=ahb +seed=2 +clk_ns=4.0",
       "+test=table_reads",
