@@ -122,6 +122,70 @@ run that shows the fix holds. Testbench runs are named by their plusargs.
      - The first synthesis at both values (runs/synthesis.rst): 54,277 cells at
        one and 70,747 at two, so ``BUTTERFLIES`` stays 1.
 
+Second review
+-------------
+
+A second review worked three more cases through the plan after the design was
+complete. Each held for the plan as written. The table keeps them in the form of
+the first one, with the directed test that now shows each on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The plan builds the SCO ramp from the preamble slope and the symbol count,
+       and the guard interval never reaches the port. Without the guard, 40 ppm
+       and a 512-sample guard leave 3.6 degrees a symbol at bin 2,000, and QPSK
+       fails after 13 symbols. The design already folded a 556-sample guard into
+       SCO_GAIN, so that form did not hold here, but it still took every symbol as
+       one data period after the last. In a frame whose frame-control symbol and
+       first payload symbols have longer guards (1,832, 756, 756, then 556
+       samples), the model showed a standing error of 8 to 16 degrees at bins
+       1,800 to 2,047, enough to break 1,024-QAM.
+     - medium
+     - The packer counts elapsed samples over every started symbol, dropped ones
+       included, adding the guards from GUARD_START and GUARD_PAYLOAD. Each data
+       symbol carries its count t, and the ramp is ``m * t * sigma`` with sigma
+       per sample (SCO_GAIN 6180).
+     - Model self-test: at most 0.28 degrees on that frame, and 8.65 degrees with
+       the guard registers set as if every guard were 556, which the check
+       refuses. ``+test=overflow`` plays case ``guards`` (three guard classes and a
+       dropped data symbol, 40 ppm) against the model.
+   * - R13
+     - A data symbol held by ``bin_ready`` fills one buffer and preamble P0 the
+       other, so P1 is dropped and P2 is kept. Compared with P0, which lies 1,024
+       samples before it, P2 gives twice the true slope, about 14 degrees more a
+       data symbol at bin 2,000 for 20 ppm.
+     - medium
+     - Already in the design. Preamble numbers count every ``afe_first``, dropped
+       or not, and only a preamble whose predecessor in processing order has the
+       number just below its own measures the slope. P2 then leaves sigma
+       alone, and P3 measures against P2.
+     - Model self-test: sigma is 0.994 of the true slope with P3, and 0 without
+       it, where a rule that compares P2 with P0 gives 2.003. ``+test=overflow``
+       plays case ``preamble_gap``, forcing the drops, against the model.
+   * - R14
+     - An AHB-Lite write waits in the bridge when ``rst_n`` falls for a few
+       ``clk`` cycles. The compute half leaves reset, still sees the request and
+       writes the cleared register file, while the slave answers ERROR. A reset
+       of one to three cycles between two ``hclk`` edges is not seen at all, and
+       the transfer ends OKAY.
+     - high
+     - Already in the design. The compute half raises a reset flag that stays up
+       until the fabric half has seen it, takes no request while it is up, and
+       the fabric half drops its request with ERROR when it sees the flag.
+     - ``+test=reset_fabric+reset_short``: 800 resets of 1 to 8 ``clk`` cycles
+       over a register write, swept in start time and clock phase, at five
+       ``clk`` periods. A write that ends with ERROR never stays in the register,
+       and each reset gets an ERROR. The check refused a compute half that takes
+       requests while its flag is up and a flag that follows ``rst``.
+
 Open cases
 ----------
 

@@ -437,8 +437,10 @@ synchronous and need their clock running.
 Compute reset
 ~~~~~~~~~~~~~
 
-``rst_n`` is registered once, and a compute reset acts from the second rising edge
-of ``clk`` at which ``rst_n`` is low. It clears all receiver state and returns the
+``rst_n`` is registered once. The first rising edge of ``clk`` at which ``rst_n``
+is low only captures it, and the reset acts at the next edge and at one more edge
+for each further cycle that ``rst_n`` stays low, so a pulse of one cycle is a full
+reset. It clears all receiver state and returns the
 register file to the reset values above, the guard registers included. Software
 must write its configuration again afterwards. Both buffers become empty, all
 symbols in flight are lost and ``bin_valid`` goes low. The channel table keeps its
@@ -451,11 +453,25 @@ The fabric side learns of the reset through a flag that the compute side raises 
 reset and keeps up until the fabric side has seen it, so that even a one-cycle reset
 is seen. From the ``hclk`` cycle in which the slave sees the flag until three
 ``hclk`` cycles after it sees the flag drop, each transfer gets an ERROR response.
-The flag drops in the cycle after the reset ends, or later if the fabric side has
-not yet seen it. A transfer that has not completed when the slave sees the flag also
-ends with ERROR. The compute side takes no request while its flag is up, and a write
-in flight is either undone by the reset or never made. The first transfer after that
-window is served as usual.
+The third of those cycles is the last one that answers ERROR. The flag drops in the
+cycle after the reset ends, or later if the fabric side has not yet seen it. A
+transfer that has not completed when the slave sees the flag also ends with ERROR.
+If its acknowledge reaches the slave first, it ends with OKAY, and its write was
+made before the reset and is undone by it. The compute side takes no request while
+its flag is up, so a write in flight is either undone by the reset or never made.
+The first transfer after that window is served as usual.
+
+A second reset that ends before the compute side has seen the fabric side's
+acknowledgment of the first one drop is taken as part of the first. Its flag drops in
+the cycle after it ends, and the window then closes three ``hclk`` cycles after the
+slave sees that drop, which is earlier than after a reset on its own. The compute
+side sees the acknowledgment drop at most one ``hclk`` cycle and three ``clk``
+cycles after the slave saw the flag drop, while the slave refuses new transfers for
+three ``hclk`` cycles from then. With a ``clk`` period under two thirds of the
+``hclk`` period (941 ps against 3 ns) such a second reset therefore falls inside
+the first one's window, no transfer is in flight during it, and every transfer is
+still served correctly. With a slower ``clk`` the second reset can meet a transfer in
+flight, which the bridge does not guard against.
 
 Fabric reset
 ~~~~~~~~~~~~

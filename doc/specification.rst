@@ -733,10 +733,13 @@ and port buffers included.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``71b132c``. The last change before the freeze gave the
-compute half of the bridge a registered copy of the fabric reset, because the first
-placement showed the raw ``ahb_hresetn`` pin reaching the compute clock's synchronizer
-(runs/placement.rst). The outline is frozen with it:
+The RTL was first frozen at commit ``71b132c``. The last change before that freeze
+gave the compute half of the bridge a registered copy of the fabric reset, because
+the first placement showed the raw ``ahb_hresetn`` pin reaching the compute clock's
+synchronizer (runs/placement.rst). A second review of the plan then showed that the
+SCO ramp needs the elapsed sample count (R12 in doc/design_review.rst), so the RTL
+was reopened for that one change (commit ``26a55c6``, 768 more cells) and the layout
+was rebuilt from synthesis with the same scripts. The outline did not change:
 
 .. list-table::
    :header-rows: 1
@@ -753,8 +756,9 @@ placement showed the raw ``ahb_hresetn`` pin reaching the compute clock's synchr
    * - Bounding box of the die
      - 62,672 um2
 
-Any later change to the RTL goes in as an ECO on the routed database, with its RTL as a
-patch that the build applies to a copy.
+The RTL is frozen again at commit ``26a55c6``. A change that is asked for as an ECO
+after this point goes in on the routed database, with its RTL as a patch that the
+build applies to a copy.
 
 Centre area
 ~~~~~~~~~~~
