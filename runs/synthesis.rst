@@ -45,6 +45,13 @@ standard cells come to 7,779 um2 (the Liberty area of the SRAMs is smaller than 
 the total above understates the cells), and the scan twins (``SDFHx1`` to ``x3``) add 0.0729 um2
 each, 727 um2 in all. The outline is sized from the resulting 8,506 um2 in the placement record.
 
+Elapsed-count ramp
+------------------
+
+The RTL of ``26a55c6`` (``runs/ramp_guard.rst``) gave 55,045 cells and 10,244 registers at one
+butterfly (``make synth``), 768 cells and 270 registers more than the figures above, which the
+same synthesis reproduced on the older RTL. The choice of ``BUTTERFLIES`` does not change.
+
 Not checked
 -----------
 
