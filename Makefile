@@ -152,11 +152,17 @@ routed-picture: final
 	  $(VIEW_TOOL) scripts/picture.tcl
 
 # Scan chains of the final layout, for the shift simulation
+# The file follows the final DEF, so that the shift check never reads the chains of an
+# older layout. The chains must be those that were stitched after placement.
 FINAL_SCAN_CHAINS = build/flow/jilin_irx_final_scan_chains.txt
-scan-chains: final
-	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_CHAIN_FILE=$(FINAL_SCAN_CHAINS) \
+$(FINAL_SCAN_CHAINS): $(FINAL_DEF) flow/scan_chains.tcl
+	STAGE_ODB=$(FLOW_RESULTS)/6_final.odb SCAN_CHAIN_FILE=$@.new \
 	  $(PNR_TOOL) flow/scan_chains.tcl | grep '^Scan'
-	diff <(grep -v '^#' $(FINAL_SCAN_CHAINS)) <(grep -v '^#' build/flow/jilin_irx_scan_chains.txt)
+	diff <(grep -v '^#' $@.new) <(grep -v '^#' build/flow/jilin_irx_scan_chains.txt)
+	mv $@.new $@
+
+scan-chains: final
+	$(MAKE) --no-print-directory $(FINAL_SCAN_CHAINS)
 
 # Cells, area, utilization and flavours of a stage
 LAYOUT_STAGE ?= 6_final
