@@ -186,25 +186,27 @@ the first one, with the directed test that now shows each on the design.
        and each reset gets an ERROR. The check refused a compute half that takes
        requests while its flag is up and a flag that follows ``rst``.
 
-Open cases
-----------
+Cases without a failure
+-----------------------
 
-Two cases were worked through without a failure, and they stay open until the runs
-named here show their margins.
+Two cases of the first review were worked through without a failure and stayed open until
+sign-off showed their margins. Both now meet in the whole sign-off run of run 14
+(runs/signoff_run3.rst).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
 
    * - Case
-     - Why it is open
-     - Covered by
+     - Why it was open
+     - Result
    * - Hold into the SRAMs at FF
      - The 60 ps macro clock lead shrinks to about 31 ps at FF, and with LVT
        launch flops the margin is about -2 to +3 ps.
-     - The sign-off ``slack`` check at the fast corner.
+     - The sign-off ``slack`` check meets hold at FF with +9.5 ps over every
+       endpoint, the SRAM inputs included.
    * - Static drop into each macro
      - It depends on the M5 strap pitch across the macros, which the power-grid
        script sets (2.16 um).
-     - The sign-off ``ir`` check, with 5 mW per 256x128 and 8 mW per 256x256
-       macro.
+     - The sign-off ``ir`` check reads 1.17% on VDD and 1.35% on VSS, with 5 mW
+       per 256x128 and 8 mW per 256x256 macro.
