@@ -150,9 +150,9 @@ Scan
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 shift on
 ``clk`` and chain 7 on ``hclk``, and no chain crosses a clock domain. The chains are
-stitched by location after placement, so their lengths come with each layout. At the
-first stitched placement the ``clk`` chains held 1,410 or 1,411 flops each and the
-``hclk`` chain 100. The scan flops have an inverting output only, so a bit shifted in
+stitched by location after placement, so their lengths come with each layout. In the
+signed-off layout (run 14) the ``clk`` chains hold 1,448 or 1,449 flops each and the
+``hclk`` chain 105. The scan flops have an inverting output only, so a bit shifted in
 comes out inverted once for each flop of its chain. The flow writes each chain's
 order and its parity with the layout, and the project's scan check shifts a pattern
 through all eight chains of the stitched netlist.
