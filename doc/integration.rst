@@ -41,7 +41,7 @@ the nearest track of its layer and just inside the L.
 Notch edges
 ~~~~~~~~~~~
 
-This is the pin order agreed with the owner of the AFE controller. Distances are
+This is the pin order that the block offers at the AFE controller's boundary. Distances are
 measured from the inner corner of the notch at (87.75, 99.9) along the edge.
 
 .. list-table::

@@ -114,9 +114,10 @@ netlist (``make equivalence``). ``make check-floorplan`` passed on the placed DE
 enable on ``scan_en``, the ten macros in the orientations of the floorplan, the notch free of
 cells, wires and pins. ``signoff run --early`` on the first placement failed only its ``sdc``
 check, because the sign-off configuration gives no port limits for ``rst_n``, the clock drivers
-and the shift mode. These now stand in ``constraints/jilin_irx.ports.toml``. With that file
-added to the configuration's ``include`` list, the early run on the current placement gave
-SIGNOFF PARTIAL (lock, placement, exceptions, constrained and sdc passed) in 3.5 minutes.
+and the shift mode. These were first kept in a file of their own under ``constraints/`` and
+now stand as ``[[timing.port]]`` entries in ``signoff/jilin_irx.toml``. With them added, the
+early run on the current placement gave SIGNOFF PARTIAL (lock, placement, exceptions,
+constrained and sdc passed) in 3.5 minutes.
 
 The flow was also fed four faults to see it stop: a misspelt sample port and a bus without its
 output delay in a copy of the constraints (``STA-0366`` and three ``check_setup`` findings, the
