@@ -151,6 +151,14 @@ routed-picture: final
 	STAGE_DEF=$(FINAL_DEF) PICTURE=runs/routed.png QT_QPA_PLATFORM=offscreen ROUTED=1 \
 	  $(VIEW_TOOL) scripts/picture.tcl
 
+# README picture of the final layout: macros, cell density, pins by group and faint straps
+PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(foreach flavour,R L SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PICTURE_LEF_DIR)/fakeram_256x128.lef $(PICTURE_LEF_DIR)/fakeram7_256x256.lef
+
+layout-picture: final
+	python3 scripts/layout_picture.py --def $(FINAL_DEF) --lef $(PICTURE_LEFS) --out runs/layout.png
+
 # Scan chains of the final layout, for the shift simulation
 # The file follows the final DEF, so that the shift check never reads the chains of an
 # older layout. The chains must be those that were stitched after placement.
@@ -238,7 +246,7 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence eq
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: FORCE synth floorplan place cts route eco final gds routed-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
+.PHONY: FORCE synth floorplan place cts route eco final gds routed-picture layout-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
   equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci clean-flow
 
 include checks.mk
