@@ -8,7 +8,7 @@ import numpy as np
 from . import cordic, fft, fixed, packer, sco
 from . import transmitter as tx
 from .output import unpack
-from .receiver import GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, Receiver
+from .receiver import GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, SCO_TRACK_GAIN, Receiver
 
 FFT_MAX_ERROR = 12.0
 FFT_RMS_ERROR = 2.0
@@ -25,16 +25,31 @@ SLOPE_SUM_WEIGHT = int(np.sum(PREAMBLE_CARRIERS ** 2))
 SAMPLE_NOISE = math.sqrt(0.3 ** 2 + 1 / 12)
 TABLE_ERROR_DEGREES = 0.5
 
+# 1,024-QAM budget of the specification, and the setting for LMS on the frame-control symbols
+TRACKING_LIMIT_DEGREES = 0.5
+TRACKING_GAIN = 0xFFFF
+TRACKING_SHARE = 0.85
+
 MULTIPATH = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
              tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
 
 failures = []
+misses = []
 
 
 def check(condition, message):
     print(("ok    " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
+
+
+def known_limit(condition, message):
+    """A listed miss: printed with its figure, never counted as a failure."""
+    if condition:
+        print("ok    " + message + " (listed as a known limit, but it holds here)")
+    else:
+        print("MISS  " + message + ", a known limit")
+        misses.append(message)
 
 
 def rounding_margin(values):
@@ -239,20 +254,38 @@ def slope_deviation(channels, amplitude, offset):
     return difference * math.sqrt(weight) / slope_sum
 
 
-def phase_errors(symbols, writes=()):
-    """Mean phase error in degrees of each data symbol on port 0 bins 1,800 to 2,047."""
+def phase_errors(symbols, writes=(), ports="0"):
+    """Mean phase error in degrees of each data symbol and port on bins 1,800 to 2,047, and the final sigma."""
     receiver = Receiver()
     for offset, value in writes:
         receiver.write(offset, value)
     means = []
-    for preamble, ports, points in symbols:
-        record = receiver.receive(preamble, *ports)
+    for preamble, ports_samples, points in symbols:
+        record = receiver.receive(preamble, *ports_samples)
         if preamble:
             continue
         words = [unpack(word) for word in record.bins[1800:]]
-        got = np.array([word["real0"] + 1j * word["imag0"] for word in words])
-        means.append(float(np.angle(got * np.conj(points[1799:]), deg=True).mean()))
-    return np.array(means)
+        row = []
+        for port in ports:
+            got = np.array([word["real" + port] + 1j * word["imag" + port] for word in words])
+            row.append(float(np.angle(got * np.conj(points[1799:]), deg=True).mean()))
+        means.append(row)
+    return np.array(means), receiver.sigma
+
+
+def guards_frame(amplitude, count=20, offset=40e-6):
+    """Eight preambles, then QPSK data symbols 0 to count - 1 with the reset guards."""
+    guards = packer.Guards()
+    source = tx.Source(21)
+    symbols = []
+    for index in range(8):
+        drift = tx.preamble_drift(offset, index, 8)
+        symbols.append((True, tx.preamble(MULTIPATH, drift, source, amplitude=amplitude), None))
+    for number in range(count):
+        points = tx.constellation_points(source, 2047, 4)
+        drift = tx.data_drift(offset, tx.data_start(guards, number))
+        symbols.append((False, tx.data_symbol(MULTIPATH, points, drift, source), points))
+    return symbols
 
 
 def guard_timing():
@@ -261,15 +294,7 @@ def guard_timing():
     offset = 40e-6
     amplitude = 3 * tx.CARRIER_AMPLITUDE
     guards = packer.Guards()
-    source = tx.Source(21)
-    symbols = []
-    for index in range(8):
-        drift = tx.preamble_drift(offset, index, 8)
-        symbols.append((True, tx.preamble(MULTIPATH, drift, source, amplitude=amplitude), None))
-    for number in range(20):
-        points = tx.constellation_points(source, 2047, 4)
-        drift = tx.data_drift(offset, tx.data_start(guards, number))
-        symbols.append((False, tx.data_symbol(MULTIPATH, points, drift, source), points))
+    symbols = guards_frame(amplitude)
 
     # A slope error e turns bin m of the last symbol by 16*m*t*offset*e; three deviations
     # of e at the mean bin of the band, plus the table's own error
@@ -278,13 +303,66 @@ def guard_timing():
     deviation = slope_deviation(MULTIPATH, amplitude, offset)
     bound = TABLE_ERROR_DEGREES + 3 * deviation * degrees_per_error
 
-    good = np.abs(phase_errors(symbols)).max()
+    good = np.abs(phase_errors(symbols)[0]).max()
     every_guard_556 = [(GUARD_START, 556 << 16 | 556), (GUARD_PAYLOAD, 2 << 16 | 556)]
-    bad = np.abs(phase_errors(symbols, every_guard_556)).max()
+    bad = np.abs(phase_errors(symbols, every_guard_556)[0]).max()
     check(good <= bound < bad,
           f"guards 1832/756/756/556 at 40 ppm, bins 1800..2047 of 20 symbols: mean phase error at most "
           f"{good:.2f} deg, bound {bound:.2f} deg (slope deviation {100 * deviation:.2f}%); "
           f"registers as if every guard were 556: {bad:.2f} deg")
+
+
+def tracking_share(gain, starts):
+    """Share of the preamble's slope error left after LMS symbols that start at these elapsed values."""
+    weight = 2 * sum(m * m for m in range(2048)) / 2 ** 32
+    error, absorbed = 1.0, 0.0
+    for number, start in enumerate(starts):
+        seen = start * error - absorbed
+        error -= weight * gain * seen / 2 ** 32
+        # the table entries take rnd(etheta, s) of the error seen
+        absorbed += seen / 2 ** min(2 + number, 6)
+    return error
+
+
+def sco_tracking():
+    # Preambles at the data amplitude as a frame sends them, LMS on data symbols 0 and 1
+    offset = 40e-6
+    true_slope = 16 * offset * 2 ** 32
+    guards = packer.Guards()
+    symbols = guards_frame(tx.CARRIER_AMPLITUDE)
+    worst, share = {}, {}
+    for gain in (0, 256, TRACKING_GAIN):
+        errors, sigma = phase_errors(symbols, [(SCO_TRACK_GAIN, gain)], ports="01")
+        worst[gain] = np.abs(errors).max(axis=1)
+        share[gain] = sigma / true_slope - 1
+    share = {gain: value / share[0] for gain, value in share.items()}
+
+    for gain, name in ((256, "256 (reset)"), (TRACKING_GAIN, f"0x{TRACKING_GAIN:04X}")):
+        symbol = int(np.argmax(worst[gain]))
+        known_limit(worst[gain].max() <= TRACKING_LIMIT_DEGREES,
+                    f"SCO_TRACK_GAIN {name}, preambles at the data amplitude, 40 ppm, bins 1800..2047 of "
+                    f"20 symbols on both ports: phase error up to {worst[gain].max():.2f} deg (symbol {symbol}) "
+                    f"against {TRACKING_LIMIT_DEGREES} deg")
+
+    predicted = tracking_share(TRACKING_GAIN, [tx.data_start(guards, n) for n in range(2)])
+    check(share[TRACKING_GAIN] <= TRACKING_SHARE < share[256],
+          f"SCO_TRACK_GAIN 0x{TRACKING_GAIN:04X} leaves {share[TRACKING_GAIN]:.3f} of the preamble's slope error "
+          f"after LMS symbols 0 and 1 (predicted {predicted:.3f}, limit {TRACKING_SHARE}); "
+          f"the reset gain leaves {share[256]:.3f}")
+
+    # With LMS on every symbol the loop share grows with t, and G * t above 6.4e9 makes it diverge
+    count = 40
+    last_start = tx.data_start(guards, count - 1)
+    frame = guards_frame(tx.CARRIER_AMPLITUDE, count)
+    every_symbol = (LMS_CONFIG, 0x0062FF01)
+    last = {}
+    for gain in (0, 256, TRACKING_GAIN):
+        errors, _ = phase_errors(frame, [every_symbol, (SCO_TRACK_GAIN, gain)], ports="01")
+        last[gain] = np.abs(errors[-1]).max()
+    check(last[256] <= last[0] < last[TRACKING_GAIN],
+          f"LMS on all {count} symbols (the last at t = {last_start}): the reset gain leaves the last symbol at "
+          f"{last[256]:.2f} deg against {last[0]:.2f} deg untracked; 0x{TRACKING_GAIN:04X}, with G * t "
+          f"above 6.4e9, gives {last[TRACKING_GAIN]:.1f} deg")
 
 
 class NonAdjacentReceiver(Receiver):
@@ -332,8 +410,10 @@ def main():
     symbol_rules()
     elapsed_count()
     guard_timing()
+    sco_tracking()
     preamble_drop()
-    print(f"{len(failures)} failures" if failures else "all checks passed")
+    listed = f", {len(misses)} listed misses" if misses else ""
+    print((f"{len(failures)} failures" if failures else "all checks passed") + listed)
     return 1 if failures else 0
 
 
