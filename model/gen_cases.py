@@ -169,17 +169,27 @@ def preamble_drops():
     return case
 
 
-def guards():
-    # Guards of three lengths and a dropped symbol in mid-frame, whose number and samples
-    # still move the ramp of the symbols after it
+def guard_classes(seed, writes=()):
     frame_guards = packer.Guards(first=2088, head=756, head_symbols=1, payload=4712)
     start, payload = frame_guards.registers()
-    case = Case(writes=[(GUARD_START, start), (GUARD_PAYLOAD, payload)])
-    frame = Frame(case, tx.Source(107), CHANNEL_B, 40e-6, frame_guards)
+    case = Case(writes=[(GUARD_START, start), (GUARD_PAYLOAD, payload), *writes])
+    frame = Frame(case, tx.Source(seed), CHANNEL_B, 40e-6, frame_guards)
     frame.preambles(3)
     for number in range(12):
         frame.data(dropped=number == 6)
     return case
+
+
+def guards():
+    # Guards of three lengths and a dropped symbol in mid-frame, whose number and samples
+    # still move the ramp of the symbols after it
+    return guard_classes(107)
+
+
+def guards_normal():
+    # The same frame with SCO_TRACK_GAIN at 0xFFFF, the setting for LMS on the frame-control
+    # symbols, so the tracking step uses the whole width of the gain
+    return guard_classes(109, [(SCO_TRACK_GAIN, 0xFFFF)])
 
 
 def preamble_gap():
@@ -228,6 +238,7 @@ SYMBOL_CASES = {
     "preamble_drops": preamble_drops,
     "tones": tones,
     "guards": guards,
+    "guards_normal": guards_normal,
     "preamble_gap": preamble_gap,
 }
 
