@@ -326,6 +326,23 @@ descriptor. The equalizer subtracts the ramp ``m * t * sigma`` from bin m with a
 48-bit accumulator, and after each LMS symbol the phase errors refine sigma through
 SCO_TRACK_GAIN.
 
+The highest constellation of a tone-mapped payload is 1,024-QAM. Its corner point
+lies 1.9 degrees from its neighbour, and a turn of 1.85 degrees puts it on a
+decision boundary, so the phase error that the SCO ramp leaves must stay at most 0.5
+degrees, which uses about a quarter of that margin. The figure applies to the mean
+over bins 1,800 to 2,047 of each port, in each of the 20 data symbols that follow
+the preambles with the reset guards (the last starts at t = 91,132), at 40 ppm and
+with the preambles as strong as the data carriers, as a frame sends them.
+
+The tracker does not meet this, and doc/interface.rst lists it as a known limit. One
+preamble pair on the model's test channel measures sigma to about 0.21 ppm (one
+standard deviation, whatever the offset), which turns bin 1,924 of the last symbol
+by 3.3 degrees. The loop refines sigma only on LMS symbols, and on a tone-mapped
+frame these are the frame-control symbols, where even SCO_TRACK_GAIN = 0xFFFF
+removes only about 18% of the error (doc/arithmetic.rst). The model's test frame
+ends at 4.24 degrees with the reset gain and at 3.49 degrees with 0xFFFF
+(runs/sco_tracking.rst).
+
 Equalizer and LMS
 ~~~~~~~~~~~~~~~~~
 
