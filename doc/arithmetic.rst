@@ -503,6 +503,24 @@ symbol's last bin has been equalized::
 
 where etheta is 0 for every bin that was not updated.
 
+A slope error e (in the units of sigma) turns bin m of a symbol with elapsed value t
+by ``m * t * e / 2^32``, so T comes to about ``1.3324 * t * e``, where 1.3324 is
+twice the sum of m^2 for m = 0 to 2,047, divided by 2^32. One LMS symbol therefore
+removes the share ``k = 1.3324 * t * SCO_TRACK_GAIN / 2^32`` of the error. The share
+grows with t, so the loop overshoots once k passes 1 and diverges once it passes 2,
+which is where ``SCO_TRACK_GAIN * t`` passes 6.4e9. At the reset gain that lies
+beyond any t of the 24-bit count. At 0xFFFF with the reset guards, k is 0.048 on
+data symbol 0 and 0.146 on symbol 1, and the table entries take up a quarter of the
+error of symbol 0, which symbol 1 then no longer sees. That leaves 0.825 of the
+preamble's error after the two symbols. A loop that settled on symbol 0 would need a
+gain of 1.4 million, far outside the 16-bit register.
+
+The model's self-test sends its guards frame (see Elapsed count) with the preambles
+at the data amplitude. With LMS on data symbols 0 and 1, 0xFFFF leaves 0.824 of the
+slope error and the reset gain 0.999. With LMS on all symbols of a 40-symbol frame,
+whose last symbol starts at t = 184,172, 0xFFFF ends at 102 degrees against 6.5
+degrees untracked, and the reset gain at 5.0 degrees.
+
 The reset value of SCO_GAIN is 6180. Two preambles that start T_p samples apart
 give ``D = 2 * 128 * T_p * delta * 5,559,680``, where 5,559,680 is the sum of k^2
 for k = 1 to 255 and the factor 2 counts the two ports. Equating

@@ -375,7 +375,9 @@ The register file is in the compute domain. Offsets are byte addresses.
      - SCO_TRACK_GAIN
      - RW
      - 0x00000100 (256)
-     - [15:0] unsigned gain of the tracking loop
+     - [15:0] unsigned gain of the tracking loop. Software must write 0xFFFF
+       for a frame with LMS on the frame-control symbols only, and keep 256
+       when LMS_SYMBOLS = 255.
    * - 0x020
      - SCO_SLOPE
      - RO
@@ -420,6 +422,17 @@ symbols 1 and 2 follow after 756 and every later symbol after 556. A write to th
 takes effect from the next symbol that starts at the sample port, because the
 packer reads them in the cycle of that symbol's ``afe_first``. doc/arithmetic.rst
 gives the arithmetic of these fields.
+
+The tracking loop takes a share of the slope error on each LMS symbol that grows
+with the symbol's elapsed value t, and it diverges once SCO_TRACK_GAIN times t
+passes 6.4e9 on any LMS symbol (doc/arithmetic.rst, SCO tracker). 0xFFFF stays well
+below that on data symbols 0 and 1 with any guard values, and with the reset guards
+it removes about 18% of the slope error there, where the reset value removes almost
+none. With LMS on every data symbol and the reset guards, 0xFFFF passes the limit
+from symbol 21 on, while the reset value is safe for any frame. As a known limit, no
+setting holds the 0.5-degree accuracy that the specification sets for 1,024-QAM over
+a 20-symbol tone-mapped frame at the normal preamble amplitude
+(runs/sco_tracking.rst).
 
 The status registers count only what the back end has completed. SYMBOL_COUNT and
 EXPONENT[4:0] change when the last bin of a data symbol has left, and a skipped
