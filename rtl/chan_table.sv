@@ -140,8 +140,20 @@ module chan_table (
   end
 
   // The two back-end users are never active in the same symbol
-  assert property (@(posedge clk) disable iff (rst) !(eq_access && est_access));
-  assert property (@(posedge clk) disable iff (rst) !(eq_rd && eq_wr));
-  assert property (@(posedge clk) disable iff (rst) !(est_rd && est_wr));
+`ifndef SYNTHESIS
+  // rst comes from a register, so it holds any value before the first edge. The checks
+  // therefore wait for the first reset, which also keeps them quiet from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(eq_access && est_access));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(eq_rd && eq_wr));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(est_rd && est_wr));
+`endif
 
 endmodule
