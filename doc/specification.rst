@@ -7,7 +7,8 @@ samples at 100 MS/s with the guard interval already removed, and transforms each
 OFDM symbol with one memory-based FFT. The 512-point preamble symbols give a channel
 estimate for each port, and the 4,096-point data symbols leave equalized, bin by
 bin, towards the demapper. The block is one flat hard macro on ASAP7 with ten SRAM
-macros and about 50,000 placed cells, and it runs at 1.0625 GHz (941 ps).
+macros, and it runs at 1.0625 GHz (941 ps). It synthesizes to 55,045 cells, and the
+signed-off layout holds 61,374, the macros counted in both.
 
 The bit-exact arithmetic of each step is in doc/arithmetic.rst, and the ports and
 registers, with the cases where two requests meet, are in doc/interface.rst. This
@@ -87,64 +88,144 @@ The next symbol is already filling the other buffer by then.
 Units
 -----
 
-The cell counts below are the first estimates by unit. The first synthesis
-(runs/synthesis.rst) gave 54,277 cells in all at one butterfly, the ten macros
-included, and 70,747 at two.
+The plan sized each unit before any RTL was written, and the plan column below keeps
+those estimates. The synthesized column comes from a synthesis of the frozen RTL with
+the project's script and constraints that kept each module as a block of its own but
+optimized across their borders (runs/synthesis.rst). Its cells are exactly those of the
+flat netlist of ``make synth``, 55,045 with the ten macros and 10,244 registers, only
+sorted by unit. A macro counts as one cell.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 24 46 15 15
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Plan
+     - Synthesized
    * - Sample packer and buffer control
      - Pairs the ports, builds rows, frames symbols, tracks the buffers, detects
-       overflow
+       overflow, counts elapsed samples
      - 1,000
+     - 1,772
    * - Bank channels (4)
-     - Per bank, the read select, an address and write-data select per macro,
-       and the SRAM wrappers
+     - Per bank, an address and write-data select per macro, and the SRAM wrappers
+       with eight macros
      - 3,500
+     - 1,260
    * - FFT sequencer
-     - Passes, groups, per-bank row addresses, pass drain
+     - Passes, groups, per-bank row addresses, pass drain, and the engine's own
+       control
      - 1,500
+     - 774
    * - Read and write shuffles
      - 512-bit read staging, lane select, write collect and rotation
      - 6,000
+     - 4,540
    * - Radix-4 butterfly
      - One per cycle, or two radix-2 butterflies in the 512-point radix-2 pass
      - 2,000
+     - 1,195
    * - Twiddle ROM and multipliers
      - Twiddles of three outputs, three complex multipliers
      - 14,000
+     - 12,331
    * - Block scaler
      - Shift, round half up, headroom mask, block exponent
      - 1,500
+     - 1,175
    * - Separator
      - X[k] and X[N-k] into two port spectra
      - 1,500
+     - 1,624
    * - Vectoring CORDICs (2)
      - I/Q to log2 magnitude and phase, gain compensated
      - 5,000
+     - 7,385
    * - Channel estimator
      - Phase unwrap, interpolation by eight, table writes
      - 2,500
+     - 3,367
    * - SCO tracker
      - Slope between preambles, per-symbol ramp, tracking loop
      - 2,000
+     - 1,811
    * - Equalizer
-     - Log-domain subtract, slicer, LMS update, exp2, rotation CORDIC
+     - Log-domain subtract, slicer, LMS update, exp2, rotation CORDICs
      - 8,000
+     - 12,321
    * - Bin output
      - Skid buffer, word format, ``be_advance``
      - 500
+     - 615
    * - AHB-Lite slave, bridge, register file
      - Configuration, status, table reads
      - 2,000
+     - 1,178
+   * - Channel table
+     - Two 256 x 256 macros with their write-data selects, bus reads of one entry
+     -
+     - 1,300
+   * - Back-end control
+     - Hands each transformed buffer to the back end
+     -
+     - 276
+   * - Between units
+     - Pin registers, the A/B read select of the bank channels, inverters at unit
+       borders
+     -
+     - 2,121
+   * - Total
+     -
+     - 51,000
+     - 55,045
 
-The estimated total is about 50,500 cells at one butterfly and about 66,000 at two.
-The package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both. The
+The total is 8% above the plan, but single units range from 36% of their estimate
+(bank channels) to 177% (sample packer and buffer control). Where the difference is
+large, these are the reasons.
+
+* Sample packer and buffer control. The elapsed-count ramp (R12) added 547 cells
+  here, a 24-bit count of sample periods that moves with the guard registers and its
+  copy in each buffer's descriptor. The packer also holds a 128-bit bank row and 96
+  bits of collected lanes.
+* Bank channels. The 512-bit read select between buffers A and B is built at the top
+  level beside the FFT and the separator, which read it (512 cells in the last row).
+  With it the channels come to 1,772 cells, half the estimate, since each select takes
+  one AND-OR cell a bit.
+* FFT sequencer. It holds counters, 32 bits of bank addresses and the ten-stage delay
+  line for each group's control, 266 registers with the engine's own, and little logic
+  besides.
+* Radix-4 butterfly. It is two stages of adders on 18-bit parts with 281 registers and
+  no multiplication, which is all in the next row.
+* Vectoring CORDICs. Each runs 14 iterations on a 21-bit datapath (two guard bits and
+  the gain) and has a log2 converter of about 245 cells. Keeping every register as
+  written costs the two CORDICs 723 cells, out of 1,014 for the whole design (a trial
+  synthesis with registers left free gave 54,031 cells).
+* Channel estimator. It holds the two table words that it interpolates (512 register
+  bits) and four accumulators of 19 or 21 bits a port, 1,030 registers in all.
+* Equalizer. It has a rotation CORDIC per port, 6,720 cells for both, each pipelined
+  one iteration a stage on a 19-bit datapath with 612 registers. The read data of the
+  table lasts one cycle, so both words are held (512 register bits), and the LMS update
+  collects the eight new entries of each word before the write-back (512 more). The
+  elapsed-count ramp added 310 cells (the 48-bit slope and ramp).
+* AHB-Lite slave, bridge and register file. The register map has 14 registers, and the
+  bridge carries 13 address and 29 data bits in and 32 data bits back, so the four
+  blocks need only 374 registers.
+* Channel table and back-end control. The plan had no row for them. The two SRAM
+  wrappers of the table hold 899 of its cells, each a 256-bit select of the equalizer's
+  or the estimator's write data with its inverters, and most of the rest pick a 32-bit
+  entry out of a word for the bus.
+* Between units. Every register is a ``DFFHQN`` flop, which has an inverted output
+  only, because the flops with a true output have no scan twin. In the whole design
+  6,738 inverters sit right on a register output. This row holds 1,485 inverters, and
+  more than half of them take a register of one unit to another.
+
+Scan does not change these counts, since each flop is swapped for its scan twin one for
+one. Layout adds 6,329 cells (buffers and clock trees), which gives the 61,374 placed
+cells of the sign-off run of layout run 14 (runs/signoff_run3.rst).
+
+At two butterflies the plan expected about 66,000 cells, and the first synthesis gave
+70,747 (runs/synthesis.rst). The package parameter ``BUTTERFLIES`` selects 1 or 2, and the RTL supports both. The
 rule is to keep whichever value brings the placed cell count nearest 50,000, since
 both are within the range the customer allows. One butterfly placed at 58,920 cells,
 and two start above 70,000 before any buffer. ``BUTTERFLIES`` is therefore 1. Two
@@ -744,8 +825,8 @@ from the area, and the site grid rounds it up.
      - 48.4%
      - 47.7%
 
-The placed design holds 58,920 cells, the ten macros and about 5,000 timing, slew
-and port buffers included.
+The first placement held 58,920 cells, the ten macros and about 5,000 timing, slew
+and port buffers included. The signed-off layout holds 61,374 (see Units).
 
 RTL freeze
 ~~~~~~~~~~
@@ -773,9 +854,11 @@ was rebuilt from synthesis with the same scripts. The outline did not change:
    * - Bounding box of the die
      - 62,672 um2
 
-The RTL is frozen again at commit ``26a55c6``. A change that is asked for as an ECO
-after this point goes in on the routed database, with its RTL as a patch that the
-build applies to a copy.
+The RTL is frozen again at commit ``26a55c6``. Since then only the channel table's
+assertions have changed (commit ``f715410``). They are hidden from synthesis, which
+gives the same netlist byte for byte (runs/synthesis.rst). A change that is asked for
+as an ECO after this point goes in on the routed database, with its RTL as a patch
+that the build applies to a copy.
 
 Centre area
 ~~~~~~~~~~~
