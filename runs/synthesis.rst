@@ -52,8 +52,56 @@ The RTL of ``26a55c6`` (``runs/ramp_guard.rst``) gave 55,045 cells and 10,244 re
 butterfly (``make synth``), 768 cells and 270 registers more than the figures above, which the
 same synthesis reproduced on the older RTL. The choice of ``BUTTERFLIES`` does not change.
 
+Assertion change at the freeze
+------------------------------
+
+Commit ``f715410`` put the sharing assertions of the channel table, and a flag that arms
+them at the first reset, under ``ifndef SYNTHESIS``. To show that synthesis reads the same
+design, we ran ``make synth`` at that commit and compared its netlist with the one that the
+layout run had built at ``4a63272``, whose RTL, constraints and script are those of
+``26a55c6``.
+
+=============================  ==========================  ==========================
+Figure                         ``4a63272`` (layout run)    ``f715410``
+=============================  ==========================  ==========================
+Cells                          55,045 (10 macros)          55,045 (10 macros)
+Registers                      10,244                      10,244
+Netlist SHA-256                ``22408637f579...``         ``22408637f579...``
+=============================  ==========================  ==========================
+
+The two netlists are identical byte for byte, the header line included, and so are the
+cell and area reports and the stage files. The results reports differ only in the CPU
+time and peak memory of the run. ``make equivalence`` then proved the new netlist equal
+to the RTL at ``f715410`` in 51 s, with no difference found (exit 0).
+
+Cells by unit
+-------------
+
+The unit table of the specification comes from one more synthesis of ``f715410``, with
+the same script, libraries and constraints, in which every module was kept as a block and
+logic was still optimized across the borders. Its flat cell report is identical to that
+of ``make synth``, so the units add up to the same 55,045 cells, and only the grouping is
+new. The same run on the RTL before the elapsed-count ramp (``a8a2378``, 54,277 cells)
+shows where the ramp's 768 cells went.
+
+=====================================  ===========  ===========  ==========
+Unit                                   ``a8a2378``  ``f715410``  Change
+=====================================  ===========  ===========  ==========
+Sample packer and buffer control       1,225        1,772        +547
+Equalizer without bin output           12,011       12,321       +310
+AHB-Lite slave, bridge, register file  993          1,178        +185
+Back-end control                       170          276          +106
+Other units and the top level          39,878       39,498       -380
+=====================================  ===========  ===========  ==========
+
+A trial with registers left free to merge or go gave 54,031 cells and 10,094 registers,
+so keeping every register as written costs 1,014 cells, 723 of them in the two vectoring
+CORDICs.
+
 Not checked
 -----------
 
 The two-butterfly netlist was neither placed nor proved equivalent. Cell counts move by about 2%
-with the synthesis seed, which does not change the choice.
+with the synthesis seed, which does not change the choice. The runs by unit were made from
+a copy of the synthesis script in the build folder, which ``make`` does not run, and their
+netlists were neither placed nor proved equivalent.
