@@ -353,8 +353,20 @@ module chan_estimator (
   assign est_wr_data0 = {entries_high[0], entries_low[0]};
   assign est_wr_data1 = {entries_high[1], entries_low[1]};
 
+`ifndef SYNTHESIS
+  // rst comes from a register, so it holds any value before the first edge. The checks
+  // therefore wait for the first reset, which also keeps them quiet from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bins must be at least four cycles apart
-  assert property (@(posedge clk) disable iff (rst) !issue_pair || ready);
-  assert property (@(posedge clk) disable iff (rst) !(est_rd && est_wr));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !issue_pair || ready);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(est_rd && est_wr));
+`endif
 
 endmodule

@@ -188,8 +188,20 @@ module equalizer
     end
   end
 
+`ifndef SYNTHESIS
+  // rst comes from a register, so it holds any value before the first edge. The checks
+  // therefore wait for the first reset, which also keeps them quiet from a random start.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A bin taken before the last step would meet a partial slope
-  assert property (@(posedge clk) disable iff (rst) !(take && multiplying));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(take && multiplying));
+`endif
 
   // Ramp accumulator, m * A + 2^31 for the next bin
   logic [47:0] ramp_sum;
