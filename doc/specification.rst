@@ -855,7 +855,8 @@ was rebuilt from synthesis with the same scripts. The outline did not change:
      - 62,672 um2
 
 The RTL is frozen again at commit ``26a55c6``. Since then only the channel table's
-assertions have changed (commit ``f715410``). They are hidden from synthesis, which
+assertions, and those of the channel estimator and the equalizer, have changed (commits
+``c76388b`` and ``751a902``). They are hidden from synthesis, which
 gives the same netlist byte for byte (runs/synthesis.rst). A change that is asked for
 as an ECO after this point goes in on the routed database, with its RTL as a patch
 that the build applies to a copy.

@@ -55,14 +55,14 @@ same synthesis reproduced on the older RTL. The choice of ``BUTTERFLIES`` does n
 Assertion change at the freeze
 ------------------------------
 
-Commit ``f715410`` put the sharing assertions of the channel table, and a flag that arms
+Commit ``c76388b`` put the sharing assertions of the channel table, and a flag that arms
 them at the first reset, under ``ifndef SYNTHESIS``. To show that synthesis reads the same
 design, we ran ``make synth`` at that commit and compared its netlist with the one that the
-layout run had built at ``4a63272``, whose RTL, constraints and script are those of
+layout run had built at ``3d2b7b2``, whose RTL, constraints and script are those of
 ``26a55c6``.
 
 =============================  ==========================  ==========================
-Figure                         ``4a63272`` (layout run)    ``f715410``
+Figure                         ``3d2b7b2`` (layout run)    ``c76388b``
 =============================  ==========================  ==========================
 Cells                          55,045 (10 macros)          55,045 (10 macros)
 Registers                      10,244                      10,244
@@ -72,12 +72,17 @@ Netlist SHA-256                ``22408637f579...``         ``22408637f579...``
 The two netlists are identical byte for byte, the header line included, and so are the
 cell and area reports and the stage files. The results reports differ only in the CPU
 time and peak memory of the run. ``make equivalence`` then proved the new netlist equal
-to the RTL at ``f715410`` in 51 s, with no difference found (exit 0).
+to the RTL at ``c76388b`` in 51 s, with no difference found (exit 0).
+
+Commit ``751a902`` did the same for the assertions of the channel estimator and the
+equalizer, which failed at time 0 in the same way (3 of 40 random starts each in the
+simulator that sign-off uses). ``make synth`` at that commit again gave the netlist
+``22408637f579...`` byte for byte.
 
 Cells by unit
 -------------
 
-The unit table of the specification comes from one more synthesis of ``f715410``, with
+The unit table of the specification comes from one more synthesis of ``c76388b``, with
 the same script, libraries and constraints, in which every module was kept as a block and
 logic was still optimized across the borders. Its flat cell report is identical to that
 of ``make synth``, so the units add up to the same 55,045 cells, and only the grouping is
@@ -85,7 +90,7 @@ new. The same run on the RTL before the elapsed-count ramp (``a8a2378``, 54,277 
 shows where the ramp's 768 cells went.
 
 =====================================  ===========  ===========  ==========
-Unit                                   ``a8a2378``  ``f715410``  Change
+Unit                                   ``a8a2378``  ``c76388b``  Change
 =====================================  ===========  ===========  ==========
 Sample packer and buffer control       1,225        1,772        +547
 Equalizer without bin output           12,011       12,321       +310
