@@ -76,5 +76,58 @@ handoff-pins: $(HANDOFF_DIR)/jilin_irx_pins.txt
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
 
+# Timing models against the block's own timing
+# The block is timed on its final netlist and parasitics, and a test top with the model
+# as its one cell, both with the same budgets, one corner a session. Each port group's
+# setup and hold slack must agree within the tolerance.
+MODEL_CHECK_DIR = build/checks/models
+MODEL_TOP = tests/cases/timing_model_top
+MODEL_TOLERANCE = 3
+corner_name = $(if $(filter ss,$(1)),SS,FF)
+
+$(MODEL_CHECK_DIR)/block_%.txt: $(HANDOFF_DIR)/jilin_irx.v $(HANDOFF_DIR)/jilin_irx.spef $(SDC) scripts/port_timing.tcl
+	mkdir -p $(MODEL_CHECK_DIR)
+	CORNER=$(call corner_name,$*) PORT_DESIGN=block PORT_TIMING=$@.new NETLIST=$(HANDOFF_DIR)/jilin_irx.v \
+	  SPEF=$(HANDOFF_DIR)/jilin_irx.spef PROJECT_SDC=$(SDC) $(VIEW_TOOL) scripts/port_timing.tcl \
+	  > $(MODEL_CHECK_DIR)/block_$*.log 2>&1 || { tail -5 $(MODEL_CHECK_DIR)/block_$*.log; exit 1; }
+	mv $@.new $@
+
+# model_top: CORNER MODEL BLOCK_RESULTS OUT
+define model_top
+CORNER=$(1) PORT_DESIGN=top PORT_TIMING=$(4).new MODEL=$(2) ABSTRACT=$(HANDOFF_DIR)/jilin_irx.lef \
+  TOP_NETLIST=$(MODEL_TOP)/jilin_irx_top.v TOP_SDC=$(MODEL_TOP)/jilin_irx_top.sdc REFERENCE=$(3) \
+  $(VIEW_TOOL) scripts/port_timing.tcl > $(4:.txt=.log) 2>&1 || { tail -5 $(4:.txt=.log); exit 1; }
+mv $(4).new $(4)
+endef
+
+$(MODEL_CHECK_DIR)/top_%.txt: $(HANDOFF_DIR)/jilin_irx_%.lib $(HANDOFF_DIR)/jilin_irx.lef $(MODEL_CHECK_DIR)/block_%.txt \
+  $(MODEL_TOP)/jilin_irx_top.v $(MODEL_TOP)/jilin_irx_top.sdc scripts/port_timing.tcl
+	$(call model_top,$(call corner_name,$*),$<,$(MODEL_CHECK_DIR)/block_$*.txt,$@)
+
+check-timing-models: $(addprefix $(MODEL_CHECK_DIR)/,block_ss.txt top_ss.txt block_ff.txt top_ff.txt)
+	tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
+	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/top_ss.txt $(HANDOFF_DIR)/jilin_irx_ss.lib \
+	  FF $(MODEL_CHECK_DIR)/block_ff.txt $(MODEL_CHECK_DIR)/top_ff.txt $(HANDOFF_DIR)/jilin_irx_ff.lib \
+	  | tee $(MODEL_CHECK_DIR)/compare.txt
+
+# The same check on doctored models, which it must refuse: the SS model with the setup
+# arcs of the sample inputs 10 ps short, and the FF model handed over as the SS one
+MODEL_BAD = tests/cases/timing_model_bad
+
+check-timing-models-bad: $(MODEL_CHECK_DIR)/block_ss.txt $(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib
+	mkdir -p $(MODEL_CHECK_DIR)/bad
+	tclsh $(MODEL_BAD)/shift_setup.tcl $(HANDOFF_DIR)/jilin_irx_ss.lib $(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib 'afe_*' -10
+	$(call model_top,SS,$(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib,$(MODEL_CHECK_DIR)/block_ss.txt,$(MODEL_CHECK_DIR)/bad/top_ss.txt)
+	$(REFUSES) $(MODEL_CHECK_DIR)/bad/shifted.log 'samples in setup at SS: the model gives .* differs by 10' \
+	  tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
+	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/top_ss.txt $(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib
+	$(call model_top,SS,$(HANDOFF_DIR)/jilin_irx_ff.lib,$(MODEL_CHECK_DIR)/block_ss.txt,$(MODEL_CHECK_DIR)/bad/top_ff_as_ss.txt)
+	$(REFUSES) $(MODEL_CHECK_DIR)/bad/corner.log 'at SS: the model gives .* which differs by' \
+	  tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
+	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/top_ff_as_ss.txt $(HANDOFF_DIR)/jilin_irx_ff.lib
+	$(REFUSES) $(MODEL_CHECK_DIR)/bad/missing.log 'cannot read' \
+	  tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
+	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/missing.txt $(HANDOFF_DIR)/jilin_irx_ss.lib
+
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-pins handoff-clean
+  handoff-pins handoff-clean check-timing-models check-timing-models-bad
