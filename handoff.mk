@@ -129,5 +129,37 @@ check-timing-models-bad: $(MODEL_CHECK_DIR)/block_ss.txt $(HANDOFF_DIR)/jilin_ir
 	  tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
 	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/missing.txt $(HANDOFF_DIR)/jilin_irx_ss.lib
 
+# Abstract against the final DEF and GDS, and the pin order against the integration notes
+ABSTRACT_CHECK_DIR = build/checks/abstract
+ABSTRACT_BAD = tests/cases/abstract_bad
+PDK_ROOT ?= /opt/pdk
+KIT_LAYERS = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+
+check-abstract: $(HANDOFF_DIR)/jilin_irx.lef $(HANDOFF_DIR)/jilin_irx.gds $(HANDOFF_DIR)/jilin_irx_pins.txt
+	$(call check_abstract,$(HANDOFF_DIR)/jilin_irx.lef,$(HANDOFF_DIR)/jilin_irx_pins.txt)
+
+# Doctored copies of the abstract and the pin order, which the check must refuse
+check_abstract = python3 scripts/check_abstract.py $(1) $(FINAL_DEF) $(HANDOFF_DIR)/jilin_irx.gds $(2) $(KIT_LAYERS)
+
+check-abstract-bad: $(HANDOFF_DIR)/jilin_irx.lef $(HANDOFF_DIR)/jilin_irx.gds $(HANDOFF_DIR)/jilin_irx_pins.txt
+	mkdir -p $(ABSTRACT_CHECK_DIR)
+	for fault in pin_moved m9_obstructed; do \
+	  sed -f $(ABSTRACT_BAD)/$$fault.sed $(HANDOFF_DIR)/jilin_irx.lef > $(ABSTRACT_CHECK_DIR)/$$fault.lef; \
+	  if cmp -s $(HANDOFF_DIR)/jilin_irx.lef $(ABSTRACT_CHECK_DIR)/$$fault.lef; then echo "$$fault.sed changed nothing"; exit 1; fi; \
+	done
+	sed -f $(ABSTRACT_BAD)/pins.sed $(HANDOFF_DIR)/jilin_irx_pins.txt > $(ABSTRACT_CHECK_DIR)/pins_swapped.txt
+	$(REFUSES) $(ABSTRACT_CHECK_DIR)/pin_moved.log 'pin afe_data1\[4\] on M4 differs' \
+	  $(call check_abstract,$(ABSTRACT_CHECK_DIR)/pin_moved.lef,$(HANDOFF_DIR)/jilin_irx_pins.txt)
+	$(REFUSES) $(ABSTRACT_CHECK_DIR)/m9_obstructed.log 'M9 is obstructed' \
+	  $(call check_abstract,$(ABSTRACT_CHECK_DIR)/m9_obstructed.lef,$(HANDOFF_DIR)/jilin_irx_pins.txt)
+	$(REFUSES) $(ABSTRACT_CHECK_DIR)/pins_swapped.log 'pin bin_data\[3\] stands .* not' \
+	  $(call check_abstract,$(HANDOFF_DIR)/jilin_irx.lef,$(ABSTRACT_CHECK_DIR)/pins_swapped.txt)
+	$(REFUSES) $(ABSTRACT_CHECK_DIR)/missing.log 'cannot read' \
+	  $(call check_abstract,$(HANDOFF_DIR)/jilin_irx.lef,$(ABSTRACT_CHECK_DIR)/missing.txt)
+
+# Every check of the views, and their refusals
+check-handoff: handoff check-abstract check-abstract-bad check-timing-models check-timing-models-bad
+
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
-  handoff-pins handoff-clean check-timing-models check-timing-models-bad
+  handoff-pins handoff-clean check-timing-models check-timing-models-bad check-abstract check-abstract-bad \
+  check-handoff
