@@ -53,8 +53,9 @@ $(HANDOFF_DIR)/jilin_irx_%.sdc: $(HANDOFF_DIR)/jilin_irx.spef $(STAMP_DIR)/const
 	VIEW=sdc MODE=$* $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
 
 # Timing models, one corner a session
-# They are written from a copy of the constraints without set_driving_cell, since the
-# clock port's driver would otherwise be counted into every arc.
+# They are written from a copy of the constraints without set_driving_cell, since a
+# model writer may count the clock port's driver into every arc. The models' delay arcs
+# are nominal and take the chip's derates, while their setup and hold arcs hold ours.
 $(HANDOFF_DIR)/jilin_irx_views.sdc: $(STAMP_DIR)/constraints.sha256
 	mkdir -p $(HANDOFF_DIR)
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $@
