@@ -1,4 +1,10 @@
 // Simulation model of the 256 x 256 channel table macro
+
+// Set by the testbench at every clk edge that must find the macro idle in compute reset
+package fakeram7_256x256_check;
+  bit compute_reset = 1'b0;
+endpackage
+
 module fakeram7_256x256 (
   input  logic         clk,
   input  logic         ce_in,
@@ -19,6 +25,13 @@ module fakeram7_256x256 (
       end
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // Idle in compute reset
+  always @(posedge clk) begin
+    if (fakeram7_256x256_check::compute_reset && (ce_in !== 1'b0 || we_in !== 1'b0)) begin
+      $error("%m: chip enable %b and write enable %b in compute reset", ce_in, we_in);
     end
   end
 
