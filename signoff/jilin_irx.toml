@@ -63,12 +63,15 @@ modes = ["func"]
 output_ns = [0.0, 0.28]
 load_ff = 5
 
-# SRAM macros of the kit
+# SRAM macros of the kit, simulated with the testbench's models, which also check that
+# no macro is enabled in compute reset
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
 
 # Scan is stitched after placement
 [[inserted]]
