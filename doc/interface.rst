@@ -462,6 +462,10 @@ been estimated, and ``bin_valid`` stays low until then. After release the packer
 ignores samples until the first ``afe_first``, which is taken even in the first
 cycle after ``rst_n`` rises.
 
+No SRAM macro is enabled while its domain is in reset. At each rising edge of
+``clk`` that follows an edge at which the reset acts, every macro has its chip enable
+and its write enable low.
+
 The fabric side learns of the reset through a flag that the compute side raises in
 reset and keeps up until the fabric side has seen it, so that even a one-cycle reset
 is seen. From the ``hclk`` cycle in which the slave sees the flag until three
