@@ -88,7 +88,7 @@ Other edges
    * - ``bin_ready``, ``bin_valid``, ``bin_data[0]`` to ``bin_data[63]``
      - East
      - M4
-     - From y = 92.5 um upwards, 1 um apart, between the two channel-table macros
+     - From y = 92.51 um upwards, 1 um apart, between the two channel-table macros
    * - ``scan_en``, ``scan_mode``, ``scan_in[0..7]``, ``scan_out[0..7]``
      - North
      - M5
@@ -106,14 +106,24 @@ along the edge and its coordinates.
 Supply
 ~~~~~~
 
-``VDD`` and ``VSS`` are horizontal M8 straps, 1.6 um wide at a pitch of 21.6 um, that
-run across the L from edge to edge. The chip's M9 grid feeds them from above, so the
-block leaves M9 open over its whole area. The 3% static drop limit on each rail
-covers the block from its M8 pins down to its cells and macros. The chip's grid down
-to those pins needs a share of its own, because the two drops add.
+``VDD`` and ``VSS`` are horizontal M8 straps, 2.0 um wide, that alternate every 3 um,
+so each net has a strap every 6 um. There are 41 of each. Below y = 100 um they run
+from x = 88.75 um to the east edge, and above it from x = 1.08 um, so none crosses
+the notch. These straps are the block's supply pins, and the abstract gives each of
+them. The chip's M9 grid feeds them from above, and the block leaves M9 open over its
+whole area.
 
-Clocks and resets
------------------
+The drop was computed with the chip's bumps assumed 50 um apart, ``VDD`` and ``VSS``
+alternating, and each bump's 16 um pad feeding the M8 straps of its net under it (29
+``VDD`` and 26 ``VSS`` feed points over the L, none over the notch). From those
+points down to the cells and macros the block drops 1.17% of the supply on ``VDD``
+and 1.35% on ``VSS`` at the workload (runs/signoff_run4.rst). The specification's 3%
+holds from the bump to the cell, and the two drops add, so the chip's grid from each
+bump down to the M8 straps may drop at most 1.83% on ``VDD`` and 1.65% on ``VSS``.
+With another bump pitch the block's own share changes and must be computed again.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +138,44 @@ Clocks and resets
    * - ``hclk``
      - Fabric clock, 3.0 ns
      - Asynchronous to ``clk``. Enters on the north edge with AHB-Lite
+
+Each clock has its own tree inside the block, built from its pin. The table gives the
+insertion delay from the block's clock pin, without derates, on the final netlist and
+parasitics (runs/handoff.rst). The SRAMs are clocked earlier than the registers on
+purpose, to give their read data time.
+
+=====  ======  ===================  ==========  ===================
+Clock  Corner  Registers, min-max   Mean        SRAM clock pins
+=====  ======  ===================  ==========  ===================
+clk    SS      237.8 to 262.4 ps    249.7 ps    190.2 to 209.2 ps
+clk    FF      145.6 to 163.7 ps    154.6 ps    115.2 to 128.6 ps
+hclk   SS      113.1 to 120.8 ps    116.8 ps    none
+hclk   FF      69.6 to 74.7 ps      72.2 ps     none
+=====  ======  ===================  ==========  ===================
+
+The port budgets of doc/interface.rst count from the clock's arrival at the block's
+port registers, not from its pin. Sign-off takes the mean arrival at those registers,
+with the 5% derates: for ``clk`` 262.1 ps at SS and 161.6 ps at FF, for ``hclk``
+127.6 ps and 77.8 ps. At the chip, an input budget of B therefore allows the driving
+register's clock to output and the wire B plus that arrival after the chip's own clock
+edge at the block's pin. The timing models carry these delays themselves, so a chip
+timed with them needs no latency of its own for the block.
+
+The timing models' delay arcs are nominal, while their setup and hold arcs already
+hold the block's derates. The chip must derate the block's instance with its 5% on
+cells and nets as it does any cell, and must not derate its timing checks. Without
+the derates, the outputs read 9 to 35 ps better than they are (runs/handoff.rst).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Port
+     - Function
+     - What the chip must provide
    * - ``rst_n``
      - Compute reset, active low
      - Released in step with ``clk`` by the chip's reset controller, with ``clk``
@@ -137,13 +185,20 @@ Clocks and resets
      - Released in step with ``hclk``, with ``hclk`` running. It is used directly
        under the AHB-Lite budget of 1.5 ns
 
-Both resets are synchronous, so each clock must run while its reset is low. The clock
-gates inside the block are held open in reset, so that every gated register sees
-its reset edge. Each reset can be applied alone, and doc/interface.rst gives what
-each one does.
+Both resets are synchronous, so each clock must run while its reset is low, and a
+reset of one ``clk`` cycle is a full reset. The clock gates inside the block are held
+open in reset, so that every gated register sees its reset edge. Each reset can be
+applied alone.
 
-In scan shift both clocks run at 10 ns, with ``scan_en`` and ``scan_mode`` at 1.
-``scan_mode`` keeps the ten SRAMs disabled. In function both are held at 0.
+The compute reset clears the receiver, empties both buffers, returns the registers to
+their reset values and marks the channel table invalid, so software must configure
+the block again and the first frame after it needs its preambles. No SRAM is enabled
+while it acts. AHB-Lite transfers get an ERROR response from the cycle in which the
+fabric side sees the reset until three ``hclk`` cycles after it ends. The fabric
+reset returns the AHB-Lite slave to idle and leaves the receiver and its registers
+as they are, and a write whose data phase it cuts may or may not take effect.
+doc/interface.rst gives each case in full, with the known limit on two compute
+resets close together.
 
 Scan
 ----
@@ -151,11 +206,31 @@ Scan
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 shift on
 ``clk`` and chain 7 on ``hclk``, and no chain crosses a clock domain. The chains are
 stitched by location after placement, so their lengths come with each layout. In the
-signed-off layout (run 14) the ``clk`` chains hold 1,448 or 1,449 flops each and the
-``hclk`` chain 105. The scan flops have an inverting output only, so a bit shifted in
-comes out inverted once for each flop of its chain. The flow writes each chain's
-order and its parity with the layout, and the project's scan check shifts a pattern
-through all eight chains of the stitched netlist.
+released layout the ``clk`` chains hold 1,448 flops (chains 0, 1, 3 and 5) or 1,449
+(chains 2, 4 and 6) and the ``hclk`` chain 105. The scan flops have an inverting
+output only, so a bit shifted in comes out inverted once for each flop of its chain.
+The flow writes each chain's order and its parity with the layout, and the project's
+scan check shifts a pattern through all eight chains of the final netlist.
+
+=============  ===========  =============  ==========================================
+Mode           ``scan_en``  ``scan_mode``  Clocks
+=============  ===========  =============  ==========================================
+Function       0            0              ``clk`` 941 ps, ``hclk`` 3.0 ns
+Scan shift     1            1              Both at 10 ns (signed off)
+Scan capture   0            1              Tester's choice (no mode of its own)
+=============  ===========  =============  ==========================================
+
+``scan_mode`` keeps the ten SRAMs disabled and the clock gates open. Capture is not a
+mode of the constraints. Its paths are the functional ones, which meet 941 ps, with
+the SRAMs disabled.
+
+Power
+-----
+
+At the workload of the testbench (two ports of data symbols at full rate, 264 us)
+the block draws 90.7 mW at TT, 85.95 mW of it in the ten SRAMs and 1.31 mW of
+leakage (runs/signoff_run4.rst). The SRAM share rests on their typical-only views and on
+the power that the specification states for them, so it is an estimate.
 
 Views
 -----
@@ -227,9 +302,19 @@ What is checked
 ---------------
 
 ``make handoff`` reads the abstract and both timing models back, and the abstract, the
-models and the netlist must have the same 204 signal pins. The abstract is refused if
-a pin shape reaches into the notch. The scan shift and the four-state reset check run
-on the final netlist with ``make check-scan-final`` and ``make check-reset-final``.
-The models have not been compared with flat timing of the block inside a chip, and
-the abstract has not been placed in a chip floorplan. The views follow the database
-of the last layout, which is signed off only once the README says so.
+models and the netlist must have the same 204 signal pins. ``make check-abstract``
+compares the abstract's outline, obstructions and pin shapes with the final DEF and
+GDS and the pin order file with the tables above, and ``make check-timing-models``
+times a test top that holds the block as its model at SS and FF against the block's
+own timing on its final netlist and parasitics, port group by port group, within
+3 ps. Both refuse doctored inputs (``make check-handoff`` runs them all). The scan
+shift and the four-state reset check run on the final netlist with ``make
+check-scan-final`` and ``make check-reset-final``.
+
+Not checked: the models have not been compared with flat timing of the block inside a
+chip, the abstract has not been placed in a chip floorplan or read by a chip router,
+the ``shift`` constraints view was not read back, and there is no timing model of the
+shift mode. The GDS carries the DEF's placement blockages on layer 31/0, which is not
+a layer of the kit, one box of them over the notch. The chip's GDS merge can drop
+that layer. The pins ``ahb_htrans[0]`` and ``ahb_hwdata[29]`` to ``[31]`` are read by
+no logic, so they have a pin shape and no wire inside the block.
