@@ -84,6 +84,13 @@ the same budgets, drivers, loads, uncertainty and crossing bounds. Its clocks re
 block's pins with no latency, so each budget is moved by the arrival of the block's
 reference register at that corner. Both ran in the open timer, one corner a session.
 
+The layout tool's own timer was tried first on the same block timing script, with the
+same netlist, SPEF and constraints. It gave the inputs within 0.7 ps of the open timer,
+but every output 9 to 29 ps worse at SS, setup and hold alike (bins out hold 85.3 ps
+against 114.1 ps), and it could not run the test top's constraints. Sign-off's own
+worst output hold at SS is 113.0 ps on ``bin_data[22]``, within 1.1 ps of the open
+timer's group figure, so the check runs in the open timer.
+
 The first comparison had no derates in the top. The inputs agreed within 1 ps, but
 every output group came out optimistic:
 
