@@ -186,6 +186,19 @@ clock-report:
 	    $(PNR_TOOL) flow/report_clock.tcl | grep -v '^\[' | tee build/flow/clock_$$corner.txt; \
 	done
 
+# Worst paths by unit of the final layout
+# It reads the parasitics that a sign-off run extracted, one mode and corner a session,
+# on the cores that a layout run leaves free.
+PATHS_DEF ?= $(FINAL_DEF)
+PATHS_PARASITICS ?= build/signoff/jilin_irx/parasitics
+path-report:
+	mkdir -p build/paths
+	for run in func:SS func:FF shift:SS; do \
+	  MODE=$${run%:*} CORNER=$${run#*:} STAGE_DEF=$(PATHS_DEF) PARASITICS_DIR=$(PATHS_PARASITICS) \
+	    PROJECT_SDC=$(SDC) WORK_DIR=build/paths taskset -c 0-6 $(VIEW_TOOL) flow/report_paths.tcl \
+	    | grep -v '^\[INFO' | tee build/paths/$${run%:*}_$${run#*:}.txt; \
+	done
+
 # Placed DEF for the early sign-off run, the check and the picture
 PLACED_DEF = build/flow/jilin_irx_placed.def
 
@@ -246,7 +259,7 @@ ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence eq
 clean-flow:
 	rm -rf build/flow
 
-.PHONY: FORCE synth floorplan place cts route eco final gds routed-picture layout-picture clock-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
+.PHONY: FORCE synth floorplan place cts route eco final gds routed-picture layout-picture clock-report path-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
   equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci clean-flow
 
 include checks.mk
