@@ -3,7 +3,7 @@ Runs
 
 One line for each layout run that decided something. Setup slacks are at SS in ``func``, hold over both corners;
 figures at placement have ideal clocks. Area is that of the placed standard cells and macros. From run 4 on, the
-overflow is that of global routing and DRC counts the router's violations. The slacks of runs 7, 8, 13 and 14 are
+overflow is that of global routing and DRC counts the router's violations. The slacks of runs 7, 8, 13, 14 and 15 are
 sign-off's (``signoff run --only slack``), those of runs 9 to 12 the flow's own, from extracted wires.
 
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
@@ -23,6 +23,7 @@ Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC  
 12     GDS                +29.1      0           +8.5       2              0      not read    ``grid_drop.rst``, gaps kept free
 13     GDS                +22.7      0           +8.9       0              0      25,991      ``grid_drop.rst``, more M6
 14     GDS                +31.3      0           +9.5       0              0      26,126      ``ramp_guard.rst``, elapsed-count ramp
+15     GDS                +31.3      0           +9.5       0              0      26,126      ``signoff_run4.rst``, run 14 from an empty build
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off

@@ -9,7 +9,7 @@ jilin_irx,exceptions,6
 jilin_irx,hold_slack_ns,0.009503
 jilin_irx,max_delays_ns,0.941
 jilin_irx,period_ns,0.941
-jilin_irx,power_mw,90.7287
+jilin_irx,power_mw,90.7291
 jilin_irx,setup_slack_ns,0.031259
 jilin_irx,synth_cells,55035
 jilin_irx,timed_endpoints,44498
