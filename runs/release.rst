@@ -38,25 +38,25 @@ Figures
 ``record`` compared 17 figures with ``runs/signoff.csv`` and found each equal to the
 recorded value. The table sets the release run beside the record and the README.
 
-===============================  ==================  ==================  ==================
-Figure                           ``signoff.csv``     Release run         README before
-===============================  ==================  ==================  ==================
-Setup slack, func, SS            +31.259 ps          +31.259 ps          +31.3 ps
-Hold slack, FF                   +9.503 ps           +9.503 ps           +9.5 ps
-Setup slack, shift, SS           not recorded        +552.3 ps           +552.3 ps
-Symbol latency                   6,246 cycles        6,246 cycles        6,246 cycles
-Symbol output                    2,048 cycles        2,048 cycles        2,048 cycles
-Synthesized cells                55,035              55,035              not given
-Placed cells                     not recorded        61,374              61,374
-Die area                         62,672 um2          62,672 um2          not given
-Cell area                        9,304.4 um2         9,304.4 um2         not given
-Wire length                      530,242 um          530,242 um          not given
-Power, workload                  90.729 mW           90.729 mW           90.7 mW
-Static drop, VDD / VSS           not recorded        1.17% / 1.35%       1.17% / 1.35%
-Coverage, lines / branches       not recorded        98.94% / 98.15%     98.9% / 98.1%
-Mutants, all / control           not recorded        30 of 30 / 20 of 20 29 of 30 / 20 of 20
-Router and DRC violations        not recorded        0 / 0               0 / 0
-===============================  ==================  ==================  ==================
+===============================  ==================  =====================  =====================
+Figure                           ``signoff.csv``     Release run            README before
+===============================  ==================  =====================  =====================
+Setup slack, func, SS            +31.259 ps          +31.259 ps             +31.3 ps
+Hold slack, FF                   +9.503 ps           +9.503 ps              +9.5 ps
+Setup slack, shift, SS           not recorded        +552.3 ps              +552.3 ps
+Symbol latency                   6,246 cycles        6,246 cycles           6,246 cycles
+Symbol output                    2,048 cycles        2,048 cycles           2,048 cycles
+Synthesized cells                55,035              55,035                 not given
+Placed cells                     not recorded        61,374                 61,374
+Die area                         62,672 um2          62,672 um2             not given
+Cell area                        9,304.4 um2         9,304.4 um2            not given
+Wire length                      530,242 um          530,242 um             not given
+Power, workload                  90.729 mW           90.729 mW              90.7 mW
+Static drop, VDD / VSS           not recorded        1.17% / 1.35%          1.17% / 1.35%
+Coverage, lines / branches       not recorded        98.94% / 98.15%        98.9% / 98.1%
+Mutants, all / control           not recorded        30 of 30 / 20 of 20    29 of 30 / 20 of 20
+Router and DRC violations        not recorded        0 / 0                  0 / 0
+===============================  ==================  =====================  =====================
 
 The README's mutant figure was that of run 14, before the SRAM models caught the packer's
 ``pk_we`` mutant. The README now gives the release run's figures.
