@@ -2,6 +2,7 @@
 
 import argparse
 import filecmp
+import math
 import sys
 import tempfile
 from dataclasses import dataclass, field
@@ -11,10 +12,12 @@ import numpy as np
 
 from . import fft, packer
 from . import transmitter as tx
+from .output import unpack
 from .receiver import (DROP_COUNT, EXPONENT, GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, PREAMBLE_COUNT,
-                       SCO_GAIN, SCO_SLOPE, SCO_TRACK_GAIN, STATUS, SYMBOL_COUNT, Receiver)
+                       SCO_GAIN, SCO_SLOPE, SCO_TRACK_GAIN, SCO_TRACK_SHARE, STATUS, SYMBOL_COUNT, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+RELEASE_FOLDER = "release_1_1"
 
 CHANNEL_A = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
              tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
@@ -25,6 +28,11 @@ CHANNEL_C = [tx.Channel([(0, 1.0), (4, -0.2)]),
 
 QPSK = 4
 BPSK = 2
+QAM = 1024
+QAM_SIDE = 32
+QAM_SCALE = math.sqrt(2 * (QAM - 1) / 3)
+QAM_BINS = range(1800, 2048)
+UNIT_OUTPUT = 512
 
 
 @dataclass
@@ -32,6 +40,7 @@ class Symbol:
     preamble: bool
     ports: list
     dropped: bool = False
+    points: object = None
 
 
 @dataclass
@@ -39,6 +48,7 @@ class Case:
     symbols: list = field(default_factory=list)
     writes: list = field(default_factory=list)
     snapshots: list = field(default_factory=list)
+    qam_symbols: list = field(default_factory=list)
 
 
 class Frame:
@@ -66,7 +76,7 @@ class Frame:
             points = tx.constellation_points(self.source, 2047, order)
         drift = tx.data_drift(self.offset, tx.data_start(self.guards, self.data_count))
         ports = tx.data_symbol(self.channels, points, drift, self.source)
-        self.case.symbols.append(Symbol(False, ports, dropped))
+        self.case.symbols.append(Symbol(False, ports, dropped, points))
         self.data_count += 1
 
 
@@ -229,6 +239,21 @@ def tones():
     return case
 
 
+def sco_qam1024():
+    # Preambles at the data amplitude and LMS on data symbols 0 and 1 only, with
+    # 1,024-QAM on the top carriers, where an error in the slope turns them most
+    case = Case()
+    frame = Frame(case, tx.Source(110), CHANNEL_A, 40e-6)
+    frame.preambles(8)
+    frame.data()
+    frame.data()
+    orders = [QPSK] * (QAM_BINS.start - 1) + [QAM] * len(QAM_BINS)
+    for _ in range(2, 20):
+        case.qam_symbols.append(len(case.symbols))
+        frame.data(orders=orders)
+    return case
+
+
 SYMBOL_CASES = {
     "workload": workload,
     "overflow": overflow,
@@ -241,6 +266,13 @@ SYMBOL_CASES = {
     "guards_normal": guards_normal,
     "preamble_gap": preamble_gap,
 }
+
+RELEASE_1_1_CASES = {**SYMBOL_CASES, "sco_qam1024": sco_qam1024}
+
+# Release 1.1 plays guards_normal with the proportional loop selected, so that one case
+# runs release 1.0's tracking step on the new RTL and gives release 1.0's bins, and
+# fullscale with SCO_TRACK_GAIN at 0, which holds sigma at the reset share too.
+RELEASE_1_1_WRITES = {"guards_normal": [(SCO_TRACK_SHARE, 0)], "fullscale": [(SCO_TRACK_GAIN, 0)]}
 
 
 # FFT unit cases, stored input and output images of one buffer
@@ -316,9 +348,24 @@ STATUS_READS = [STATUS, DROP_COUNT, LMS_CONFIG, SCO_GAIN, SCO_TRACK_GAIN, SCO_SL
                 SYMBOL_COUNT, PREAMBLE_COUNT, GUARD_START, GUARD_PAYLOAD]
 
 
-def write_symbol_case(folder, case):
+def qam_index(level):
+    return int(np.floor((level * QAM_SCALE + QAM_SIDE - 1) / 2 + 0.5))
+
+
+def qam_lines(case):
+    """Transmitted 1,024-QAM point of every checked bin as its I and Q level indices."""
+    lines = []
+    for index in case.qam_symbols:
+        points = case.symbols[index].points
+        for m in QAM_BINS:
+            point = points[m - 1]
+            lines.append(f"{qam_index(point.real) << 5 | qam_index(point.imag):03x}")
+    return lines
+
+
+def write_symbol_case(folder, case, release="1.0"):
     folder.mkdir(parents=True, exist_ok=True)
-    receiver = Receiver()
+    receiver = Receiver(release)
     for offset, value in case.writes:
         receiver.write(offset, value)
 
@@ -338,21 +385,63 @@ def write_symbol_case(folder, case):
     write_lines(folder / "bins.hex", bins)
     write_lines(folder / "symbols.txt", rows)
     write_lines(folder / "regs.txt", [f"write {offset:03x} {value:08x}" for offset, value in case.writes])
-    write_lines(folder / "status.txt", [f"read {offset:03x} {receiver.read(offset):08x}" for offset in STATUS_READS])
+    reads = STATUS_READS + [SCO_TRACK_SHARE] if release == "1.1" else STATUS_READS
+    write_lines(folder / "status.txt", [f"read {offset:03x} {receiver.read(offset):08x}" for offset in reads])
     for port in range(2):
         write_lines(folder / f"table{port}.hex", table_lines(receiver, port))
+    if case.qam_symbols:
+        write_lines(folder / "qam.hex", qam_lines(case))
     return receiver
 
 
+def qam_decisions(values):
+    return np.clip(np.floor((values / UNIT_OUTPUT * QAM_SCALE + QAM_SIDE - 1) / 2 + 0.5), 0, QAM_SIDE - 1)
+
+
+def qam_figures(case, release="1.1"):
+    """Worst mean phase error on the 1,024-QAM bins in millidegrees, with its symbol and port, and the wrong points."""
+    receiver = Receiver(release)
+    for offset, value in case.writes:
+        receiver.write(offset, value)
+
+    worst = (0, 0, 0)
+    wrong = count = 0
+    for index, symbol in enumerate(case.symbols):
+        record = receiver.receive(symbol.preamble, *symbol.ports, dropped=symbol.dropped)
+        if index not in case.qam_symbols:
+            continue
+        words = [unpack(word) for word in record.bins[QAM_BINS.start:QAM_BINS.stop]]
+        sent = symbol.points[QAM_BINS.start - 1:QAM_BINS.stop - 1]
+        for port in range(2):
+            got = np.array([word[f"real{port}"] + 1j * word[f"imag{port}"] for word in words])
+            error = round(1000 * abs(float(np.angle(got * np.conj(sent), deg=True).mean())))
+            worst = max(worst, (error, record.number, port))
+            real = qam_decisions(got.real) != [qam_index(point.real) for point in sent]
+            imag = qam_decisions(got.imag) != [qam_index(point.imag) for point in sent]
+            wrong += int(np.sum(real | imag))
+            count += len(sent)
+    return worst, wrong, count
+
+
 def generate(root, names=None):
-    for name, builder in SYMBOL_CASES.items():
+    for name, builder in RELEASE_1_1_CASES.items():
         if names and name not in names:
             continue
-        write_symbol_case(root / name, builder())
+        case = builder()
+        if name in SYMBOL_CASES:
+            write_symbol_case(root / name, case)
+        case.writes += RELEASE_1_1_WRITES.get(name, [])
+        write_symbol_case(root / RELEASE_FOLDER / name, case, "1.1")
     for name, (points, (real, imag)) in fft_inputs().items():
         if names and name not in names:
             continue
         write_fft_case(root / name, points, real, imag)
+
+
+def case_name(path):
+    if path.parts[0] == RELEASE_FOLDER and len(path.parts) > 2:
+        return path.parts[1]
+    return path.parts[0]
 
 
 def compare(expected, actual, names=None):
@@ -361,8 +450,11 @@ def compare(expected, actual, names=None):
     made = {p.relative_to(actual) for p in actual.rglob("*") if p.is_file()}
     kept = {p.relative_to(expected) for p in expected.rglob("*") if p.is_file() and p.name != "README.rst"}
     # Folders that the generator does not write (bad inputs of other checks) are left out
-    cases = set(names) if names else {p.parts[0] for p in made}
-    kept = {p for p in kept if p.parts[0] in cases}
+    if names:
+        kept = {p for p in kept if case_name(p) in names}
+    else:
+        folders = {p.parts[0] for p in made}
+        kept = {p for p in kept if p.parts[0] in folders}
     for path in sorted(made - kept):
         problems.append(f"missing from the repository: {path}")
     for path in sorted(kept - made):
@@ -377,8 +469,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--figures", metavar="CASE", choices=sorted(RELEASE_1_1_CASES),
+                        help="print the 1,024-QAM figures of a release 1.1 case")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+
+    if args.figures:
+        case = RELEASE_1_1_CASES[args.figures]()
+        if not case.qam_symbols:
+            parser.error(f"{args.figures} has no 1,024-QAM symbols")
+        (error, number, port), wrong, count = qam_figures(case)
+        print(f"{args.figures}, release 1.1: worst mean phase error {error} mdeg (data symbol {number}, port {port}) "
+              f"on bins {QAM_BINS.start}..{QAM_BINS.stop - 1}, {wrong} of {count} 1,024-QAM points wrong")
+        return 0
 
     if args.check:
         with tempfile.TemporaryDirectory() as scratch:

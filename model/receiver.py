@@ -22,6 +22,7 @@ SYMBOL_COUNT = 0x028
 PREAMBLE_COUNT = 0x02C
 GUARD_START = 0x030
 GUARD_PAYLOAD = 0x034
+SCO_TRACK_SHARE = 0x038
 
 ID_VALUE = 0x4A495258
 VERSION_VALUE = 0x00020000
@@ -29,6 +30,10 @@ RESET_VALUES = {CONTROL: 0x00000001, LMS_CONFIG: 0x00620201, SCO_GAIN: 6180, SCO
                 GUARD_START: 0x02F40728, GUARD_PAYLOAD: 0x0002022C}
 WRITE_MASKS = {CONTROL: 0x1, LMS_CONFIG: 0x00FFFF01, SCO_GAIN: 0xFFFF, SCO_TRACK_GAIN: 0xFFFF,
                GUARD_START: 0x1FFF1FFF, GUARD_PAYLOAD: 0x000F1FFF}
+
+# Release 1.1 tracking share
+RELEASES = ("1.0", "1.1")
+SHARE_RESET = 0xC000
 
 
 @dataclass
@@ -39,6 +44,7 @@ class Config:
     mu_max: int
     sco_gain: int
     sco_track_gain: int
+    sco_track_share: int = 0
 
 
 @dataclass
@@ -64,17 +70,26 @@ def front_end(port0, port1, points):
 
 
 class Receiver:
-    def __init__(self):
-        self.registers = dict(RESET_VALUES)
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.reset_values = dict(RESET_VALUES)
+        self.write_masks = dict(WRITE_MASKS)
+        if release == "1.1":
+            self.reset_values[SCO_TRACK_SHARE] = SHARE_RESET
+            self.write_masks[SCO_TRACK_SHARE] = 0xFFFF
+        self.registers = dict(self.reset_values)
         self.table_level = np.zeros((2, 2048), dtype=np.int64)
         self.table_phase = np.zeros((2, 2048), dtype=np.int64)
         self.reset()
 
     def reset(self):
         """Compute reset: state and registers cleared, table contents kept but invalid."""
-        self.registers = dict(RESET_VALUES)
+        self.registers = dict(self.reset_values)
         self.table_valid = False
         self.sigma = 0
+        self.compensation = 0
         self.data_number = 0
         self.preamble_number = 0
         self.elapsed = 0
@@ -88,8 +103,8 @@ class Receiver:
         self.arrivals = 0
 
     def write(self, offset, value):
-        if offset in WRITE_MASKS:
-            self.registers[offset] = value & WRITE_MASKS[offset]
+        if offset in self.write_masks:
+            self.registers[offset] = value & self.write_masks[offset]
         elif offset == STATUS and value & 1:
             self.overflow = False
             self.drop_count = 0
@@ -116,6 +131,7 @@ class Receiver:
             mu_max=(lms >> 20) & 0xF,
             sco_gain=self.registers[SCO_GAIN],
             sco_track_gain=self.registers[SCO_TRACK_GAIN],
+            sco_track_share=self.registers.get(SCO_TRACK_SHARE, 0),
         )
 
     def guards(self):
@@ -181,6 +197,7 @@ class Receiver:
         follows = self.follows(number)
         if number == 0:
             self.sigma = 0
+        self.compensation = 0
 
         total = 0
         for port, (level, theta, zero) in enumerate(ports):
@@ -200,7 +217,10 @@ class Receiver:
         number = record.number
         lms = number < config.lms_symbols or config.lms_symbols == 255
         step = min(config.mu_start + number, config.mu_max)
-        ramp = sco.ramp(self.sigma, record.elapsed, 2048)
+        # The normalized loop runs only with both fields set, so a gain of 0 still holds sigma
+        normalized = config.sco_track_share if config.sco_track_gain else 0
+        offset = sco.ramp_offset(self.compensation) if normalized else 0
+        ramp = sco.ramp(self.sigma, record.elapsed, 2048, offset)
 
         results = []
         for port, (level, theta, zero) in enumerate(ports):
@@ -215,7 +235,11 @@ class Receiver:
                 self.table_level[port] = result.level
                 self.table_phase[port] = result.phase
                 total += int(np.sum(m * result.phase_error))
-            self.sigma = sco.tracking_step(self.sigma, total, config.sco_track_gain)
+            if self.release == "1.1":
+                self.sigma, self.compensation = sco.normalized_step(
+                    self.sigma, self.compensation, total, record.elapsed, step, normalized)
+            if not normalized:
+                self.sigma = sco.tracking_step(self.sigma, total, config.sco_track_gain)
 
         record.bins = symbol_words(results[0], results[1], number)
         self.symbol_count = (self.symbol_count + 1) & 0xFFFF

@@ -1,4 +1,4 @@
-"""Sampling-clock offset tracker: slope between preambles, per-symbol ramp, tracking step."""
+"""Sampling-clock offset tracker: slope between preambles, per-symbol ramp, tracking steps."""
 
 import numpy as np
 
@@ -16,9 +16,9 @@ def preamble_slope(total, gain):
     return sat32((wrap_signed(total, 34) * gain) >> 16)
 
 
-def ramp(sigma, elapsed, bins):
+def ramp(sigma, elapsed, bins, offset=0):
     """Phase ramp on bins 0..bins-1 of a data symbol that starts `elapsed` samples after its preamble."""
-    step = (elapsed * sigma) & RAMP_MASK
+    step = (elapsed * sigma - offset) & RAMP_MASK
     m = np.arange(bins, dtype=np.int64)
     return ((m * step + (1 << 31)) & RAMP_MASK) >> 32
 
@@ -26,3 +26,28 @@ def ramp(sigma, elapsed, bins):
 def tracking_step(sigma, total, gain):
     """Applied at the end of an LMS symbol; total is the sum of m * etheta over both ports."""
     return sat32(sigma + ((wrap_signed(total, 40) * gain) >> 32))
+
+
+def sat40(value):
+    return max(-(1 << 39), min((1 << 39) - 1, value))
+
+
+def normalized_step(sigma, compensation, total, elapsed, step, normalized):
+    """Release 1.1 step at the end of an LMS symbol; returns sigma and the compensation sum C.
+
+    C is kept under either loop. Without the normalized loop, sigma is left to tracking_step.
+    """
+    total = wrap_signed(total, 40)
+    compensation = sat40(compensation + (total >> step))
+    if not normalized or elapsed == 0:
+        return sigma, compensation
+
+    correction = min(((abs(total) * normalized) >> 16) // elapsed, 1 << 32)
+    if total < 0:
+        correction = -correction
+    return sat32(sigma + correction), compensation
+
+
+def ramp_offset(compensation):
+    """Share of the ramp slope that the table has already taken, 3/4 of C."""
+    return (3 * compensation) >> 2

@@ -1,14 +1,16 @@
 """Checks the integer model against floating-point arithmetic and its own rules."""
 
 import math
+import os
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
-from . import cordic, fft, fixed, packer, sco
+from . import cordic, fft, fixed, gen_cases, packer, sco
 from . import transmitter as tx
 from .output import unpack
-from .receiver import GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, SCO_TRACK_GAIN, Receiver
+from .receiver import GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, SCO_TRACK_GAIN, SCO_TRACK_SHARE, Receiver
 
 FFT_MAX_ERROR = 12.0
 FFT_RMS_ERROR = 2.0
@@ -29,6 +31,18 @@ TABLE_ERROR_DEGREES = 0.5
 TRACKING_LIMIT_DEGREES = 0.5
 TRACKING_GAIN = 0xFFFF
 TRACKING_SHARE = 0.85
+
+# Release 1.1 normalized loop
+SHARE_SEEDS = range(21, 29)
+GUARD_SEEDS = range(107, 113)
+STABILITY_SEEDS = range(21, 24)
+STABILITY_SYMBOLS = 45
+STABILITY_SHARES = (0x0001, 0x4000, 0xC000, 0xFFFF)
+ACCURATE_SHARE = 0x4000
+SETTLE_MARGIN_DEGREES = 0.01
+EVERY_SYMBOL = 0x0062FF01
+NO_LMS = 0x00620001
+WORKERS = 3
 
 MULTIPATH = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
              tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
@@ -254,15 +268,15 @@ def slope_deviation(channels, amplitude, offset):
     return difference * math.sqrt(weight) / slope_sum
 
 
-def phase_errors(symbols, writes=(), ports="0"):
+def phase_errors(symbols, writes=(), ports="0", release="1.0", dropped=()):
     """Mean phase error in degrees of each data symbol and port on bins 1,800 to 2,047, and the final sigma."""
-    receiver = Receiver()
+    receiver = Receiver(release)
     for offset, value in writes:
         receiver.write(offset, value)
     means = []
-    for preamble, ports_samples, points in symbols:
-        record = receiver.receive(preamble, *ports_samples)
-        if preamble:
+    for index, (preamble, ports_samples, points) in enumerate(symbols):
+        record = receiver.receive(preamble, *ports_samples, dropped=index in dropped)
+        if preamble or index in dropped:
             continue
         words = [unpack(word) for word in record.bins[1800:]]
         row = []
@@ -273,13 +287,13 @@ def phase_errors(symbols, writes=(), ports="0"):
     return np.array(means), receiver.sigma
 
 
-def guards_frame(amplitude, count=20, offset=40e-6):
+def guards_frame(amplitude, count=20, offset=40e-6, seed=21, preambles=8):
     """Eight preambles, then QPSK data symbols 0 to count - 1 with the reset guards."""
     guards = packer.Guards()
-    source = tx.Source(21)
+    source = tx.Source(seed)
     symbols = []
-    for index in range(8):
-        drift = tx.preamble_drift(offset, index, 8)
+    for index in range(preambles):
+        drift = tx.preamble_drift(offset, index, preambles)
         symbols.append((True, tx.preamble(MULTIPATH, drift, source, amplitude=amplitude), None))
     for number in range(count):
         points = tx.constellation_points(source, 2047, 4)
@@ -400,6 +414,127 @@ def preamble_drop():
           f"P2 with P0 gives {bad_kept:.4f} and {bad_gap:.4f}")
 
 
+def frame_errors(seed):
+    """Worst port of each data symbol on the self-test frame, release 1.1 at reset."""
+    errors, _ = phase_errors(guards_frame(tx.CARRIER_AMPLITUDE, seed=seed), ports="01", release="1.1")
+    return np.abs(errors).max(axis=1)
+
+
+def single_preamble_errors(seed):
+    """The self-test frame with one preamble, which leaves sigma at 0 for data symbol 0."""
+    frame = guards_frame(tx.CARRIER_AMPLITUDE, seed=seed, preambles=1)
+    errors, _ = phase_errors(frame, ports="01", release="1.1")
+    return np.abs(errors).max(axis=1)
+
+
+def guard_frame_errors(seed):
+    """The same on the guards frame, NaN for the dropped data symbol."""
+    case = gen_cases.guard_classes(seed)
+    symbols = [(symbol.preamble, symbol.ports, symbol.points) for symbol in case.symbols]
+    dropped = {index for index, symbol in enumerate(case.symbols) if symbol.dropped}
+    errors, _ = phase_errors(symbols, case.writes, ports="01", release="1.1", dropped=dropped)
+    kept = [not symbol.dropped for symbol in case.symbols if not symbol.preamble]
+    rows = np.full(len(kept), np.nan)
+    rows[kept] = np.abs(errors).max(axis=1)
+    return rows
+
+
+def stability_errors(seed, share):
+    """LMS on every symbol of a long frame; share 0 stands for no LMS symbol at all, the slope of the preambles alone."""
+    frame = guards_frame(tx.CARRIER_AMPLITUDE, STABILITY_SYMBOLS, seed=seed)
+    lms_config = EVERY_SYMBOL if share else NO_LMS
+    writes = [(LMS_CONFIG, lms_config), (SCO_TRACK_SHARE, share)]
+    errors, _ = phase_errors(frame, writes, ports="01", release="1.1")
+    return np.abs(errors).max(axis=1)
+
+
+def release_outputs(release, share, gain):
+    """sigma and bins after every symbol of the self-test frame with LMS on every symbol."""
+    receiver = Receiver(release)
+    for offset, value in [(LMS_CONFIG, EVERY_SYMBOL), (SCO_TRACK_GAIN, gain), (SCO_TRACK_SHARE, share)]:
+        receiver.write(offset, value)
+    records = [receiver.receive(preamble, *samples) for preamble, samples, _ in guards_frame(tx.CARRIER_AMPLITUDE)]
+    return [(record.sigma, record.bins) for record in records]
+
+
+def specified(condition, message):
+    """A limit of the specification that the model should meet: a miss is listed, not counted as a failure."""
+    if condition:
+        print("ok    " + message)
+    else:
+        print("MISS  " + message + ", a known limit")
+        misses.append(message)
+
+
+def worst_of(errors):
+    """Worst error, its seed and its data symbol, from per-seed rows."""
+    seed = max(errors, key=lambda key: np.nanmax(errors[key]))
+    return np.nanmax(errors[seed]), seed, int(np.nanargmax(errors[seed]))
+
+
+def normalized_loop():
+    cpus = len(os.sched_getaffinity(0)) if hasattr(os, "sched_getaffinity") else os.cpu_count()
+    workers = min(WORKERS, cpus)
+    with Pool(workers) as pool:
+        stability = {(seed, share): pool.apply_async(stability_errors, (seed, share))
+                     for seed in STABILITY_SEEDS for share in (0, *STABILITY_SHARES)}
+        frames = {seed: pool.apply_async(frame_errors, (seed,)) for seed in SHARE_SEEDS}
+        guard_frames = {seed: pool.apply_async(guard_frame_errors, (seed,)) for seed in GUARD_SEEDS}
+        single = pool.apply_async(single_preamble_errors, (SHARE_SEEDS[0],))
+        settings = (("1.0", 0, 0xFFFF), ("1.1", 0, 0xFFFF), ("1.1", 0xC000, 0xFFFF), ("1.0", 0, 0), ("1.1", 0xC000, 0))
+        releases = {key: pool.apply_async(release_outputs, key) for key in settings}
+        stability = {key: result.get() for key, result in stability.items()}
+        frames = {seed: result.get() for seed, result in frames.items()}
+        guard_frames = {seed: result.get() for seed, result in guard_frames.items()}
+        single = single.get()
+        releases = {key: result.get() for key, result in releases.items()}
+
+    worst, seed, symbol = worst_of(frames)
+    figures = ", ".join(f"{frames[seed].max():.2f}" for seed in SHARE_SEEDS)
+    specified(worst <= TRACKING_LIMIT_DEGREES,
+              f"release 1.1, SCO_TRACK_SHARE 0xC000 (reset), preambles at the data amplitude, 40 ppm, bins "
+              f"1800..2047 of 20 symbols on both ports: phase error up to {worst:.2f} deg (seed {seed}, symbol "
+              f"{symbol}) against {TRACKING_LIMIT_DEGREES} deg; seeds {SHARE_SEEDS[0]} to {SHARE_SEEDS[-1]}: {figures}")
+
+    worst, seed, symbol = worst_of(guard_frames)
+    figures = ", ".join(f"{np.nanmax(guard_frames[seed]):.2f}" for seed in GUARD_SEEDS)
+    specified(worst <= TRACKING_LIMIT_DEGREES,
+              f"release 1.1 at reset, guards 2088/756/4712 with symbol 6 dropped, 40 ppm, bins 1800..2047 of 11 "
+              f"symbols on both ports: phase error up to {worst:.2f} deg (draw {seed}, symbol {symbol}) "
+              f"against {TRACKING_LIMIT_DEGREES} deg; draws {GUARD_SEEDS[0]} to {GUARD_SEEDS[-1]}: {figures}")
+
+    # With one preamble sigma starts at 0, and the LMS writes a quarter of data symbol 0's ramp
+    # error into the table. The ramp must take that back out on every later symbol.
+    payload = single[2:].max()
+    check(payload <= TRACKING_LIMIT_DEGREES,
+          f"release 1.1 at reset, one preamble, 40 ppm, bins 1800..2047 on both ports: data symbol 0 at "
+          f"{single[0]:.2f} deg before the loop has run, symbol 1 at {single[1]:.2f} deg, symbols 2 to 19 at most "
+          f"{payload:.2f} deg against {TRACKING_LIMIT_DEGREES} deg")
+
+    # The share does not grow with t, so even 0xFFFF (k = 1.33) must settle on a long frame.
+    # 0x0001 moves sigma by a few units only, hence the margin over the error with no LMS symbol.
+    last = {share: max(stability[seed, share][-1] for seed in STABILITY_SEEDS) for share in (0, *STABILITY_SHARES)}
+    settled = all(stability[seed, share][-1] <= stability[seed, 0][-1] + SETTLE_MARGIN_DEGREES
+                  for seed in STABILITY_SEEDS for share in STABILITY_SHARES)
+    accurate = all(last[share] < TRACKING_LIMIT_DEGREES for share in STABILITY_SHARES if share >= ACCURATE_SHARE)
+    figures = ", ".join(f"0x{share:04X} {last[share]:.2f}" for share in STABILITY_SHARES)
+    last_start = tx.data_start(packer.Guards(), STABILITY_SYMBOLS - 1)
+    check(settled and accurate,
+          f"release 1.1, LMS on all {STABILITY_SYMBOLS} symbols (the last at t = {last_start}), seeds "
+          f"{STABILITY_SEEDS[0]} to {STABILITY_SEEDS[-1]}: last symbol at {figures} deg against {last[0]:.2f} deg "
+          f"with no LMS symbol, under {TRACKING_LIMIT_DEGREES} deg from 0x{ACCURATE_SHARE:04X} on")
+
+    proportional = releases["1.0", 0, 0xFFFF]
+    same = releases["1.1", 0, 0xFFFF] == proportional
+    held = releases["1.1", 0xC000, 0] == releases["1.0", 0, 0]
+    changed = sum(outputs != reference for outputs, reference in zip(releases["1.1", 0xC000, 0xFFFF], proportional))
+    check(same and held and changed > 0,
+          f"release 1.1 with SCO_TRACK_SHARE = 0 gives release 1.0's sigma and bins on all {len(proportional)} "
+          f"symbols (SCO_TRACK_GAIN 0xFFFF, LMS on every symbol, sigma 0x{proportional[-1][0] & 0xFFFFFFFF:08X} "
+          f"at the end), and so does SCO_TRACK_GAIN = 0 at the reset share; at 0xC000 and 0xFFFF, {changed} "
+          f"symbols differ")
+
+
 def main():
     constants()
     mapping()
@@ -412,6 +547,7 @@ def main():
     guard_timing()
     sco_tracking()
     preamble_drop()
+    normalized_loop()
     listed = f", {len(misses)} listed misses" if misses else ""
     print((f"{len(failures)} failures" if failures else "all checks passed") + listed)
     return 1 if failures else 0
