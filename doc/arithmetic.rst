@@ -495,13 +495,27 @@ The model's self-test runs both patterns at 20 ppm. Preambles 0, 2 and 3 with
 preamble 1 dropped give 0.994 of the true slope, and preambles 0 and 2 give 0. A
 rule that compared preamble 2 with preamble 0 would give 2.003 there.
 
-On LMS symbols only (see Equalizer), the phase errors refine sigma once the
-symbol's last bin has been equalized::
+The reset value of SCO_GAIN is 6180. Two preambles that start T_p samples apart
+give ``D = 2 * 128 * T_p * delta * 5,559,680``, where 5,559,680 is the sum of k^2
+for k = 1 to 255 and the factor 2 counts the two ports. Equating
+``D * SCO_GAIN / 2^16`` with ``16 * delta * 2^32`` gives
+``SCO_GAIN = 2^44 / (T_p * 5,559,680)``, which is 6180.2 for preambles sent back
+to back (T_p = 512). Rounding it to 6180 makes every measured slope 0.003% low.
+The gain does not depend on the guards, because t carries them, so software
+writes another value only for another preamble spacing.
 
-    T     = sum over ports, m = 0..2047, of m * etheta[m]
+On LMS symbols only (see Equalizer), the phase errors refine sigma once the
+symbol's last bin has been equalized. Both loops below start from the same sum::
+
+    T     = sum over ports, m = 0..2047, of m * etheta[m]       (40 bits, wrapping)
+
+where etheta is 0 for every bin that was not updated. Release 1.1 adds the
+normalized loop, on from reset, and keeps release 1.0's proportional loop::
+
     sigma = sat32(sigma + ((T * SCO_TRACK_GAIN) >>> 32))
 
-where etheta is 0 for every bin that was not updated.
+Proportional loop (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slope error e (in the units of sigma) turns bin m of a symbol with elapsed value t
 by ``m * t * e / 2^32``, so T comes to about ``1.3324 * t * e``, where 1.3324 is
@@ -521,14 +535,85 @@ slope error and the reset gain 0.999. With LMS on all symbols of a 40-symbol fra
 whose last symbol starts at t = 184,172, 0xFFFF ends at 102 degrees against 6.5
 degrees untracked, and the reset gain at 5.0 degrees.
 
-The reset value of SCO_GAIN is 6180. Two preambles that start T_p samples apart
-give ``D = 2 * 128 * T_p * delta * 5,559,680``, where 5,559,680 is the sum of k^2
-for k = 1 to 255 and the factor 2 counts the two ports. Equating
-``D * SCO_GAIN / 2^16`` with ``16 * delta * 2^32`` gives
-``SCO_GAIN = 2^44 / (T_p * 5,559,680)``, which is 6180.2 for preambles sent back
-to back (T_p = 512). Rounding it to 6180 makes every measured slope 0.003% low.
-The gain does not depend on the guards, because t carries them, so software
-writes another value only for another preamble spacing.
+Normalized loop (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalized loop divides by t, so its share no longer grows with t. It is
+selected for a symbol when both SCO_TRACK_SHARE and SCO_TRACK_GAIN are not 0, as
+sampled at the symbol's start. Otherwise the proportional loop runs, and
+SCO_TRACK_GAIN = 0 then holds sigma as it does in release 1.0. At the end of every
+LMS symbol, with t its elapsed value::
+
+    Q     = min(floor(|T| * SCO_TRACK_SHARE / 2^16) / t, 2^32)   (integer division)
+    sigma = sat32(sigma + Q)  when T >= 0
+    sigma = sat32(sigma - Q)  when T < 0
+
+Q rounds towards zero, so a positive and a negative T of one size move sigma by the
+same amount. A symbol with t = 0 leaves sigma alone. t reaches 0 only when the
+elapsed count wraps, which takes a frame of 2^24 samples (168 ms) after its last
+preamble, and the ramp is wrong past that point in either loop.
+
+The LMS also moves each table entry by ``rnd(etheta, s)``, so on an LMS symbol the
+table takes up part of the ramp error as well. That part does not grow with t. If
+the ramp left it in place, every later symbol would carry it as a fixed error, and
+the next LMS symbol would read it as a slope of the opposite sign. The tracker
+therefore keeps the sum C of what the table has taken since the preamble wrote it,
+a signed 40-bit value, and the equalizer takes it back out of the ramp. At the end
+of every LMS symbol, in either loop, with s its LMS step ``min(MU_START + n,
+MU_MAX)``::
+
+    C = sat40(C + (T >>> s))
+
+and a data symbol that runs the normalized loop uses the ramp slope::
+
+    A = (t * sigma - ((3 * C) >>> 2)) mod 2^48
+
+with C as it stands at the symbol's start. sat40 saturates to [-2^39, 2^39 - 1], and
+``>>>`` is an arithmetic shift, which rounds towards minus infinity. A table slope of
+a phase units per bin gives T = a * 2 * sum(m^2), so the exact factor from C to the
+ramp slope is ``2^32 / (2 * sum(m^2)) = 0.7505``. The 3/4 used here leaves 0.07% of
+the table's share in place, under 0.01 degrees even for a frame that starts 40 ppm
+off. C is cleared by a compute reset and as each preamble starts in the back end,
+whatever its number, because the preamble rewrites the whole table. Under the
+proportional loop the ramp is release 1.0's, and C is kept only so that a switch
+between the loops in mid-frame finds it right.
+
+With the table's share taken out of the ramp, etheta on an LMS symbol is the error
+against the table as the preamble wrote it, and T is about ``1.3324 * t * e`` for a
+slope error e. One LMS symbol therefore removes the share
+``k = 1.3324 * SCO_TRACK_SHARE / 2^16`` of the error, whatever t is. The reset value
+0xC000 gives k = 0.999, so one LMS symbol measures the remaining slope error and
+takes it out. The largest value, 0xFFFF, gives k = 1.332. The error left after a
+step is ``(1 - k)`` times the error before it plus the noise of the measurement, so
+the loop converges for every k between 0 and 2, and no value of the 16-bit field can
+make it diverge, however many LMS symbols a frame has.
+
+The noise of one step is the noise of the table's phases, which does not shrink with
+t, divided by t. The last LMS symbol therefore sets the accuracy of the frame. With
+the reset LMS_CONFIG that is data symbol 1, at t = 7,196 with the reset guards,
+fourteen times further from the preamble than the 512 samples over which release
+1.0's preamble pair measured the slope. By data symbol 19 (t = 91,132) the phase
+that the table's noise leaves on a bin has grown 12.7 times, where a slope error of
+one preamble pair grows 178 times. With only two LMS symbols, about ``(1 - k)^2`` of
+the preamble's error is left as well, so the accuracy holds for shares near 0xC000
+and not at the ends of the range (doc/interface.rst gives the values).
+
+For example, take a frame with a single preamble at 40 ppm, so that sigma is 0 and
+the true slope is 2,748,779. Data symbol 0 (t = 2,344) turns bin 2,000 by about 16
+degrees, its T of about 8.6e9 moves sigma to within 0.1% of the slope, and the table
+takes a quarter of the symbol's error, so C becomes about 2.1e9. Data symbol 1 then
+subtracts 1.6e9 from its ramp slope, sees the remaining error against the
+preamble's table, and takes that out too. Without the term in the ramp, the payload
+symbols of this frame would each carry 3.5 degrees of table error.
+
+The model's self-test sends its frame (eight preambles, 20 QPSK data symbols, reset
+guards, 40 ppm, preambles at the data amplitude, registers at reset) for noise seeds
+21 to 28. The normalized loop holds the mean phase error over bins 1,800 to 2,047 of
+both ports at most 0.28 degrees in every symbol, where release 1.0's reset gain left
+up to 4.24 degrees. On the frame of the ``guards`` case (draws 107 to 112) it holds
+0.41 degrees. With LMS on every symbol of a 45-symbol frame, 0x4000, 0xC000 and
+0xFFFF end at 0.02 degrees, and 0x0001, which moves sigma by a few units a symbol,
+ends where a frame without any LMS symbol does (runs/sco_tracking.rst).
 
 Equalizer
 ---------
@@ -537,6 +622,7 @@ Bin m of a data symbol with number n, elapsed value t and block exponent E meets
 its table entry (Lc, phic)::
 
     A       = (t * sigma) mod 2^48                      sigma as at the symbol's start
+                                                        (less 3C/4 under the normalized loop)
     ramp[m] = ((m * A + 2^31) mod 2^48) >> 32
     V       = L + 1024*E - Lc - 2048
     te      = (theta - phic - ramp[m]) mod 65536
@@ -742,8 +828,8 @@ while table_valid is 0 is still transformed, but it is skipped whole: it produce
 no bins, no table access and no change to sigma. Only data symbols that arrive
 after a compute reset and before the first estimated preamble are skipped.
 
-LMS_CONFIG, SCO_GAIN and SCO_TRACK_GAIN are sampled as the back end starts a
-symbol. A register write while a symbol is in flight takes effect from the next
+LMS_CONFIG, SCO_GAIN, SCO_TRACK_GAIN and SCO_TRACK_SHARE are sampled as the back
+end starts a symbol. A register write while a symbol is in flight takes effect from the next
 symbol. GUARD_START and GUARD_PAYLOAD are read by the packer at each started
 symbol, so a write to them applies from the next symbol that starts.
 

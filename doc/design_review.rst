@@ -186,6 +186,100 @@ the first one, with the directed test that now shows each on the design.
        and each reset gets an ERROR. The check refused a compute half that takes
        requests while its flag is up and a flag that follows ``rst``.
 
+Release 1.1 review
+------------------
+
+The change to the SCO tracker (the normalized loop and SCO_TRACK_SHARE) was reviewed
+before its RTL was written, against the requirements and the specification with the
+change in it. The reviewer worked each case through the documents' rules with an
+integer model of their own. The first version added C into the tracker's sum, and R15
+moved it into the ramp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A frame with a single preamble at 40 ppm leaves sigma at 0 for data symbol 0,
+       whose LMS writes a quarter of its 16-degree ramp error into the table. The
+       loop then set sigma right, but the table kept that share as a slope of 0.33
+       phase units per bin, 3.5 degrees on every payload symbol. The same happens
+       when preamble 0 of a two-preamble run is dropped, so that sigma comes from
+       the previous frame.
+     - medium
+     - The tracker keeps C, and the equalizer subtracts 3C/4 from the ramp slope of
+       every symbol under the normalized loop, so the table's share never reaches
+       the bins and T measures the error against the preamble's table.
+     - Model self-test: one preamble at 40 ppm leaves symbols 2 to 19 at most 0.19
+       degrees, and 46.8 degrees with the ramp term left out. ``+test=overflow``
+       plays the release 1.1 case ``preamble_drops``, whose second frame keeps only
+       its third preamble, against the model.
+   * - R16
+     - The register's text allowed any share from 0x4000 up for the accuracy. With
+       LMS on two symbols about ``(1 - k)^2`` of the preamble's error is left, and
+       at 0x4000 a preamble error of one standard deviation still leaves 1.4
+       degrees.
+     - medium
+     - doc/interface.rst gives 0x9C00 to 0xE400 as the range that holds the
+       accuracy, and the reset value 0xC000 lies in it. Every other value stays
+       stable.
+     - Model self-test at the reset share over seeds 21 to 28 (at most 0.28
+       degrees), and the share sweep in runs/sco_tracking.rst.
+   * - R17
+     - "However large t grows" fails where the 24-bit elapsed count wraps, after
+       2^24 samples of one frame. A wrapped t of 8 moves sigma from +40 to -85
+       ppm.
+     - low
+     - The interface states that frames stay under 2^24 samples after their last
+       preamble, which every IEEE 1901 frame does, and that both loops give wrong
+       bins past it. A symbol with t = 0 leaves sigma alone.
+     - Not tested, since no bench frame reaches 2^24 samples.
+   * - R18
+     - The order of SCO_SLOPE and SYMBOL_COUNT was not stated, and the step now
+       runs about 60 cycles after the last bin.
+     - low
+     - SYMBOL_COUNT changes and STATUS[3] falls only once the tracking step has
+       ended, so SCO_SLOPE read after a change of SYMBOL_COUNT is the new sigma.
+     - ``+test=mixed``: SCO_SLOPE read as soon as SYMBOL_COUNT counts a symbol is
+       the slope that the symbol left. A copy of the RTL that counts before the
+       step ends fails it.
+   * - R19
+     - Software written for release 1.0 that wrote SCO_TRACK_GAIN = 0 to hold sigma
+       got the normalized loop.
+     - low
+     - The normalized loop runs only while SCO_TRACK_GAIN is not 0 as well.
+     - Model self-test (SCO_TRACK_GAIN = 0 at the reset share gives release 1.0's
+       sigma and bins). ``+test=fullscale`` plays the release 1.1 case
+       ``fullscale``, which writes SCO_TRACK_GAIN = 0.
+   * - R20
+     - Telling the releases apart by an ERROR at 0x038 fails while the compute
+       domain is in reset, where both releases answer ERROR.
+     - low
+     - The interface counts the probe only between two reads of ID that end OKAY.
+       VERSION stays as released.
+     - ``+test=ahb``: SCO_TRACK_SHARE answers OKAY with 0xC000 after reset, and
+       ``+test=reset_compute`` checks the ERROR window of every compute reset.
+   * - R21
+     - The specification still gave release 1.0's register count and sizes and did
+       not say how release 1.1 is built.
+     - low
+     - doc/specification.rst gives 15 registers, the cells of release 1.1 and the
+       ECO on release 1.0's routed database.
+     - runs/eco_sco.rst.
+
+Cases that the reviewer worked without a failure: preamble 1 dropped in a run of eight,
+preamble 0 dropped in a run of three or more, guards of 0 and 8,191 with HEAD_SYMBOLS 0
+and 15, writes of SCO_TRACK_SHARE, SCO_TRACK_GAIN and LMS_CONFIG in mid-frame (a switch
+between the loops included), a compute reset in mid-frame, shares of 1, 0xC000 and
+0xFFFF, the widths of T, R, C and Q, MU_START and MU_MAX at their ends, dropped data
+symbols between LMS symbols, a data symbol while the table is invalid, and the tail
+against both latencies and the output rate.
+
 Cases without a failure
 -----------------------
 

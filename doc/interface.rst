@@ -354,7 +354,8 @@ The register file is in the compute domain. Offsets are byte addresses.
      - 0x00000000
      - [0] overflow, sticky. [1] table_valid. [2] FFT busy, or a full buffer
        waiting for it. [3] back end busy, until the last bin of its symbol has
-       left. Writing 1 to [0] clears overflow and DROP_COUNT.
+       left and its tracking step has ended. Writing 1 to [0] clears overflow
+       and DROP_COUNT.
    * - 0x010
      - DROP_COUNT
      - RO
@@ -375,9 +376,8 @@ The register file is in the compute domain. Offsets are byte addresses.
      - SCO_TRACK_GAIN
      - RW
      - 0x00000100 (256)
-     - [15:0] unsigned gain of the tracking loop. Software must write 0xFFFF
-       for a frame with LMS on the frame-control symbols only, and keep 256
-       when LMS_SYMBOLS = 255.
+     - [15:0] unsigned gain of release 1.0's proportional tracking loop, used
+       only while SCO_TRACK_SHARE is 0
    * - 0x020
      - SCO_SLOPE
      - RO
@@ -413,6 +413,12 @@ The register file is in the compute domain. Offsets are byte addresses.
      - 0x0002022C
      - [12:0] PAYLOAD_GUARD (556), the guard before every later data symbol.
        [19:16] HEAD_SYMBOLS (2).
+   * - 0x038
+     - SCO_TRACK_SHARE
+     - RW
+     - 0x0000C000
+     - [15:0] unsigned share of the normalized tracking loop (release 1.1).
+       0 selects the proportional loop of SCO_TRACK_GAIN.
 
 At reset LMS_CONFIG selects QPSK, LMS on data symbols 0 and 1 after each preamble,
 MU_START = 2 and MU_MAX = 6. SCO_GAIN = 6180 suits 512-sample preambles sent back to
@@ -423,20 +429,45 @@ takes effect from the next symbol that starts at the sample port, because the
 packer reads them in the cycle of that symbol's ``afe_first``. doc/arithmetic.rst
 gives the arithmetic of these fields.
 
-The tracking loop takes a share of the slope error on each LMS symbol that grows
-with the symbol's elapsed value t, and it diverges once SCO_TRACK_GAIN times t
-passes 6.4e9 on any LMS symbol (doc/arithmetic.rst, SCO tracker). 0xFFFF stays well
-below that on data symbols 0 and 1 with any guard values, and with the reset guards
-it removes about 18% of the slope error there, where the reset value removes almost
-none. With LMS on every data symbol and the reset guards, 0xFFFF passes the limit
-from symbol 21 on, while the reset value is safe for any frame. As a known limit, no
-setting holds the 0.5-degree accuracy that the specification sets for 1,024-QAM over
-a 20-symbol tone-mapped frame at the normal preamble amplitude
-(runs/sco_tracking.rst).
+After each LMS symbol the tracking loop corrects sigma from the phase errors of that
+symbol (doc/arithmetic.rst, SCO tracker). Release 1.1 adds the normalized loop, which
+runs whenever SCO_TRACK_SHARE and SCO_TRACK_GAIN are both not 0, and so from reset.
+Each LMS symbol then removes the share ``1.3324 * SCO_TRACK_SHARE / 2^16`` of the
+remaining slope error, whatever its elapsed value, and the ramp takes out what the LMS
+has written into the table. The reset value 0xC000 removes all of it (0.999) and holds
+the specification's 0.5 degrees for 1,024-QAM without any setting by software. Every
+value of the field keeps the loop stable with LMS on any number of data symbols. The
+largest, 0xFFFF, overshoots by a third on each step and still settles. With LMS on the
+frame-control symbols only, the accuracy needs a share near the reset value, because
+two steps leave about ``(1 - k)^2`` of the preamble's error. Software should keep the
+reset value or stay within 0x9C00 to 0xE400, where a preamble error of three standard
+deviations still ends within 0.3 degrees.
+
+With SCO_TRACK_SHARE = 0, release 1.0's proportional loop runs, whose share grows with
+the symbol's elapsed value t. It diverges once SCO_TRACK_GAIN times t passes 6.4e9 on
+any LMS symbol, and even at 0xFFFF it holds no better than 3.5 degrees on a 20-symbol
+tone-mapped frame at the normal preamble amplitude (runs/sco_tracking.rst). Under it,
+software may write any SCO_TRACK_GAIN while LMS runs on data symbols 0 and 1 only (the
+reset LMS_CONFIG), and must keep it at 256 or below when LMS_SYMBOLS is larger.
+SCO_TRACK_GAIN = 0 selects the proportional loop too, which then holds sigma at the
+preamble's value, so software written for release 1.0 that turns tracking off in that
+way still does. Other values of SCO_TRACK_GAIN have no effect while the normalized
+loop runs, so such software gets the normalized loop.
+
+The ramp is right only while the elapsed count has not wrapped, which takes 2^24
+samples (168 ms) after the frame's last preamble. Every IEEE 1901 frame is far
+shorter, and both loops give wrong bins past that point.
+
+Release 1.1 keeps VERSION at 0x00020000. Software tells the releases apart by a read
+of SCO_TRACK_SHARE, which release 1.0 answers with an ERROR response. Since either
+release also answers ERROR while the compute domain is in reset and for three ``hclk``
+cycles after (see Resets), the probe counts only between two reads of ID that end
+OKAY.
 
 The status registers count only what the back end has completed. SYMBOL_COUNT and
-EXPONENT[4:0] change when the last bin of a data symbol has left, and a skipped
-symbol changes neither. PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has
+EXPONENT[4:0] change when the last bin of a data symbol has left and the tracking step
+of an LMS symbol has ended, and a skipped symbol changes neither. A read of SCO_SLOPE
+that follows a change of SYMBOL_COUNT therefore returns the sigma that the symbol left. PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has
 been estimated. SCO_SLOPE reads the current sigma, which changes as a preamble
 starts or ends and as an LMS symbol ends. The busy bits are 0 once each symbol
 received has left or been skipped and the back end is idle.
@@ -543,8 +574,8 @@ Where requests meet
      - The symbol is dropped whole. STATUS.overflow is set and DROP_COUNT goes up
        by one. The number of the symbol is spent, and the next kept data symbol
        carries the right number and SCO ramp.
-   * - Write of LMS_CONFIG, SCO_GAIN or SCO_TRACK_GAIN while a symbol is in the
-       back end
+   * - Write of LMS_CONFIG, SCO_GAIN, SCO_TRACK_GAIN or SCO_TRACK_SHARE while a
+       symbol is in the back end
      - The symbol in the back end keeps the values it took at its start. The new
        value applies from the next symbol that the back end starts, which may be
        one that was already received. A write that lands in the same ``clk``

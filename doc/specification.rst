@@ -208,9 +208,9 @@ large, these are the reasons.
   table lasts one cycle, so both words are held (512 register bits), and the LMS update
   collects the eight new entries of each word before the write-back (512 more). The
   elapsed-count ramp added 310 cells (the 48-bit slope and ramp).
-* AHB-Lite slave, bridge and register file. The register map has 14 registers, and the
-  bridge carries 13 address and 29 data bits in and 32 data bits back, so the four
-  blocks need only 374 registers.
+* AHB-Lite slave, bridge and register file. The register map has 14 registers (15 in
+  release 1.1), and the bridge carries 13 address and 29 data bits in and 32 data
+  bits back, so the four blocks need only 374 registers.
 * Channel table and back-end control. The plan had no row for them. The two SRAM
   wrappers of the table hold 899 of its cells, each a 256-bit select of the equalizer's
   or the estimator's write data with its inverters, and most of the rest pick a 32-bit
@@ -405,7 +405,7 @@ dropped, and adds the guard lengths that GUARD_START and GUARD_PAYLOAD give, sin
 the guards never reach the sample port. Each data symbol carries its count t in its
 descriptor. The equalizer subtracts the ramp ``m * t * sigma`` from bin m with a
 48-bit accumulator, and after each LMS symbol the phase errors refine sigma through
-SCO_TRACK_GAIN.
+the tracking loop.
 
 The highest constellation of a tone-mapped payload is 1,024-QAM. Its corner point
 lies 1.9 degrees from its neighbour, and a turn of 1.85 degrees puts it on a
@@ -415,14 +415,34 @@ over bins 1,800 to 2,047 of each port, in each of the 20 data symbols that follo
 the preambles with the reset guards (the last starts at t = 91,132), at 40 ppm and
 with the preambles as strong as the data carriers, as a frame sends them.
 
-The tracker does not meet this, and doc/interface.rst lists it as a known limit. One
-preamble pair on the model's test channel measures sigma to about 0.21 ppm (one
-standard deviation, whatever the offset), which turns bin 1,924 of the last symbol
-by 3.3 degrees. The loop refines sigma only on LMS symbols, and on a tone-mapped
-frame these are the frame-control symbols, where even SCO_TRACK_GAIN = 0xFFFF
-removes only about 18% of the error (doc/arithmetic.rst). The model's test frame
-ends at 4.24 degrees with the reset gain and at 3.49 degrees with 0xFFFF
+Release 1.0 did not meet this. One preamble pair on the model's test channel measures
+sigma to about 0.21 ppm (one standard deviation, whatever the offset), which turns bin
+1,924 of the last symbol by 3.3 degrees. Its tracking loop refines sigma only on LMS
+symbols, which on a tone-mapped frame are the frame-control symbols, and its share of
+the error grows with t, so at SCO_TRACK_GAIN = 0xFFFF it removes only about 18% of
+the error there and diverges on long frames with LMS on every symbol. The model's
+test frame ends at 4.24 degrees with the reset gain and at 3.49 degrees with 0xFFFF
 (runs/sco_tracking.rst).
+
+Release 1.1 adds a normalized loop, on from reset and selected by the new register
+SCO_TRACK_SHARE. It divides the phase error of each LMS symbol by the symbol's
+elapsed value t, so one LMS symbol measures the whole remaining slope error and takes
+out a share of it that does not depend on t. The LMS also writes part of each LMS
+symbol's ramp error into the table entries, where it would stay as a fixed error on
+every later symbol. The tracker therefore keeps the sum C of what the table has taken
+since the preamble, and the equalizer takes three quarters of C out of the ramp slope
+of each later symbol, which is what a table slope of C amounts to. The noise of one
+step is the noise of the table's phases divided by t, and data symbol 1 lies fourteen
+times further from the preamble than the preamble spacing, so the slope after it is
+much more accurate than one preamble pair can give. Every value of the 16-bit share
+keeps the loop stable. The product with the share and the division by t run
+serially after the symbol's last bin, in about 60 cycles, while the back end waits in
+its tail state as it does for the release 1.0 step. This leaves both latencies and
+the output rate as they were, since data symbols at 100 MS/s start at least 43,520
+cycles apart. doc/arithmetic.rst gives the rule and doc/interface.rst the register.
+
+Release 1.1 is built as a functional ECO on release 1.0's routed database, whose RTL
+and scripts stay as they were (runs/eco_sco.rst).
 
 Equalizer and LMS
 ~~~~~~~~~~~~~~~~~

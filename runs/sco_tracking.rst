@@ -140,12 +140,72 @@ left against the limit of 0.85) and so did the divergence check (0x4000 ends the
 the data amplitude, both listed misses turned into ``ok`` lines with 0.28 and 0.23
 degrees and the note that they hold here.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the normalized loop (doc/arithmetic.rst, SCO tracker). The rule was
+chosen in the model among the changes that the setting above calls for. Each row below
+is the same model with one tracking rule, registers at reset, preambles at the data
+amplitude and 40 ppm. The first two columns are the worst mean error over bins 1,800
+to 2,047 of both ports and every data symbol, the third the worst of data symbols 2 to
+19 on the self-test frame with one preamble (seed 21).
+
+==========================================  ==============  ===============  ==============
+Rule                                        Seeds 21 to 28  Guards, 107-112  One preamble
+==========================================  ==============  ===============  ==============
+Release 1.0, gain 256                       4.24            10.00            not run
+Normalized, no compensation                 0.31            0.62             46.79
+Normalized, C added into the tracker's sum  0.29            0.40             3.48
+Normalized, 3C/4 taken out of the ramp      0.28            0.41             0.19
+==========================================  ==============  ===============  ==============
+
+Without compensation the table's share of data symbol 0 reads as a slope of the
+opposite sign on symbol 1. Adding C into the tracker's sum sets sigma right, but the
+table keeps its share as a fixed error on every later symbol, which the design review
+showed on a frame with one preamble (R15 in doc/design_review.rst). Taking 3C/4 out of
+the ramp removes it from the bins as well, and release 1.1 uses that rule. The last
+row comes from ``python3 -m model.selftest``; the other rows and the sweep below come
+from scratch scripts in the build folder that changed one line of the model, and are
+not committed.
+
+The share sets how much of the measured error one step removes. Over seeds 21 to 28
+with the final rule, the worst error in degrees was:
+
+========  ========  ========  ========  ========  ========  ========  ========  ========
+0x4000    0x8000    0x9C00    0xA800    0xC000    0xD800    0xE400    0xF000    0xFFFF
+========  ========  ========  ========  ========  ========  ========  ========  ========
+1.90      0.45      0.35      0.34      0.28      0.16      0.14      0.26      0.48
+========  ========  ========  ========  ========  ========  ========  ========  ========
+
+Shares a little above 1 did best on these draws, because the second step then takes
+back part of the table noise that the first one put into sigma. That gain depends on
+the ratio of the two symbols' elapsed values, so we kept the reset value at k = 1
+(0xC000), which needs no such argument, and the interface gives 0x9C00 to 0xE400 as
+the range that holds the accuracy with three standard deviations of preamble error.
+
+With LMS on every symbol of a 45-symbol frame (seeds 21 to 23, self-test), 0x4000,
+0xC000 and 0xFFFF end at 0.02 degrees. 0x0001 ends at 9.83 degrees, as a frame without
+LMS symbols does, since it moves sigma by a few units a symbol and the ramp takes the
+table's share back out. No share diverges, and none can, since k stays below 1.34.
+
+The new case ``sco_qam1024`` (CHANNEL_A, seed 110) gives 333 mdeg and no wrong point
+of 8,928 with release 1.1 (``python3 -m model.gen_cases --figures sco_qam1024``). Under
+release 1.0's rule the same frame gave 2,064 mdeg and 265 wrong points at the reset
+gain, and 1,629 mdeg and 5 wrong points at 0xFFFF (scratch run).
+
+With the ramp term left out of a scratch copy of the model, the self-test's check on
+one preamble failed (46.79 degrees) and the guards line turned into a listed miss
+(0.62 degrees). With SCO_TRACK_SHARE at 0x4000 the seeds line was a miss at 1.84
+degrees, and with the share shifted by 15 in place of 16 the stability check failed
+(0xFFFF at 163 degrees).
+
 Not run
 -------
 
-The testbench was not run on ``guards_normal``. The model generated it, and
-``python3 -m model.gen_cases --check`` passed. Only the two channels of these
-frames, 40 ppm, noise of 0.3 and 1.0 LSB and the 14 seeds above were tried. That the
-slope noise does not depend on the offset rests on the analysis, not on a run. The
-1,024-QAM point counts come from the scratch script only and are not checked
-anywhere.
+``+test=overflow`` has played ``guards_normal`` against the model since the case was
+added, and it passed in release 1.0's sign-off runs (runs/signoff_run4.rst,
+runs/release.rst). Only the two channels of these frames, 40 ppm, noise of 0.3 and 1.0
+LSB and the seeds above were tried. That the slope noise does not depend on the offset
+rests on the analysis, not on a run. Release 1.0's 1,024-QAM point counts come from
+the scratch script only. Release 1.1's are counted by the testbench on
+``sco_qam1024``.
