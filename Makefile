@@ -248,13 +248,16 @@ signoff-bench:
 signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
-# Whole sign-off of the final layout, then the project's own checks on it
+# Whole sign-off of the final layout, then the project's own checks on it, and the same
+# for release 1.1, the ECO on that layout (eco.mk)
 signoff: gds
 	signoff run signoff/jilin_irx.toml
 	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
 	  check-latency check-utilization
+	$(MAKE) --no-print-directory eco-signoff
 
-ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence equivalence-place signoff-early ci-checks
+ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence equivalence-place signoff-early ci-checks \
+  eco-ci
 
 clean-flow:
 	rm -rf build/flow
@@ -263,4 +266,5 @@ clean-flow:
   equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci clean-flow
 
 include checks.mk
+include eco.mk
 include handoff.mk
