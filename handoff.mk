@@ -1,12 +1,13 @@
-# Hand-off views of the final database, included by the Makefile
-# They are built from the files of the last 'make gds' and never start the flow.
+# Hand-off views of the final database, included by the Makefile after eco.mk
+# They are built from the files of the last 'make eco-gds' and never start the flow.
 
 HANDOFF_DIR = build/handoff
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_DEF ?= build/flow/jilin_irx_final.def
-FINAL_GDS ?= build/flow/jilin_irx_final.gds
-FINAL_NETLIST ?= build/flow/jilin_irx_final.v
-VIEWS = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(FINAL_ODB) PROJECT_SDC=$(SDC)
+# The views are those of the current release, 1.1, the ECO's final database (eco.mk).
+HANDOFF_ODB = $(ECO_FINAL_ODB)
+HANDOFF_DEF = $(ECO_DEF)
+HANDOFF_GDS = $(ECO_GDS)
+HANDOFF_NETLIST = $(ECO_FINAL_NETLIST)
+VIEWS = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(HANDOFF_ODB) PROJECT_SDC=$(SDC)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jilin_irx,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.txt)
 
@@ -26,25 +27,25 @@ $(STAMP_DIR)/pin_table.sha256: FORCE
 	+@$(CONTENT_STAMP) $@ scripts/pin_table.tcl
 
 # Layout and netlist
-$(HANDOFF_DIR)/jilin_irx.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/jilin_irx.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/jilin_irx.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/jilin_irx.v: $(HANDOFF_NETLIST)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/jilin_irx_pins.txt: $(FINAL_DEF) $(STAMP_DIR)/pin_table.sha256
-	tclsh scripts/pin_table.tcl $(FINAL_DEF) $@
+$(HANDOFF_DIR)/jilin_irx_pins.txt: $(HANDOFF_DEF) $(STAMP_DIR)/pin_table.sha256
+	tclsh scripts/pin_table.tcl $(HANDOFF_DEF) $@
 
 # Abstract with the L outline
-$(HANDOFF_DIR)/jilin_irx.lef: $(FINAL_ODB) $(FINAL_DEF) $(STAMP_DIR)/views.sha256 $(STAMP_DIR)/abstract.sha256
+$(HANDOFF_DIR)/jilin_irx.lef: $(HANDOFF_ODB) $(HANDOFF_DEF) $(STAMP_DIR)/views.sha256 $(STAMP_DIR)/abstract.sha256
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=lef $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
-	tclsh scripts/abstract_lef.tcl $(HANDOFF_DIR)/jilin_irx_tool.lef $(FINAL_DEF) $@
+	tclsh scripts/abstract_lef.tcl $(HANDOFF_DIR)/jilin_irx_tool.lef $(HANDOFF_DEF) $@
 
 # Parasitics
-$(HANDOFF_DIR)/jilin_irx.spef: $(FINAL_ODB) $(STAMP_DIR)/views.sha256
+$(HANDOFF_DIR)/jilin_irx.spef: $(HANDOFF_ODB) $(STAMP_DIR)/views.sha256
 	mkdir -p $(HANDOFF_DIR)
 	VIEW=spef $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
 
@@ -140,7 +141,7 @@ check-abstract: $(HANDOFF_DIR)/jilin_irx.lef $(HANDOFF_DIR)/jilin_irx.gds $(HAND
 	$(call check_abstract,$(HANDOFF_DIR)/jilin_irx.lef,$(HANDOFF_DIR)/jilin_irx_pins.txt)
 
 # Doctored copies of the abstract and the pin order, which the check must refuse
-check_abstract = python3 scripts/check_abstract.py $(1) $(FINAL_DEF) $(HANDOFF_DIR)/jilin_irx.gds $(2) $(KIT_LAYERS)
+check_abstract = python3 scripts/check_abstract.py $(1) $(HANDOFF_DEF) $(HANDOFF_DIR)/jilin_irx.gds $(2) $(KIT_LAYERS)
 
 check-abstract-bad: $(HANDOFF_DIR)/jilin_irx.lef $(HANDOFF_DIR)/jilin_irx.gds $(HANDOFF_DIR)/jilin_irx_pins.txt
 	mkdir -p $(ABSTRACT_CHECK_DIR)
