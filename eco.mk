@@ -130,12 +130,12 @@ eco-final: eco-layout
 	$(MAKE) --no-print-directory $(ECO_DEF) $(ECO_SCAN_CHAINS)
 
 # GDS of the ECO
-# The flow's merge streams the DEF's placement blockages to layer 31/0, which is no layer
-# of the kit. The merged GDS is therefore copied with the kit's layers alone, and the die
-# outline, which the flow's layer map puts on 235/0 and the abstract check reads there.
+# The flow's merge streams the DEF's placement blockages to layer 31/0 and the die outline
+# to 235/0, neither of them a layer of the kit. The merged GDS is therefore copied with the
+# kit's layers alone, the outline moved to the kit's boundary layer.
 ECO_MERGE_DIR = $(CURDIR)/$(ECO_DIR)/merge
 ECO_MERGE_RESULTS = $(ECO_MERGE_DIR)/results/asap7/jilin_irx/base
-ECO_GDS_OUTLINE = 235/0
+ECO_GDS_OUTLINE = 235/0:100/0
 KIT_LAYERS ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 ECO_MERGE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_MERGE_DIR) \
@@ -150,7 +150,7 @@ $(ECO_GDS): $(ECO_DEF) $(ECO_STAMP_DIR)/gds.sha256
 	cp $(ECO_DEF) $(ECO_MERGE_RESULTS)/6_final.def
 	+$(PIN) $(ECO_MERGE) do-gds
 	python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(ECO_MERGE_RESULTS)/6_final.gds \
-	  --allow $(ECO_GDS_OUTLINE) --out $@
+	  --outline $(ECO_GDS_OUTLINE) --out $@
 
 eco-gds: eco-final
 	$(MAKE) --no-print-directory $(ECO_GDS)
@@ -178,7 +178,7 @@ eco-check-vt-share: eco-final
 
 # The GDS holds the kit's layers alone
 eco-check-gds: eco-gds
-	python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(ECO_GDS) --allow $(ECO_GDS_OUTLINE)
+	python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(ECO_GDS)
 
 # Frozen parts for sign-off
 # The except list names every cell that the ECO removed or moved and every register it
@@ -193,9 +193,10 @@ eco-frozen: eco-layout
 	$(MAKE) --no-print-directory $(ECO_FROZEN)
 	cp $(ECO_FROZEN) signoff/jilin_irx_sco_frozen.toml
 
-# README picture of release 1.1's layout
+# README picture of release 1.1's layout, with the cells that the ECO added marked
 eco-layout-picture: eco-final
-	python3 scripts/layout_picture.py --def $(ECO_DEF) --lef $(PICTURE_LEFS) --out runs/layout_1_1.png
+	python3 scripts/layout_picture.py --def $(ECO_DEF) --lef $(PICTURE_LEFS) --out runs/layout_1_1.png \
+	  --highlight $(ECO_REPORTS)/eco_cells.txt
 
 # CI: the sign-off command's function checks on the patched sources, the synthesized
 # netlist against them, and the early run on that netlist
@@ -222,7 +223,7 @@ ECO_COMPARE_BAD = tests/cases/eco_compare_bad
 eco-check-gds-bad: $(FINAL_GDS)
 	mkdir -p $(ECO_CHECKS_DIR)
 	$(REFUSES) $(ECO_CHECKS_DIR)/gds_bad.log 'layer 31/0 .* is not in the kit' \
-	  python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(FINAL_GDS) --allow $(ECO_GDS_OUTLINE)
+	  python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(FINAL_GDS)
 
 eco-compare-bad: $(ECO_NETLIST) $(FINAL_DEF) $(ECO_START_CHAINS)
 	mkdir -p $(ECO_CHECKS_DIR)/compare_bad

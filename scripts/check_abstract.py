@@ -13,6 +13,7 @@ GDS_METALS = {f"M{index}": number for index, number in
 GDS_PIN_DATATYPE = 251
 GDS_LABEL_DATATYPE = 2
 GDS_OUTLINE = (235, 0)
+GDS_BOUNDARY = (100, 0)
 TRACK_PITCH = {"M4": 0.048, "M5": 0.048}
 DBU = 0.001
 
@@ -130,7 +131,15 @@ def read_gds(path):
             return db.Region()
         return db.Region(top.begin_shapes_rec(index)).transformed(db.ICplxTrans(scale))
 
+    # The flow's merge draws the die on its own layer, and a GDS held to the kit's layers
+    # draws it on the kit's boundary layer, in the top cell alone.
     outline = region(*GDS_OUTLINE)
+    outline_key = GDS_OUTLINE
+    if outline.is_empty():
+        index = layout.find_layer(*GDS_BOUNDARY)
+        if index is not None:
+            outline = db.Region(top.shapes(index)).transformed(db.ICplxTrans(scale))
+            outline_key = GDS_BOUNDARY
     layers = {(layout.get_info(index).layer, layout.get_info(index).datatype): index
               for index in layout.layer_indexes()}
 
@@ -139,7 +148,7 @@ def read_gds(path):
         found = []
         area = db.Region(limits).transformed(db.ICplxTrans(DBU / layout.dbu))
         for key, index in sorted(layers.items()):
-            if key == GDS_OUTLINE:
+            if key == outline_key:
                 continue
             shapes = db.Region(top.begin_shapes_rec_overlapping(index, area.bbox()))
             if not (shapes & area).is_empty():

@@ -1,6 +1,6 @@
 """Holds a GDS to the kit's layers, and can write a copy without the others.
 
-gds_kit_layers.py LAYERMAP GDS [--allow LAYER/DATATYPE..] [--out GDS]
+gds_kit_layers.py LAYERMAP GDS [--allow LAYER/DATATYPE..] [--outline FROM:TO] [--out GDS]
 """
 import argparse
 import sys
@@ -33,6 +33,7 @@ def main():
     parser.add_argument("layermap")
     parser.add_argument("gds")
     parser.add_argument("--allow", nargs="*", default=[])
+    parser.add_argument("--outline", help="FROM:TO, moves the top cell's die outline to another layer")
     parser.add_argument("--out")
     arguments = parser.parse_args()
 
@@ -43,6 +44,18 @@ def main():
     allowed = kit | {tuple(int(number) for number in text.split("/")) for text in arguments.allow}
     layout = db.Layout()
     layout.read(arguments.gds)
+
+    if arguments.outline:
+        if not arguments.out:
+            sys.exit("gds_kit_layers: --outline needs --out")
+        source, target = (tuple(int(number) for number in text.split("/")) for text in arguments.outline.split(":"))
+        top = layout.top_cell()
+        source_index = layout.find_layer(*source)
+        if source_index is None or top.shapes(source_index).is_empty():
+            print(f"FAIL {arguments.gds} has no outline on {source[0]}/{source[1]}")
+            sys.exit(1)
+        top.shapes(layout.layer(*target)).insert(top.shapes(source_index))
+        top.shapes(source_index).clear()
 
     if arguments.out:
         for index in list(layout.layer_indexes()):

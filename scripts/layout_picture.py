@@ -18,6 +18,7 @@ TABLE_FILL = "#7b4c9c"
 MACRO_EDGE = "#1c2c40"
 LABEL_ON_MACRO = "#ffffff"
 LABEL = "#202020"
+HIGHLIGHT = "#c2185b"
 PIN_GROUPS = [
     ("samples", re.compile(r"afe_"), "#d62728"),
     ("clk", re.compile(r"(clk|rst_n)$"), "#000000"),
@@ -44,6 +45,7 @@ def arguments():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=640)
+    parser.add_argument("--highlight", help="cell list of an ECO; its added cells are drawn in their own colour")
     return parser.parse_args()
 
 
@@ -71,6 +73,15 @@ def statements(stream):
         if words and words[-1] == ";":
             yield words
             words = []
+
+
+def read_highlight(path):
+    """Names of the cells that an ECO added, from its 'added NAME' lines."""
+    try:
+        with open(path) as lines:
+            return {line.split()[1].replace("\\", "") for line in lines if line.startswith("added ")}
+    except OSError as error:
+        sys.exit(f"layout_picture: cannot read {path}: {error}")
 
 
 def read_def(def_file):
@@ -207,6 +218,7 @@ def main():
     notch_layer = picture.layer(NOTCH_HATCH, BACKGROUND, pattern=9)
     strap_layer = picture.layer(STRAP)
     density_layers = [picture.layer(colour) for colour in DENSITY]
+    highlight_layer = picture.layer(HIGHLIGHT)
     die_layer = picture.layer(BACKGROUND, DIE_EDGE, pattern=1, width=2)
     buffer_layer = picture.layer(BUFFER_FILL, MACRO_EDGE, width=1)
     table_layer = picture.layer(TABLE_FILL, MACRO_EDGE, width=1)
@@ -235,6 +247,8 @@ def main():
     rows = int(die_box.height() // TILE) + 1
     area = [[0.0] * columns for _ in range(rows)]
     macros = []
+    highlighted = read_highlight(options.highlight) if options.highlight else set()
+    marked = 0
     for name, master, x, y, orientation in design["components"]:
         if master not in sizes:
             sys.exit(f"layout_picture: no LEF size for {master}")
@@ -245,6 +259,11 @@ def main():
             row = int((y + height / 2 - die_box.bottom) // TILE)
             column = int((x + width / 2 - die_box.left) // TILE)
             area[row][column] += width * height
+            if name.replace("\\", "") in highlighted:
+                picture.add(highlight_layer, db.DBox(x, y, x + width, y + height))
+                marked += 1
+    if highlighted and marked != len(highlighted):
+        sys.exit(f"layout_picture: {len(highlighted) - marked} cells of {options.highlight} are not in the DEF")
     for row in range(rows):
         for column in range(columns):
             if area[row][column] == 0.0:
