@@ -7,7 +7,11 @@ The samples come in across the two inner edges of the notch, the equalized bins 
 on the east edge, and AHB-Lite and the scan pins are on the north edge. This note
 gives the chip integrator what the block needs from the chip and which views stand
 for it. The ports and registers are specified in doc/interface.rst and the design in
-doc/specification.rst.
+doc/specification.rst. The views and figures here are those of release 1.1, the SCO
+tracking ECO on release 1.0's layout (runs/eco_sco.rst). Its ports, pins, outline,
+placement of release 1.0's cells and clock tree are those of release 1.0, so a chip
+floorplan made for release 1.0 takes release 1.1 unchanged. Software sees one more
+register, SCO_TRACK_SHARE.
 
 Outline
 -------
@@ -117,7 +121,8 @@ The drop was computed with the chip's bumps assumed 50 um apart, ``VDD`` and ``V
 alternating, and each bump's 16 um pad feeding the M8 straps of its net under it (29
 ``VDD`` and 26 ``VSS`` feed points over the L, none over the notch). From those
 points down to the cells and macros the block drops 1.17% of the supply on ``VDD``
-and 1.35% on ``VSS`` at the workload (runs/signoff_run4.rst). The specification's 3%
+and 1.35% on ``VSS`` at the workload, in release 1.0 (runs/signoff_run4.rst) and in
+release 1.1 (runs/eco_sco.rst) alike. The specification's 3%
 holds from the bump to the cell, and the two drops add, so the chip's grid from each
 bump down to the M8 straps may drop at most 1.83% on ``VDD`` and 1.65% on ``VSS``.
 With another bump pitch the block's own share changes and must be computed again.
@@ -205,9 +210,11 @@ Scan
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 shift on
 ``clk`` and chain 7 on ``hclk``, and no chain crosses a clock domain. The chains are
-stitched by location after placement, so their lengths come with each layout. In the
-released layout the ``clk`` chains hold 1,448 flops (chains 0, 1, 3 and 5) or 1,449
-(chains 2, 4 and 6) and the ``hclk`` chain 105. The scan flops have an inverting
+stitched by location after placement, so their lengths come with each layout. In
+release 1.1 the ``clk`` chains hold 1,448 flops (chains 0, 1 and 5), 1,449 (chain 6),
+1,575 (chain 2), 1,504 (chain 3) and 1,542 (chain 4), and the ``hclk`` chain 105. The
+ECO put its 275 new flops into chains 2 to 4, beside the flops they sit near, so the
+longest chain and the shift time grew by 8.7% over release 1.0's 1,449. The scan flops have an inverting
 output only, so a bit shifted in comes out inverted once for each flop of its chain.
 The flow writes each chain's order and its parity with the layout, and the project's
 scan check shifts a pattern through all eight chains of the final netlist.
@@ -229,15 +236,16 @@ Power
 
 At the workload of the testbench (two ports of data symbols at full rate, 264 us)
 the block draws 90.7 mW at TT, 85.95 mW of it in the ten SRAMs and 1.31 mW of
-leakage (runs/signoff_run4.rst). The SRAM share rests on their typical-only views and on
+leakage, in release 1.0 (runs/signoff_run4.rst) and in release 1.1 (runs/eco_sco.rst)
+alike. The SRAM share rests on their typical-only views and on
 the power that the specification states for them, so it is an estimate.
 
 Views
 -----
 
-All views come from the final database and are written to ``build/handoff/``. Run
-``make gds`` first and then ``make handoff``, which builds each view from the files of
-the last layout and never restarts the flow. ``make handoff-lef``, ``handoff-lib`` and
+All views come from release 1.1's final database and are written to
+``build/handoff/``. Run ``make eco-gds`` first and then ``make handoff``, which builds
+each view from the files of the last layout and never restarts the flow. ``make handoff-lef``, ``handoff-lib`` and
 the others build one view at a time. The tools behind each step are listed in
 tools/README.rst.
 
@@ -250,8 +258,9 @@ tools/README.rst.
      - Contents
    * - Layout
      - ``jilin_irx.gds``
-     - The final GDS. The SRAM macros are empty cells, since the kit has no layout
-       for them, and the chip's GDS must bring their layouts
+     - The final GDS, on the kit's layers alone, with the die outline on the kit's
+       boundary layer (100/0). The SRAM macros are empty cells, since the kit has no
+       layout for them, and the chip's GDS must bring their layouts
    * - Abstract
      - ``jilin_irx.lef``
      - Size, pins and obstructions. Every layer up to M8 is obstructed over the L,
@@ -314,7 +323,7 @@ check-scan-final`` and ``make check-reset-final``.
 Not checked: the models have not been compared with flat timing of the block inside a
 chip, the abstract has not been placed in a chip floorplan or read by a chip router,
 the ``shift`` constraints view was not read back, and there is no timing model of the
-shift mode. The GDS carries the DEF's placement blockages on layer 31/0, which is not
-a layer of the kit, one box of them over the notch. The chip's GDS merge can drop
-that layer. The pins ``ahb_htrans[0]`` and ``ahb_hwdata[29]`` to ``[31]`` are read by
+shift mode. Release 1.0's GDS carried the DEF's placement blockages on layer 31/0 and
+the die outline on 235/0, neither of them a layer of the kit; release 1.1's holds the
+kit's layers alone (``make eco-check-gds``). The pins ``ahb_htrans[0]`` and ``ahb_hwdata[29]`` to ``[31]`` are read by
 no logic, so they have a pin shape and no wire inside the block.

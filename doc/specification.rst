@@ -7,8 +7,10 @@ samples at 100 MS/s with the guard interval already removed, and transforms each
 OFDM symbol with one memory-based FFT. The 512-point preamble symbols give a channel
 estimate for each port, and the 4,096-point data symbols leave equalized, bin by
 bin, towards the demapper. The block is one flat hard macro on ASAP7 with ten SRAM
-macros, and it runs at 1.0625 GHz (941 ps). It synthesizes to 55,045 cells, and the
-signed-off layout holds 61,374, the macros counted in both.
+macros, and it runs at 1.0625 GHz (941 ps). Release 1.0 synthesizes to 55,045 cells, and
+its signed-off layout holds 61,374, the macros counted in both. Release 1.1 synthesizes to
+56,747 cells and holds 64,150 in the same layout, where the SCO tracking ECO removed 1,104
+cells and added 3,880.
 
 The bit-exact arithmetic of each step is in doc/arithmetic.rst, and the ports and
 registers, with the cases where two requests meet, are in doc/interface.rst. This
@@ -442,7 +444,13 @@ the output rate as they were, since data symbols at 100 MS/s start at least 43,5
 cycles apart. doc/arithmetic.rst gives the rule and doc/interface.rst the register.
 
 Release 1.1 is built as a functional ECO on release 1.0's routed database, whose RTL
-and scripts stay as they were (runs/eco_sco.rst).
+and scripts stay as they were (runs/eco_sco.rst). The change adds 275 registers: the loop
+selection, LMS step and elapsed value of each symbol, the table's share ``T >>> s``, the
+compensation sum and its sum before saturation, the divider's remainder and count, the
+signed quotient, four state bits, the ramp offset in the equalizer (40), and
+SCO_TRACK_SHARE (16). The share itself goes into the gain register that release 1.0's
+product already has. Synthesis gives 1,702 more cells than release 1.0
+(56,747). The units table above gives release 1.0's synthesis by unit.
 
 Equalizer and LMS
 ~~~~~~~~~~~~~~~~~

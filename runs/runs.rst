@@ -24,7 +24,18 @@ Run    Stage reached      WNS (ps)   TNS (ps)    Hold (ps)  Overflow       DRC  
 13     GDS                +22.7      0           +8.9       0              0      25,991      ``grid_drop.rst``, more M6
 14     GDS                +31.3      0           +9.5       0              0      26,126      ``ramp_guard.rst``, elapsed-count ramp
 15     GDS                +31.3      0           +9.5       0              0      26,126      ``signoff_run4.rst``, run 14 from an empty build
+E1     ECO route          not read   not read    not read   710            ~400   n/a         ``eco_sco.rst``, new cells legalized only
+E2     ECO GDS            +3.6       0           +9.5       2              0      not read    ``eco_sco.rst``, new cells spread
+E3     ECO GDS            -2.3       not read    not read   2              0      not read    ``eco_sco.rst``, release cells locked
+E4     ECO GDS            -0.8       not read    +9.7       2              0      not read    ``eco_sco.rst``, C in two cycles
+E5     ECO GDS            -12.0      not read    +7.8       7              0      not read    ``eco_sco.rst``, quotient held
+E6     ECO GDS            +14.7      0           +9.2       2              0      26,482      ``eco_sco.rst``, signed quotient held
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
+
+Runs E1 to E6 are the SCO tracking ECO of release 1.1 on run 15's final database. Their
+slacks are sign-off's where ``eco_sco.rst`` gives one (E2, E3, E6) and the ECO stage's own
+otherwise, and their overflow is that of the incremental global route before its own
+repair of it. E6 is release 1.1's layout, which also went through the whole sign-off run.
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave

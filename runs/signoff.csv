@@ -14,3 +14,20 @@ jilin_irx,setup_slack_ns,0.031259
 jilin_irx,synth_cells,55035
 jilin_irx,timed_endpoints,44498
 jilin_irx,wire_length_um,530242
+jilin_irx_sco,bench_sco_error_mdeg,333
+jilin_irx_sco,bench_sco_wrong_points,0
+jilin_irx_sco,bench_symbol_latency_cycles,6246
+jilin_irx_sco,bench_symbol_output_cycles,2048
+jilin_irx_sco,cell_area_um2,9660.29
+jilin_irx_sco,core_area_um2,61595.2
+jilin_irx_sco,die_area_um2,62672
+jilin_irx_sco,excepted_endpoints,320
+jilin_irx_sco,exceptions,6
+jilin_irx_sco,hold_slack_ns,0.009171
+jilin_irx_sco,max_delays_ns,0.941
+jilin_irx_sco,period_ns,0.941
+jilin_irx_sco,power_mw,90.743
+jilin_irx_sco,setup_slack_ns,0.014702
+jilin_irx_sco,synth_cells,56737
+jilin_irx_sco,timed_endpoints,45598
+jilin_irx_sco,wire_length_um,545564
