@@ -165,9 +165,13 @@ Every other group agrees within 1.3 ps. Per port, each ``ahb_haddr`` bit and
 ``ahb_hsize`` misses by 10.1 ps at SS, and ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hwrite`` by 4.6 ps. Their worst paths end at ``u_ahb_slave.ahb_hresp`` through the
 ECO's new address decode, about 360 ps of gates against release 1.0's shorter path,
-where the model and the block agreed within 0.04 ps. The difference grows with the
-path's cell delay (about 2.8% of it at both corners) and the model is the pessimistic
-side, by 10 ps on a slack of over a nanosecond, but we have not found its cause.
+where the model and the block agreed within 0.04 ps. On ``ahb_haddr[14]`` the
+block's path is 381.4 ps of data and a 23.6 ps setup against a capture clock 108.8 ps
+behind the clock pin, which makes an arc of 296.2 ps, while the model's arc at the same
+slews is 306.0 ps. The model thus times the capture clock about 10 ps earlier than the
+block does, although the clock arrives at every ``hclk`` register within 2 ps of the
+others. The model is the pessimistic side, by 10 ps on a slack of over a nanosecond, but
+we have not found the cause.
 
 Not checked
 -----------
