@@ -118,7 +118,10 @@ checks passed and the frozen figures above (``signoff.csv``, ``jilin_irx_sco`` r
   PASS  goals        5 of 5 items passed, 0 s
   SIGNOFF PASS jilin_irx_sco: 30 passed; not applicable: antenna, levels, faults, record
 
-The DRC deck ran on 136 of the die's 676 windows, its default draw.
+The DRC deck ran on 136 of the die's 676 windows, its default draw. Two more draws
+(``signoff run --only drc --seed 1`` and ``--seed 2``, each with its own ``--out``) found no
+judged violation either, and the three draws together covered 242 windows
+(``scripts/drc_windows.py``). The other 434 were not checked on release 1.1's GDS.
 
 ===============================  ==================  ==================
 Figure                           Release 1.0         Release 1.1
