@@ -25,6 +25,9 @@ PNR_TOOL = $(PIN) $(PNR_EXE) -exit
 PNR_FLOW_SETTINGS = CTS_ARGS="-keep_tree -apply_ndr none" \
   CLOCK_TREE_OPTIONS=$(CURDIR)/tools/clock_tree_options.tcl
 
+# The hand-off's timing models are written with the timer's options in a hook here.
+PNR_MODEL_OPTIONS = tools/timing_model_options.tcl
+
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
