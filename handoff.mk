@@ -20,6 +20,9 @@ handoff: $(HANDOFF_VIEWS)
 $(STAMP_DIR)/views.sha256: FORCE
 	+@$(CONTENT_STAMP) $@ scripts/write_views.tcl
 
+$(STAMP_DIR)/model_options.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ $(PNR_MODEL_OPTIONS)
+
 $(STAMP_DIR)/abstract.sha256: FORCE
 	+@$(CONTENT_STAMP) $@ scripts/abstract_lef.tcl
 
@@ -57,14 +60,17 @@ $(HANDOFF_DIR)/jilin_irx_%.sdc: $(HANDOFF_DIR)/jilin_irx.spef $(STAMP_DIR)/const
 # They are written from a copy of the constraints without set_driving_cell, since a
 # model writer may count the clock port's driver into every arc. The models' delay arcs
 # are nominal and take the chip's derates, while their setup and hold arcs hold ours.
+# The timer's options for the models stand in the file that PNR_MODEL_OPTIONS names:
+# they time the inputs of a gate that carry one signal as sign-off does.
 $(HANDOFF_DIR)/jilin_irx_views.sdc: $(STAMP_DIR)/constraints.sha256
 	mkdir -p $(HANDOFF_DIR)
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $@
 	if grep -q set_driving_cell $@; then echo "set_driving_cell is left in $@"; exit 1; fi
 
 $(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib: $(HANDOFF_DIR)/jilin_irx_%.lib: \
-  $(HANDOFF_DIR)/jilin_irx.spef $(HANDOFF_DIR)/jilin_irx_views.sdc $(STAMP_DIR)/views.sha256
-	VIEW=$* $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl 2>&1 | tee $(HANDOFF_DIR)/$*.log
+  $(HANDOFF_DIR)/jilin_irx.spef $(HANDOFF_DIR)/jilin_irx_views.sdc $(STAMP_DIR)/views.sha256 \
+  $(STAMP_DIR)/model_options.sha256
+	VIEW=$* $(VIEWS) TIMING_MODEL_OPTIONS=$(CURDIR)/$(PNR_MODEL_OPTIONS) $(PNR_TOOL) scripts/write_views.tcl 2>&1 | tee $(HANDOFF_DIR)/$*.log
 
 # One view at a time
 handoff-gds: $(HANDOFF_DIR)/jilin_irx.gds
@@ -113,14 +119,15 @@ check-timing-models: $(addprefix $(MODEL_CHECK_DIR)/,block_ss.txt top_ss.txt blo
 	  | tee $(MODEL_CHECK_DIR)/compare.txt
 
 # The same check on doctored models, which it must refuse: the SS model with the setup
-# arcs of the sample inputs 10 ps short, and the FF model handed over as the SS one
+# arcs of the sample inputs 10 ps short (refused for a difference of 10 ps, give or take
+# the 0.1 ps by which the true model may differ), and the FF model handed over as the SS one
 MODEL_BAD = tests/cases/timing_model_bad
 
 check-timing-models-bad: $(MODEL_CHECK_DIR)/block_ss.txt $(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib
 	mkdir -p $(MODEL_CHECK_DIR)/bad
 	tclsh $(MODEL_BAD)/shift_setup.tcl $(HANDOFF_DIR)/jilin_irx_ss.lib $(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib 'afe_*' -10
 	$(call model_top,SS,$(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib,$(MODEL_CHECK_DIR)/block_ss.txt,$(MODEL_CHECK_DIR)/bad/top_ss.txt)
-	$(REFUSES) $(MODEL_CHECK_DIR)/bad/shifted.log 'samples in setup at SS: the model gives .* differs by 10' \
+	$(REFUSES) $(MODEL_CHECK_DIR)/bad/shifted.log 'samples in setup at SS: the model gives .* differs by (9\.9[0-9]|10\.0[0-9]) ps' \
 	  tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
 	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/top_ss.txt $(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib
 	$(call model_top,SS,$(HANDOFF_DIR)/jilin_irx_ff.lib,$(MODEL_CHECK_DIR)/block_ss.txt,$(MODEL_CHECK_DIR)/bad/top_ff_as_ss.txt)

@@ -158,23 +158,36 @@ refuses a final netlist that lacks a changed register.
 ``make check-handoff`` built every view from the ECO's database. The views agree on their
 204 signal pins, the abstract check passed on the ECO's DEF and GDS (the outline now read
 from the boundary layer) and refused its four doctored inputs, and the timing models
-refused theirs. The comparison of the models with the block's own timing missed in one
-group, which stands in ``signoff/pending``::
+refused theirs. The comparison of the models with the block's own timing first missed in
+one group::
 
   FAIL ahb in setup at SS: the model gives 1034.97 ps, the block 1045.06 ps, which differs by -10.09 ps
   FAIL ahb in setup at FF: the model gives 1265.52 ps, the block 1270.29 ps, which differs by -4.77 ps
 
-Every other group agrees within 1.3 ps. Per port, each ``ahb_haddr`` bit and
-``ahb_hsize`` misses by 10.1 ps at SS, and ``ahb_hsel``, ``ahb_htrans[1]`` and
+Every other group agreed within 1.3 ps. Per port, each ``ahb_haddr`` bit and
+``ahb_hsize`` missed by 10.1 ps at SS, and ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hwrite`` by 4.6 ps. Their worst paths end at ``u_ahb_slave.ahb_hresp`` through the
 ECO's new address decode, about 360 ps of gates against release 1.0's shorter path,
-where the model and the block agreed within 0.04 ps. On ``ahb_haddr[14]`` the
-block's path is 381.4 ps of data and a 23.6 ps setup against a capture clock 108.8 ps
-behind the clock pin, which makes an arc of 296.2 ps, while the model's arc at the same
-slews is 306.0 ps. The model thus times the capture clock about 10 ps earlier than the
-block does, although the clock arrives at every ``hclk`` register within 2 ps of the
-others. The model is the pessimistic side, by 10 ps on a slack of over a nanosecond, but
-we have not found the cause.
+where the model and the block agreed within 0.04 ps.
+
+The cause is in the model writer's timer, not in the model. Timed on the ECO's database
+with the same SPEF, constraints and a 20 ps input slew, the path from ``ahb_haddr[14]``
+had 1,038.48 ps of slack in the layout tool's timer and 1,048.63 ps in OpenROAD's, with
+equal slews and loads at every pin. The difference sits in two gates whose inputs carry
+one signal: 78.20 against 72.55 ps on ``eco_1359`` (OA331x1) and 51.06 against 46.98 ps
+on ``eco_1362`` (AO221x1). The layout tool's delay calculation reports for them a term for
+inputs that switch together, 3.8 and 3.9 ps before derating, which OpenROAD's timer and
+sign-off's do not add. With that term off for the models only (``tools/README.rst``), the
+layout tool read the same path 1,048.60 ps, and the rebuilt models agree with the block in
+all 32 groups (``ahb in`` setup +0.02 ps at SS)::
+
+  SS     ahb in       setup     1045.06    1045.08     0.02
+  compare_port_timing: 32 slacks within 3 ps
+
+The doctored SS model is still refused; its refusal now reads 9.99 ps for the 10 ps shift,
+since the true model of the sample inputs differs from the block by 0.01 ps, and the
+check's expected message accepts 9.90 to 10.09 ps. These figures come from the build folder
+on the sources of the commit that made the change; the release run repeats them.
 
 Not checked
 -----------

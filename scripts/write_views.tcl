@@ -50,6 +50,11 @@ if {$view eq "sdc"} {
 # the constraints without set_driving_cell.
 read_sdc $out/jilin_irx_views.sdc
 set_propagated_clock [all_clocks]
+# The timer's options, so that the models time gates as sign-off does (see the file)
+if {![info exists ::env(TIMING_MODEL_OPTIONS)]} {
+  error "write_views: TIMING_MODEL_OPTIONS names no file of timer options"
+}
+source $::env(TIMING_MODEL_OPTIONS)
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name jilin_irx_[string tolower $corner] -cell_name jilin_irx \
