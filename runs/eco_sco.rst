@@ -132,7 +132,7 @@ Setup slack, shift, SS           +552.3 ps           +551.2 ps
 Static drop, VDD / VSS           1.17% / 1.35%       1.17% / 1.35%
 Router and DRC violations        0 / 0               0 / 0
 Power, workload                  90.73 mW            90.74 mW
-Synthesized cells                55,045              56,747
+Synthesized, macros counted      55,045              56,747
 Placed cells                     61,374              64,150
 SCO accuracy, sco_qam1024        2,064 mdeg          333 mdeg
 Wrong 1,024-QAM points           265 of 8,928        0 of 8,928
@@ -187,15 +187,15 @@ all 32 groups (``ahb in`` setup +0.02 ps at SS)::
 The doctored SS model is still refused; its refusal now reads 9.99 ps for the 10 ps shift,
 since the true model of the sample inputs differs from the block by 0.01 ps, and the
 check's expected message accepts 9.90 to 10.09 ps. These figures come from the build folder
-on the sources of the commit that made the change; the release run repeats them.
+on the sources of the commit that made the change, and release 1.1's release run gave the
+same (``release_1_1.rst``).
 
 Not checked
 -----------
 
-The release run of release 1.1 (``make signoff``, ``make check-handoff`` and ``signoff run
---release`` from a clean checkout with an empty build folder) has not been made. The
-figures above come from the build folder in which the ECO was developed, on the same
-committed sources.
+The figures above come from the build folder in which the ECO was developed. Release
+1.1's release run from a clean checkout (``release_1_1.rst``) rebuilt the same DEF, final
+netlist and views byte for byte, and gave the same sign-off figures.
 
 A gate-level run with delays was not made. The placement of the new cells was judged by
 routing and timing, not by a picture of the centre. The 1,024-QAM figures rest on one

@@ -35,7 +35,9 @@ E6     ECO GDS            +14.7      0           +9.2       2              0    
 Runs E1 to E6 are the SCO tracking ECO of release 1.1 on run 15's final database. Their
 slacks are sign-off's where ``eco_sco.rst`` gives one (E2, E3, E6) and the ECO stage's own
 otherwise, and their overflow is that of the incremental global route before its own
-repair of it. E6 is release 1.1's layout, which also went through the whole sign-off run.
+repair of it. E6 is release 1.1's layout, which also went through the whole sign-off run,
+and release 1.1's release run rebuilt it byte for byte from an empty build folder
+(``release_1_1.rst``).
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave
