@@ -15,6 +15,11 @@ SS_LIBS = $(foreach flavour,R L,\
 
 # Synthesis: gatesyn SCRIPT OUT_DIR RTL_FILES..
 SYNTH_TOOL = THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
+# The speed grade's, with SLVT; the constraints read CLK_PERIOD_PS from the environment
+SYNTH_TOOL_1G25 = THREADS=$(THREADS) $(PIN) gatesyn tools/synth_1g25.tcl
+SS_LIBS_1G25 = $(SS_LIBS) $(foreach kind,SEQ_SLVT_SS_nldm_220123.lib INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  SIMPLE_SLVT_SS_nldm_211120.lib.gz AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_$(kind))
 
 # Layout: the flow's steps run on laypnr, which takes OpenROAD's Tcl
 PNR_EXE = /usr/local/bin/laypnr
@@ -31,19 +36,20 @@ PNR_MODEL_OPTIONS = tools/timing_model_options.tcl
 # Pictures and checks that read DEF use the open tool
 VIEW_TOOL = openroad -no_init -exit
 
-# Equivalence of a netlist and the RTL: $(call run-equivalence,DIR,NETLIST,STAGES,RTL_FILES,KEYS,REF_OPTIONS)
+# Equivalence of a netlist and the RTL: $(call run-equivalence,DIR,NETLIST,STAGES,RTL_FILES,KEYS,REF_OPTIONS,LIBS)
+# LIBS defaults to the release's SS_LIBS.
 # eqcheck refuses paths through links and inputs beside its job, so it runs in the real
 # folder with the inputs one level down.
 define run-equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-gatesyn ref --top jilin_irx $(addprefix --lib ,$(SS_LIBS)) -o $(1)/in/ref.v \
+gatesyn ref --top jilin_irx $(addprefix --lib ,$(or $(7),$(SS_LIBS))) -o $(1)/in/ref.v \
   --findings $(1)/in/findings.txt $(6) $(4)
 cp $(2) $(1)/in/jilin_irx.v
 cp -r $(3) $(1)/in/stages
 cp tools/eqcheck.yaml $(1)/job.yaml
 $(if $(5),echo "$(5)" >> $(1)/job.yaml)
 echo "liberty_files:" >> $(1)/job.yaml
-for lib in $(SS_LIBS); do echo "  - '$$lib'" >> $(1)/job.yaml; done
+for lib in $(or $(7),$(SS_LIBS)); do echo "  - '$$lib'" >> $(1)/job.yaml; done
 cd $$(realpath $(1)) && $(PIN) eqcheck --config job.yaml
 endef
 
