@@ -268,3 +268,4 @@ clean-flow:
 include checks.mk
 include eco.mk
 include handoff.mk
+include speed_grade.mk

@@ -1,0 +1,155 @@
+# Speed grade 1G25, included by the Makefile after eco.mk
+# A new layout of release 1.1 at the compute period of the level jilin_irx_1g25. Its RTL
+# is release 1.1's patched copy with the modules of speed_grade/rtl/ put in their place.
+
+G25_LEVEL = jilin_irx_1g25
+G25_LIMITS = signoff/$(G25_LEVEL).limits.toml
+# A trial of other modules builds apart with G25_DIR=build/NAME G25_MODULE_DIR=FOLDER.
+G25_DIR ?= build/1g25
+G25_MODULE_DIR ?= speed_grade/rtl
+G25_STAMP_DIR = $(G25_DIR)/stamps
+G25_SDC = constraints/jilin_irx_1g25.sdc
+
+# Compute period of the level, in ps, from its limits
+G25_PERIOD := $(shell python3 scripts/clock_period.py $(G25_LIMITS) clk)
+export CLK_PERIOD_PS = $(G25_PERIOD)
+
+# Sources
+# Release 1.1's copy (eco.mk), with each module of G25_MODULE_DIR over the file of its name.
+G25_SRC = $(G25_DIR)/src
+G25_COPIED = $(G25_SRC)/modules.txt
+G25_MODULES = $(sort $(wildcard $(G25_MODULE_DIR)/*.sv))
+G25_RTL_FILES = $(G25_SRC)/rtl/jilin_irx_pkg.sv \
+  $(filter-out %/jilin_irx_pkg.sv,$(shell LC_ALL=C ls $(G25_SRC)/rtl/*.sv 2>/dev/null))
+
+$(G25_STAMP_DIR)/source.sha256: $(ECO_APPLIED) FORCE
+	+@$(CONTENT_STAMP) $@ $(ECO_RTL_FILES) $(shell find $(ECO_SRC)/tb -type f 2>/dev/null) $(G25_MODULES)
+
+$(G25_COPIED): $(G25_STAMP_DIR)/source.sha256
+	rm -rf $(G25_SRC)
+	mkdir -p $(G25_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(G25_SRC)/
+	$(if $(G25_MODULES),cp $(G25_MODULES) $(G25_SRC)/rtl/)
+	echo $(G25_MODULES) > $@
+
+g25-source: $(G25_COPIED)
+
+# Synthesis at SS with RVT, LVT and SLVT
+G25_SYNTH_DIR = $(G25_DIR)/synth
+G25_NETLIST = $(G25_SYNTH_DIR)/jilin_irx.v
+
+$(G25_STAMP_DIR)/synth.sha256: $(G25_COPIED) FORCE
+	+@$(CONTENT_STAMP) -s 'CLK_PERIOD_PS=$(G25_PERIOD)' $@ $(G25_SDC) tools/synth_1g25.tcl $(G25_RTL_FILES)
+
+$(G25_NETLIST): $(G25_STAMP_DIR)/synth.sha256
+	rm -rf $(G25_SYNTH_DIR)
+	mkdir -p $(G25_SYNTH_DIR)
+	$(SYNTH_TOOL_1G25) $(G25_SYNTH_DIR) $(G25_RTL_FILES) 2>&1 | tee $(G25_DIR)/synth.log
+
+g25-synth: $(G25_NETLIST)
+
+# Layout
+# As release 1.0's (Makefile): the netlist is copied into the flow's results, and a
+# change of a stage's settings or hooks removes its first database.
+G25_FLOW_DIR = $(CURDIR)/$(G25_DIR)/flow
+G25_RESULTS = $(G25_FLOW_DIR)/results/asap7/jilin_irx/base
+G25_REPORTS = $(G25_FLOW_DIR)/reports/asap7/jilin_irx/base
+G25_LOGS = $(G25_FLOW_DIR)/logs/asap7/jilin_irx/base
+G25_CONFIG = flow/config_1g25.mk
+G25_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(G25_CONFIG) WORK_HOME=$(G25_FLOW_DIR) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(G25_NETLIST) $(PNR_FLOW_SETTINGS) \
+  -o $(G25_RESULTS)/1_1_yosys_canonicalize.rtlil $(addprefix -o $(CURDIR)/,$(FLOW_DATED_HOOKS))
+
+$(G25_RESULTS)/1_2_yosys.v: $(G25_NETLIST)
+	mkdir -p $(G25_RESULTS)
+	cp $< $@
+
+$(G25_STAMP_DIR)/constraints.sha256: FORCE
+	+@$(CONTENT_STAMP) -s 'CLK_PERIOD_PS=$(G25_PERIOD)' $@ $(G25_SDC)
+
+$(G25_RESULTS)/1_2_yosys.sdc: $(G25_STAMP_DIR)/constraints.sha256
+	mkdir -p $(G25_RESULTS)
+	cp $(G25_SDC) $@
+
+$(G25_STAMP_DIR)/floorplan.sha256: FORCE
+	+@$(CONTENT_STAMP) -s 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' $@ $(G25_CONFIG) flow/config.mk \
+	  flow/repair.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl \
+	  flow/pdn.tcl flow/supply.tcl flow/fastroute.tcl
+
+$(G25_FLOW_DIR)/settings.stamp: $(G25_STAMP_DIR)/floorplan.sha256
+	mkdir -p $(G25_RESULTS)
+	rm -f $(G25_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+g25-floorplan: $(G25_RESULTS)/1_2_yosys.v $(G25_RESULTS)/1_2_yosys.sdc $(G25_FLOW_DIR)/settings.stamp
+	+$(PIN) $(G25_FLOW) floorplan
+	$(call check-flow-logs,$(G25_LOGS)/1_synth.log $(G25_LOGS)/2_1_floorplan.log)
+
+$(G25_STAMP_DIR)/place.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+
+$(G25_FLOW_DIR)/scan.stamp: $(G25_STAMP_DIR)/place.sha256
+	mkdir -p $(G25_RESULTS)
+	rm -f $(G25_RESULTS)/3_3_place_gp.odb
+	touch $@
+
+g25-place: g25-floorplan $(G25_FLOW_DIR)/scan.stamp
+	+$(PIN) $(G25_FLOW) place
+
+$(G25_STAMP_DIR)/cts.sha256: FORCE
+	+@$(CONTENT_STAMP) -s '$(subst $(CURDIR)/,,$(PNR_FLOW_SETTINGS))' $@ flow/clock_tree.tcl \
+	  flow/cts.tcl flow/report_clock.tcl tools/clock_tree_options.tcl $(G25_SDC)
+
+$(G25_FLOW_DIR)/cts.stamp: $(G25_STAMP_DIR)/cts.sha256
+	mkdir -p $(G25_RESULTS)
+	rm -f $(G25_RESULTS)/4_1_cts.odb
+	touch $@
+
+g25-cts: g25-place $(G25_FLOW_DIR)/cts.stamp
+	+$(PIN) $(G25_FLOW) cts
+	$(call check-flow-logs,$(G25_LOGS)/4_1_cts.log)
+
+g25-route: g25-cts
+	+$(PIN) $(G25_FLOW) route
+
+# Placed DEF and netlists
+G25_LAYOUT = $(G25_DIR)/flow/jilin_irx
+G25_PLACED_DEF = $(G25_LAYOUT)_placed.def
+G25_PLACED_NETLIST = $(G25_LAYOUT)_placed.v
+G25_PLACED_FUNCTIONAL_NETLIST = $(G25_LAYOUT)_placed_functional.v
+G25_SCAN_CHAINS = $(G25_LAYOUT)_scan_chains.txt
+
+$(G25_PLACED_DEF): $(G25_RESULTS)/3_place.odb $(STAMP_DIR)/write_def.sha256
+	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(G25_PLACED_NETLIST) \
+	  STAGE_FUNCTIONAL_NETLIST=$(G25_PLACED_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
+
+g25-placed-def: g25-place
+	$(MAKE) --no-print-directory $(G25_PLACED_DEF)
+
+# Floorplan and scan targets on the placed design. The routing layers are release
+# 1.0's settings, which the speed grade's include.
+g25-check-floorplan: g25-placed-def
+	STAGE_DEF=$(G25_PLACED_DEF) FLOW_CONFIG=flow/config.mk $(VIEW_TOOL) scripts/check_floorplan.tcl
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+g25-equivalence: $(G25_NETLIST)
+	$(call run-equivalence,$(G25_DIR)/equivalence,$(G25_NETLIST),$(G25_SYNTH_DIR)/stages,$(G25_RTL_FILES),,,$(SS_LIBS_1G25))
+
+g25-equivalence-place: g25-placed-def
+	$(call run-equivalence,$(G25_DIR)/equivalence_place,$(G25_PLACED_FUNCTIONAL_NETLIST),$(G25_SYNTH_DIR)/stages,$(G25_RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF),$(SS_LIBS_1G25))
+
+# Sign-off
+G25_SIGNOFF = signoff/jilin_irx_1g25.toml
+
+g25-signoff-bench: g25-source
+	signoff run $(G25_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_1g25
+
+g25-signoff-early: g25-placed-def
+	signoff run $(G25_SIGNOFF) --early $(G25_PLACED_DEF)
+
+g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-early
+
+.PHONY: g25-source g25-synth g25-floorplan g25-place g25-cts g25-route g25-placed-def \
+  g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci
