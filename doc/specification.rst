@@ -976,3 +976,227 @@ Nearly all of the 21 mV is thus left to the M6 to M8 straps and the feed points,
 the standard cells draw their share of the grid according to the power of the
 workload, which only the sign-off power run gives. The drop into each macro is
 confirmed only by the sign-off ir check.
+
+Speed grade 1G25
+----------------
+
+The speed grade 1G25 is the same block at 1.25 GHz (800 ps), for a faster part that
+drops into the same chip floorplan. It keeps release 1.1's function, ports, registers
+and reset values, its outline, pins and pin order, its macros and their places, its
+modes, corners, OCV and uncertainties, and both latency limits in cycles. It is a new
+layout of release 1.1's RTL, not an ECO, and it is released as 2.0 beside 1.0 and 1.1,
+which keep building as released. Its level is ``jilin_irx_1g25``, whose limits differ
+from release 1.1's as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Speed grade 1G25
+   * - ``clk`` period, and the crossings' max delay
+     - 941 ps
+     - 800 ps
+   * - ``hclk``, scan shift
+     - 3.0 ns, 10 ns
+     - unchanged
+   * - Port budgets
+     - 330, 425 and 1,500 ps
+     - unchanged in ps
+   * - Latency limits
+     - 6,400 and 14 cycles
+     - unchanged in cycles
+   * - SLVT
+     - none used
+     - at most 25% of the cells
+   * - Macro power for static drop
+     - 5 and 8 mW
+     - 5.89 and 9.42 mW
+
+The port budgets stay in picoseconds because the delays of our neighbours do not
+shrink with our clock. The scan ports keep the 280 ps that the tester had at 941 ps,
+and the compute reset keeps its 470 ps. The constraints
+(``constraints/jilin_irx_1g25.sdc``) take the period from the level's limits, so the
+release's constraints are not touched.
+
+Budgets
+~~~~~~~
+
+Uncertainty, setup time and the cost of the clock under OCV do not shrink with the
+period, so a path of the release layout loses exactly 141 ps of slack at 800 ps. The
+plan column below is that slack, from the release layout's worst paths by unit
+(runs/paths.rst) and release 1.1's tracker (runs/eco_sco.rst). A scan flop's setup at
+SS is 24 to 36 ps, so a register path has about 620 ps for its gates and wire.
+
+The speed grade is synthesized anew at 800 ps with RVT, LVT and SLVT, and synthesis
+rebuilds each cone for the new period: wider carry networks on the deep adders, and
+SLVT on the cells of paths that need it. Its cones are therefore not the release's,
+and the first placement at 800 ps (run G1, ideal clocks) and the same placement after
+the clock tree and the flow's repair (run G2) measured the slacks below. Both runs are
+of release 1.1's RTL without any change, with 11.8% SLVT after synthesis and 9.3%
+after repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Path class
+     - At 941 ps
+     - Plan at 800 ps
+     - G1, placed
+     - G2, after the tree
+   * - SCO tracker, sigma update
+     - +14.7
+     - -126
+     - +7.4
+     - +17.1
+   * - Vectoring CORDIC stage
+     - +31.3
+     - -110
+     - -22.9
+     - +13.6
+   * - Rotating CORDIC stage
+     - +37.9
+     - -103
+     - -17.9
+     - +15.2
+   * - Butterfly, second adder stage
+     - +45.0
+     - -96
+     - +27.0
+     - +16.5
+   * - Twiddle multipliers, last stage
+     - +58.2
+     - -83
+     - -13.9
+     - +15.4
+   * - Block scaler
+     - +59.8
+     - -81
+     - +12.9
+     - +17.2
+   * - Twiddle ROM
+     - +106.4
+     - -35
+     - +7.1
+     - +40.0
+   * - LMS update
+     - +106.6
+     - -34
+     - +63.2
+     - +52.3
+   * - Write collect (``line_slot`` to ``bank_wdata``)
+     - +133.6
+     - -7
+     - +84.6
+     - +60.3
+   * - Into the buffers (``bank_buf`` select)
+     - +147.3
+     - +6
+     - +21.9
+     - +73.0
+   * - Read staging
+     - +194.4
+     - +53
+     - +106.2
+     - n/a
+   * - Read shuffle
+     - +231.4
+     - +90
+     - +121.6
+     - n/a
+   * - Channel estimator (drift terms)
+     - not listed
+     - not listed
+     - -27.7
+     - +20.2
+   * - Scan output of chain 6
+     - not listed
+     - not listed
+     - -91.0
+     - met
+
+The slacks are in ps, at SS with 5% OCV and the setup uncertainty. G1 times ideal
+clocks on placed wires, G2 the built tree on placed wires, and neither includes
+routing. The worst of G1 is the scan output of chain 6, whose last flop lies far from
+its pin: the repair after the tree buffers that wire. Without it G1's worst is the
+channel estimator at -27.7 ps, within 5% of the period, and G2 meets every class
+(worst +13.6 ps, no failing endpoint).
+
+Means
+~~~~~
+
+The plan's means are taken in its order, and each only as far as the measured paths
+need it.
+
+1. SLVT. Synthesis is given the three flavours and places SLVT on the cells of the
+   paths that need it, since it prices the leakiest twin of a cell higher. The share is
+   counted at each stage against 25% (``scripts/check_vt_share.tcl``). Repair after the
+   tree may also swap cells to SLVT. Clock tree buffers stay LVT, as in the release.
+2. Stages outside the loop. The vectoring CORDIC runs one iteration per stage in place
+   of two, since it is the worst class at G1 and after the tree and it misses the
+   period in synthesis's own estimate even with SLVT throughout. This adds seven stages
+   to the CORDIC and seven cycles to the symbol latency, which the back end's tail
+   waits for through the CORDIC's busy flag. The rotating CORDIC keeps one iteration
+   per stage: SLVT closes it, so it is not split over two stages. The twiddle ROM's
+   address and the tracker's sigma update keep their cycles, since both meet at G1.
+3. The read to write-back loop keeps its 13 cycles, one under the limit of 14. The
+   butterfly, multipliers and scaler meet after the tree with SLVT, so the spare cycle
+   stays spare and the writes stay at 1 mod 4.
+4. ``line_slot`` and ``bank_buf`` are not duplicated. The write collect has 85 ps and
+   the paths into the buffers 22 ps at G1.
+5. ``bin_ready`` keeps its skid buffer as it is. Its worst path, into a skid word, has
+   71 ps at G1 and 51 ps after the tree.
+6. Hold at FF. SLVT flops and SLVT cells shorten the fast paths, the scan links among
+   them. Hold repair works at both corners with the release's 10 ps margin, and G2 meets
+   hold with +10.0 ps at the flow's estimate.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Release 1.1
+     - Speed grade 1G25
+   * - Last sample to its row in the buffer
+     - 3
+     - 3
+   * - Six passes and six drains
+     - 6,228
+     - 6,228
+   * - Separator read and arithmetic
+     - 6
+     - 6
+   * - Vectoring CORDIC, log2, subtract, exp2, rotation CORDIC
+     - 45
+     - 52
+   * - Output register
+     - 1
+     - 1
+   * - Budget
+     - about 6,283
+     - about 6,290
+   * - Measured at the ports, workload run
+     - 6,246
+     - 6,253
+   * - Limit
+     - 6,400
+     - 6,400
+
+The read to write-back of one sample stays at 13 cycles, with the limit at 14, and a
+4,096-point symbol still leaves in 2,048 cycles.
+
+Build
+~~~~~
+
+The speed grade's RTL is release 1.1's patched copy (``build/eco/src``) with each
+module of ``speed_grade/rtl/`` put over the file of its name, so the released sources
+build unchanged. Its layout uses release 1.0's floorplan, macro, pin, grid, scan and
+clock tree scripts, with the settings of ``flow/config_1g25.mk`` on top. Its sign-off
+configuration is ``signoff/jilin_irx_1g25.toml``, whose ``[frozen]`` table starts from
+release 1.1's final layout and keeps its ports, pins, pin order and outline, so that
+sign-off shows that the part drops into release 1.1's place.
