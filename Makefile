@@ -267,5 +267,5 @@ clean-flow:
 
 include checks.mk
 include eco.mk
-include handoff.mk
 include speed_grade.mk
+include handoff.mk

@@ -114,6 +114,94 @@ g25-cts: g25-place $(G25_FLOW_DIR)/cts.stamp
 g25-route: g25-cts
 	+$(PIN) $(G25_FLOW) route
 
+# Timing ECO on the routed database, the final database and its GDS
+G25_ECO_ODB = $(G25_RESULTS)/6_1_fill.odb
+
+$(G25_STAMP_DIR)/eco.sha256: FORCE
+	+@$(CONTENT_STAMP) $@ flow/eco_1g25.tcl
+
+$(G25_ECO_ODB): $(G25_RESULTS)/5_route.odb $(G25_STAMP_DIR)/eco.sha256
+	FLOW_RESULTS=$(G25_RESULTS) FLOW_REPORTS=$(G25_REPORTS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  $(PNR_TOOL) flow/eco_1g25.tcl 2>&1 | tee $(G25_LOGS)/5_4_eco.log
+	cp $(G25_RESULTS)/5_route.sdc $(G25_RESULTS)/6_1_fill.sdc
+
+g25-eco: g25-route
+	$(MAKE) --no-print-directory $(G25_ECO_ODB)
+
+G25_FINAL_DEF = $(G25_LAYOUT)_final.def
+G25_FINAL_NETLIST = $(G25_LAYOUT)_final.v
+G25_FINAL_FUNCTIONAL_NETLIST = $(G25_LAYOUT)_final_functional.v
+G25_FINAL_GDS = $(G25_LAYOUT)_final.gds
+G25_FINAL_SCAN_CHAINS = $(G25_LAYOUT)_final_scan_chains.txt
+
+$(G25_FINAL_DEF): $(G25_ECO_ODB) $(STAMP_DIR)/final.sha256 $(STAMP_DIR)/write_def.sha256
+	+$(PIN) $(G25_FLOW) do-6_final.sdc do-6_report
+	STAGE_ODB=$(G25_RESULTS)/6_final.odb STAGE_DEF=$@ STAGE_NETLIST=$(G25_FINAL_NETLIST) \
+	  STAGE_FUNCTIONAL_NETLIST=$(G25_FINAL_FUNCTIONAL_NETLIST) $(PNR_TOOL) flow/write_def.tcl
+
+g25-final: g25-eco
+	$(MAKE) --no-print-directory $(G25_FINAL_DEF)
+
+# The flow's merge streams the placement blockages to layer 31/0 and the outline to
+# 235/0, so the GDS is copied with the kit's layers alone, as release 1.1's (eco.mk).
+$(G25_FINAL_GDS): $(G25_FINAL_DEF) $(ECO_STAMP_DIR)/gds.sha256
+	+$(PIN) $(G25_FLOW) do-gds
+	python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(G25_RESULTS)/6_final.gds \
+	  --outline $(ECO_GDS_OUTLINE) --out $@
+
+g25-gds: g25-final
+	$(MAKE) --no-print-directory $(G25_FINAL_GDS)
+
+# Scan chains of the final layout, traced through the buffers that repair put into the links
+$(G25_FINAL_SCAN_CHAINS): $(G25_FINAL_DEF) flow/scan_chains.tcl
+	STAGE_ODB=$(G25_RESULTS)/6_final.odb SCAN_CHAIN_FILE=$@.new \
+	  $(PNR_TOOL) flow/scan_chains.tcl | grep '^Scan'
+	diff <(grep -v '^#' $@.new) <(grep -v '^#' $(G25_SCAN_CHAINS))
+	mv $@.new $@
+
+# Worst path of each class of the plan, placed and after the tree
+G25_CLASSES = PROJECT_SDC=$(G25_SDC) $(PNR_TOOL) flow/report_classes.tcl | grep -v '^\['
+
+g25-classes: g25-cts
+	mkdir -p $(G25_DIR)/classes
+	STAGE_ODB=$(G25_RESULTS)/3_place.odb $(G25_CLASSES) | tee $(G25_DIR)/classes/placed.txt
+	STAGE_ODB=$(G25_RESULTS)/4_cts.odb CLOCK_TREE_BUILT=1 $(G25_CLASSES) | tee $(G25_DIR)/classes/cts.txt
+
+# The project's own checks on the final layout
+G25_CHECKS_DIR = $(G25_DIR)/checks
+
+g25-check-reset: $(G25_FINAL_DEF) $(CELL_MODELS)
+	tclsh scripts/reset_watch.tcl netlist $(G25_FINAL_NETLIST) $(G25_CHECKS_DIR)/reset/watch.sv
+	tools/reset_sim.sh $(G25_CHECKS_DIR)/reset/sim.log $(G25_FINAL_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
+	  $(G25_CHECKS_DIR)/reset/watch.sv
+
+g25-check-vt-share: $(G25_FINAL_DEF)
+	tclsh scripts/check_vt_share.tcl $(G25_FINAL_DEF)
+
+g25-check-vt-share-placed: $(G25_PLACED_DEF)
+	tclsh scripts/check_vt_share.tcl $(G25_PLACED_DEF)
+
+g25-check-scan: $(G25_FINAL_SCAN_CHAINS)
+	scripts/scan_shift.sh $(G25_FINAL_NETLIST) $(G25_FINAL_SCAN_CHAINS) $(G25_CHECKS_DIR)/scan
+
+g25-check-utilization: $(G25_PLACED_DEF) $(G25_NETLIST)
+	STAGE_DEF=$(G25_PLACED_DEF) NETLIST=$(G25_NETLIST) $(VIEW_TOOL) scripts/check_utilization.tcl
+
+# SRAM read to write-back in the FFT unit bench, on the speed grade's sources
+g25-check-latency: $(G25_COPIED)
+	BENCH_SOURCE=$(G25_SRC) BENCH_DESIGN=speed_grade/jilin_irx_1g25.json BENCH_OUT=$(G25_DIR)/tb \
+	  BENCH_PERIOD_NS=$(shell awk 'BEGIN { print $(G25_PERIOD) / 1000 }') THREADS=4 scripts/run_bench.sh fft
+	tclsh scripts/check_latency.tcl $(G25_DIR)/tb/fft/run.log
+
+g25-check-gds: $(G25_FINAL_GDS)
+	python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(G25_FINAL_GDS)
+
+g25-equivalence-final: $(G25_FINAL_DEF)
+	$(call run-equivalence,$(G25_DIR)/equivalence_final,$(G25_FINAL_FUNCTIONAL_NETLIST),$(G25_SYNTH_DIR)/stages,$(G25_RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF),$(SS_LIBS_1G25))
+
+g25-timing: $(G25_FINAL_GDS)
+	signoff run $(G25_SIGNOFF) --only slack,electrical --out $(G25_DIR)/signoff_timing
+
 # Placed DEF and netlists
 G25_LAYOUT = $(G25_DIR)/flow/jilin_irx
 G25_PLACED_DEF = $(G25_LAYOUT)_placed.def
@@ -143,6 +231,12 @@ g25-equivalence-place: g25-placed-def
 # Sign-off
 G25_SIGNOFF = signoff/jilin_irx_1g25.toml
 
+# Whole sign-off of the speed grade's layout, then the project's own checks on it
+g25-signoff: g25-gds
+	signoff run $(G25_SIGNOFF)
+	$(MAKE) --no-print-directory g25-check-reset g25-check-vt-share g25-check-scan g25-check-utilization \
+	  g25-check-gds g25-equivalence-final g25-check-latency
+
 g25-signoff-bench: g25-source
 	signoff run $(G25_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_1g25
 
@@ -151,5 +245,7 @@ g25-signoff-early: g25-placed-def
 
 g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-early
 
-.PHONY: g25-source g25-synth g25-floorplan g25-place g25-cts g25-route g25-placed-def \
+.PHONY: g25-source g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
+  g25-classes g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
+  g25-check-utilization g25-check-latency g25-check-gds g25-equivalence-final g25-timing g25-signoff g25-placed-def \
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci

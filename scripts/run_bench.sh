@@ -6,17 +6,21 @@
 #   scripts/run_bench.sh "+test=backpressure +seed=3"
 #   scripts/run_bench.sh fft                 the FFT engine unit bench
 #
-# Logs go to build/tb/<bench>/. The exit status is 1 if any run fails.
+# Logs go to build/tb/<bench>/. The exit status is 1 if any run fails. BENCH_DESIGN,
+# BENCH_SOURCE, BENCH_OUT and BENCH_PERIOD_NS run another level's copy, such as the speed
+# grade's (its design file, the folder that holds its rtl/ and tb/, logs, clk period).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-period_ns=0.941
+period_ns=${BENCH_PERIOD_NS:-0.941}
 threads=${THREADS:-4}
-out=build/tb
+out=${BENCH_OUT:-build/tb}
+design=${BENCH_DESIGN:-design.json}
+source=${BENCH_SOURCE:-.}
 mkdir -p "$out"
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t listed < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t listed < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 models=(tb/models/*.sv)
 
 build() {
@@ -76,13 +80,13 @@ done
 status=0
 
 if [ "$fft" = 1 ]; then
-  build fft fft_unit_tb rtl/jilin_irx_pkg.sv rtl/fft_*.sv rtl/bank_channel.sv rtl/sram_256x128.sv \
-    rtl/clock_gate.sv "${models[@]}" tb/fft_unit_tb.sv
+  build fft fft_unit_tb "$source"/rtl/jilin_irx_pkg.sv "$source"/rtl/fft_*.sv "$source"/rtl/bank_channel.sv \
+    "$source"/rtl/sram_256x128.sv "$source"/rtl/clock_gate.sv "${models[@]}" "$source"/tb/fft_unit_tb.sv
   run fft "$out/fft/obj/bench" "+cases=$(ls -d tests/cases/fft_* | xargs -n1 basename | paste -sd,)" || status=1
 fi
 
 if [ "${#top_runs[@]}" -gt 0 ]; then
-  build top jilin_irx_tb "${rtl[@]}" "${models[@]}" tb/jilin_irx_tb.sv
+  build top jilin_irx_tb "${rtl[@]}" "${models[@]}" "$source"/tb/jilin_irx_tb.sv
   results=()
   for index in "${!top_runs[@]}"; do
     results[index]=$(mktemp)
