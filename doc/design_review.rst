@@ -304,3 +304,141 @@ sign-off showed their margins. Both now meet in the whole sign-off run of run 14
        script sets (2.16 um).
      - The sign-off ``ir`` check reads 1.17% on VDD and 1.35% on VSS, with 5 mW
        per 256x128 and 8 mW per 256x256 macro.
+
+Speed grade 1G25
+----------------
+
+The speed grade 1G25 (release 1.1 at 800 ps with SLVT, the last section of the
+specification) was reviewed before its RTL was written, against the requirements, the
+specification with the change in it, the level's limits, constraints and layout
+settings, and the two run records that the section cites. The cases were worked at 800
+ps with the release's path figures and the kit's SS and FF libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 800 ps every path of the release layout loses 141 ps, and with 24 to 36 ps
+       of scan-flop setup about 620 ps is left for gates and wire. The butterfly path
+       ``sum_im[51]`` to ``result_re[70]`` (716 ps of gates and wire) then misses by
+       96 ps and the tracker's sigma update by 126 ps.
+     - none
+     - None needed. The figures hold for the release's cones only (recomputed, -96.0
+       and -126.3 ps). The section synthesizes anew at 800 ps, and G1 and G2 measure
+       the butterfly at +27.0 and +16.5 ps and the sigma update at +7.4 and +17.1 ps.
+       Neither run is routed, so about 17 ps is left for routing on both.
+     - The sign-off ``slack`` check at SS and FF on the first routed layout of the
+       speed grade, with both paths reported by name.
+   * - S2
+     - The rotating CORDIC (-103 ps), the twiddle ROM (-35), the LMS update (-34) and
+       the write collect (-7, inside the 14-cycle loop) miss as well, and the paths
+       into the buffers keep about 6 ps through ``bank_buf``. The rotating CORDIC
+       already runs one iteration a stage, so only SLVT or an iteration over two
+       stages (about 6,271 of 6,400 cycles) can close it.
+     - none
+     - None needed. SLVT closes the rotating CORDIC at its depth (G1 -17.9, G2 +15.2
+       ps). The ROM, the LMS update and the write collect meet at G1 and G2 (+7.1 and
+       +40.0, +63.2 and +52.3, +84.6 and +60.3 ps), so the loop keeps 13 cycles. The
+       paths into the buffers are answered by G2 alone (+73.0 ps, see S5). Two
+       stages an iteration would still fit the latency limit if routing needs them.
+     - The sign-off ``slack`` check at SS on the first routed layout, the FFT unit
+       bench's ``fft_read_to_writeback_cycles`` (13) and the workload run's
+       ``symbol_latency_cycles``.
+   * - S3
+     - The latency table gives 6,253 cycles as measured at the ports by the workload
+       run. The speed grade's RTL does not exist yet, and G1 and G2 ran release 1.1's
+       RTL, which lacks the seven CORDIC stages, so no run can have measured it. The
+       figure is release 1.1's 6,246 plus seven.
+     - medium
+     - The row is "Expected at the ports" and gives 6,253 as 6,246 plus the seven
+       stages, until the workload run of the speed grade's RTL measures it.
+     - The workload run's ``symbol_latency_cycles`` on the speed grade's RTL, held to
+       6,400 by the goal ``bench_symbol_latency_cycles``.
+   * - S4
+     - The section calls the speed grade a new layout of release 1.1's RTL, and G1
+       and G2 ran that RTL unchanged. Means 2 then splits the vectoring CORDIC into 14
+       stages and makes the back-end tail wait on its busy flag, which is an RTL
+       change (Build overlays ``speed_grade/rtl/``). Its reason does not hold on the
+       table: at G1 the channel estimator (-27.7 ps) is worse than the vectoring
+       CORDIC (-22.9 ps), and after the tree the CORDIC meets at +13.6 ps without the
+       split. The netlist that will be built has no placed figure.
+     - medium
+     - The first paragraph says that the speed grade changes the vectoring CORDIC and
+       the back-end tail and keeps every other module of release 1.1. Means 2 gives
+       synthesis's own slack for the two-iteration stage as its reason, in place of
+       "the worst class at G1". G1 and G2 are repeated on the changed RTL, and the
+       slack table is replaced by theirs.
+     - The first placement of the speed grade on its own RTL, and sign-off's
+       ``bench``, ``coverage``, ``mutants`` and ``rtl`` checks on the changed
+       sources.
+   * - S5
+     - Means 4 keeps ``bank_buf`` single because the paths into the buffers have 22
+       ps at G1. G1 times ideal clocks, so its figure leaves out the 60 ps macro
+       clock lead, which cost this path 83.8 ps in the release (skew -91.3 ps, CRPR
+       +7.5 ps). With the lead, G1's figure comes to about -62 ps.
+     - low
+     - Means 4 rests on the figures after the tree (+73.0 ps into the buffers, +60.3
+       ps for the write collect), notes that a macro input at G1 lacks the lead, and
+       names a copy of ``bank_buf`` as the means if the routed layout misses.
+     - The sign-off ``slack`` check at SS in ``func`` on the first routed layout,
+       ``bank_buf`` to a bank macro's ``addr_in``.
+   * - S6
+     - The section and the constraints keep the scan ports at "the 280 ps that the
+       tester had at 941 ps" in ``func``. The release's constraints gave them 30% of
+       the period, 282.3 ps, so ``scan_in`` and ``scan_out`` are 2.3 ps looser than
+       in the release.
+     - low
+     - ``constraints/jilin_irx_1g25.sdc`` sets the ``func`` figure to ``0.3 * 941``
+       (282.3 ps), and the section says 282 ps.
+     - The sign-off ``slack`` check at SS in ``func``, ``scan_out[6]`` included.
+   * - S7
+     - doc/interface.rst, which the testbench is written from, gives ``clk`` as 941
+       ps and a 100 MS/s sample as one every 10.625 cycles, and the section changes
+       neither. At 800 ps a sample comes every 12.5 cycles (51,200 cycles a data
+       symbol), so a workload paced in cycles from the interface runs the speed
+       grade about 18% above 100 MS/s, and sign-off's power and drop at 800 ps
+       rest on that activity.
+     - low
+     - The section states that the speed grade's ``clk`` is 800 ps and a sample comes
+       every 12.5 cycles, in place of the interface's 941 ps and 10.625 cycles, and
+       that its workload run is paced so.
+     - The workload run of the speed grade, and sign-off's ``power`` and ``ir``
+       checks at 800 ps.
+   * - S8
+     - ``flow/config_1g25.mk`` keeps RVT first so that the flow's fill cells are RVT.
+       The platform appends the fill and decap cells of every further flavour to the
+       fill list, so the final layout can hold SLVT fill and decaps, and the section
+       does not say whether the 25% counts them.
+     - low
+     - The section states that the share is SLVT logic cells over all logic cells,
+       with tap, fill and decap cells left out, and the comment in the settings no
+       longer claims RVT fill.
+     - ``scripts/check_vt_share.tcl`` on the final DEF of the speed grade.
+
+Cases worked without a failure: the plan column, which is the release's slack less
+141 ps on every class to within 0.5 ps; the 620 ps, which the butterfly path gives as
+800 - 28 - 30 (setup) - 103 (clock to output) - 18 (clock) ps; both latency budgets
+(6,283 and 6,290 cycles, and about 6,308 with the rotating CORDIC over two stages);
+read to write-back at 13 cycles with the writes at 1 mod 4; hold at FF with SLVT,
+where an SLVT scan flop (25.4 against 28.8 ps clock to output, 3.4 ps more hold on
+SI) takes the release's worst scan link from +9.5 to about +3 ps and an SLVT launch
+into a macro falls about 3 ps short of the 27 ps it needs, both within the 10 ps
+repair margin and the room in the channels; the SLVT share at 11.8% and 9.3%; the
+ports at 800 ps in ``func`` (samples, bins, ``rst_n`` with 330 ps left, AHB-Lite on
+``hclk`` unchanged), the crossings at 800 ps in both modes (the bridge path of 389 ps
+keeps about +411 ps), ``shift`` at 10 ns, and port registers against 5% of 800 ps
+with the tree's 20 ps skew bound; the classes outside the table (into the channel
+tables +42 ps, read staging from the macros +307 ps, out of the buffers +255 ps);
+the fakeram minimum period of 157 ps; static drop with 5.89 and 9.42 mW (5 and 8 mW
+times 1.25/1.0625, rounded up), where the release's 1.35% scaled by 1.18 gives about
+1.6% against 3%, a macro feed point carries about 71 uA in place of 60, and SLVT
+leakage adds well under a milliwatt; the bridge's rule of a ``clk`` period under two
+thirds of ``hclk``; and the drop-in items, since the outline, macro and pin scripts
+are release 1.0's, the die-area goal holds the outline, and sign-off's ``[frozen]``
+table can keep ports, pins, pin order and outline.

@@ -27,7 +27,7 @@ header lists the ports in this order.
      - in
      - 1
      -
-     - Compute clock, 941 ps
+     - Compute clock, 941 ps (800 ps in the speed grade 1G25)
    * - ``rst_n``
      - in
      - 1
@@ -180,7 +180,7 @@ Sample stream
 The AFE controller sends one complex sample per cycle at most, qualified by
 ``afe_valid``. There is no ready. The design accepts a sample in any cycle, and
 tests can run faster than 100 MS/s, which is one sample every 10.625 cycles of
-``clk``.
+``clk`` (12.5 cycles at the speed grade's 800 ps).
 
 A symbol is the sample with ``afe_first`` high and the valid samples that follow it,
 4,096 of them in all for a data symbol and 512 for a preamble. ``afe_short`` is read

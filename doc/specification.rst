@@ -1015,8 +1015,10 @@ from release 1.1's as below.
      - 5.89 and 9.42 mW
 
 The port budgets stay in picoseconds because the delays of our neighbours do not
-shrink with our clock. The scan ports keep the 280 ps that the tester had at 941 ps,
-and the compute reset keeps its 470 ps. The constraints
+shrink with our clock. In ``func`` the scan ports keep the 282.3 ps (30% of 941 ps)
+that the tester had in release 1.1, and the compute reset keeps its 470 ps. A sample
+at 100 MS/s now comes every 12.5 cycles of ``clk``, and the testbench paces its
+samples in time, so its workload run gives the activity at the new period. The constraints
 (``constraints/jilin_irx_1g25.sdc``) take the period from the level's limits, so the
 release's constraints are not touched.
 
@@ -1132,7 +1134,8 @@ need it.
 
 1. SLVT. Synthesis is given the three flavours and places SLVT on the cells of the
    paths that need it, since it prices the leakiest twin of a cell higher. The share is
-   counted at each stage against 25% (``scripts/check_vt_share.tcl``). Repair after the
+   SLVT cells over all standard cells, taps, fill and decaps left out, and it is counted
+   at each stage against 25% (``scripts/check_vt_share.tcl``). Repair after the
    tree may also swap cells to SLVT. Clock tree buffers stay LVT, as in the release.
 2. Stages outside the loop. The vectoring CORDIC runs one iteration per stage in place
    of two, since it is the worst class at G1 and after the tree and it misses the
@@ -1144,8 +1147,11 @@ need it.
 3. The read to write-back loop keeps its 13 cycles, one under the limit of 14. The
    butterfly, multipliers and scaler meet after the tree with SLVT, so the spare cycle
    stays spare and the writes stay at 1 mod 4.
-4. ``line_slot`` and ``bank_buf`` are not duplicated. The write collect has 85 ps and
-   the paths into the buffers 22 ps at G1.
+4. ``line_slot`` and ``bank_buf`` are not duplicated. After the tree the write collect
+   has 60 ps and the paths into the buffers 73 ps. G1 alone does not decide this,
+   since its ideal clocks leave out the 60 ps by which the macros are clocked ahead of
+   the registers. A copy of ``bank_buf`` per bank stays the means if a routed layout
+   misses there.
 5. ``bin_ready`` keeps its skid buffer as it is. Its worst path, into a skid word, has
    71 ps at G1 and 51 ps after the tree.
 6. Hold at FF. SLVT flops and SLVT cells shorten the fast paths, the scan links among
@@ -1180,9 +1186,9 @@ Latency
    * - Budget
      - about 6,283
      - about 6,290
-   * - Measured at the ports, workload run
-     - 6,246
-     - 6,253
+   * - At the ports, workload run
+     - 6,246 (measured)
+     - 6,253 (expected)
    * - Limit
      - 6,400
      - 6,400
