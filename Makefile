@@ -249,15 +249,16 @@ signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
 # Whole sign-off of the final layout, then the project's own checks on it, and the same
-# for release 1.1, the ECO on that layout (eco.mk)
+# for release 1.1, the ECO on that layout (eco.mk), and for the speed grade (speed_grade.mk)
 signoff: gds
 	signoff run signoff/jilin_irx.toml
 	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
 	  check-latency check-utilization
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory g25-signoff
 
 ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence equivalence-place signoff-early ci-checks \
-  eco-ci
+  eco-ci g25-ci
 
 clean-flow:
 	rm -rf build/flow

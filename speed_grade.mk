@@ -243,7 +243,8 @@ g25-signoff-bench: g25-source
 g25-signoff-early: g25-placed-def
 	signoff run $(G25_SIGNOFF) --early $(G25_PLACED_DEF)
 
-g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-early
+g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-placed g25-check-latency \
+  g25-equivalence g25-equivalence-place g25-signoff-early
 
 .PHONY: g25-source g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
   g25-classes g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
