@@ -89,7 +89,8 @@ g25-floorplan: $(G25_RESULTS)/1_2_yosys.v $(G25_RESULTS)/1_2_yosys.sdc $(G25_FLO
 	$(call check-flow-logs,$(G25_LOGS)/1_synth.log $(G25_LOGS)/2_1_floorplan.log)
 
 $(G25_STAMP_DIR)/place.sha256: FORCE
-	+@$(CONTENT_STAMP) $@ flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl
+	+@$(CONTENT_STAMP) $@ flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
+	  flow/place_repair_1g25.tcl
 
 $(G25_FLOW_DIR)/scan.stamp: $(G25_STAMP_DIR)/place.sha256
 	mkdir -p $(G25_RESULTS)

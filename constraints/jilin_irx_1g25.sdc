@@ -102,9 +102,9 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # Scan chains
 # Chains 0 to 6 shift on clk and chain 7 on hclk. The tester gets 30% of the period
-# on each side. In func the clk chains keep the 280 ps that the tester had at 941 ps,
+# on each side. In func the clk chains keep the 282.3 ps that the tester had at 941 ps,
 # since its delays do not shrink with our clock.
-set clk_scan_delay [expr {$mode eq "func" ? 280 : 0.3 * $clk_period}]
+set clk_scan_delay [expr {$mode eq "func" ? 282.3 : 0.3 * $clk_period}]
 set_input_delay {*}$clk_outside -max $clk_scan_delay $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max $clk_scan_delay $clk_scan_outputs

@@ -10,9 +10,15 @@ export PROJECT_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 
 # Libraries
-# SLVT joins RVT and LVT. RVT stays first, so that the flow's own tie and fill cells
-# and its default buffers are RVT.
+# SLVT joins RVT and LVT. RVT stays first, so that the flow's own tie cells and its
+# default buffers are RVT. Fill and decap cells come in every flavour, and the SLVT
+# share leaves them out.
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# Placement
+# Setup is repaired on placed wires too, after the flow's electrical repair (G1 in
+# runs/speed_grade.rst).
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair_1g25.tcl
 
 # Scan chains
 export SCAN_CHAIN_FILE = $(WORK_HOME)/jilin_irx_scan_chains.txt

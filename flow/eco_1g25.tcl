@@ -32,16 +32,22 @@ proc extract {platform results} {
 extract $platform $results
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+set slews [sta::max_slew_violation_count]
+puts [format "ECO: before, setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
 
 # Repair
 # Fillers come out so that new and resized cells find room. Only the nets whose pins
-# moved or changed lose their wires, and the router then rebuilds just those.
+# moved or changed lose their wires, and the router then rebuilds just those. Weak
+# drivers that the repair after the tree left on long nets can break the slew limit
+# once the wires are extracted, so slew is repaired here too.
 set setup_margin 0.0
 set hold_margin 2.0
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
   remove_fillers
   global_route -start_incremental
+  if {$slews > 0} {
+    repair_design
+  }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
@@ -54,8 +60,9 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   filler_placement {FILLER* DECAP*}
   global_connect
   extract $platform $results
-  puts [format "ECO: after, setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts [format "ECO: after, setup %.1f ps, hold %.1f ps, %d slew violations" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
 }
 report_tns
 write_db $results/6_1_fill.odb
