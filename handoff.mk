@@ -1,13 +1,16 @@
-# Hand-off views of the final database, included by the Makefile after eco.mk
+# Hand-off views of the final database, included by the Makefile after speed_grade.mk
 # They are built from the files of the last 'make eco-gds' and never start the flow.
 
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR ?= build/handoff
 # The views are those of the current release, 1.1, the ECO's final database (eco.mk).
-HANDOFF_ODB = $(ECO_FINAL_ODB)
-HANDOFF_DEF = $(ECO_DEF)
-HANDOFF_GDS = $(ECO_GDS)
-HANDOFF_NETLIST = $(ECO_FINAL_NETLIST)
-VIEWS = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(HANDOFF_ODB) PROJECT_SDC=$(SDC)
+# The speed grade's targets at the end set these variables to its own files.
+HANDOFF_ODB ?= $(ECO_FINAL_ODB)
+HANDOFF_DEF ?= $(ECO_DEF)
+HANDOFF_GDS ?= $(ECO_GDS)
+HANDOFF_NETLIST ?= $(ECO_FINAL_NETLIST)
+HANDOFF_SDC ?= $(SDC)
+HANDOFF_SDC_STAMP ?= $(STAMP_DIR)/constraints.sha256
+VIEWS = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(HANDOFF_ODB) PROJECT_SDC=$(HANDOFF_SDC)
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/jilin_irx,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc _pins.txt)
 
@@ -53,7 +56,7 @@ $(HANDOFF_DIR)/jilin_irx.spef: $(HANDOFF_ODB) $(STAMP_DIR)/views.sha256
 	VIEW=spef $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
 
 # Constraints as read on the final layout, with the reference pins of the built tree
-$(HANDOFF_DIR)/jilin_irx_%.sdc: $(HANDOFF_DIR)/jilin_irx.spef $(STAMP_DIR)/constraints.sha256 $(STAMP_DIR)/views.sha256
+$(HANDOFF_DIR)/jilin_irx_%.sdc: $(HANDOFF_DIR)/jilin_irx.spef $(HANDOFF_SDC_STAMP) $(STAMP_DIR)/views.sha256
 	VIEW=sdc MODE=$* $(VIEWS) $(PNR_TOOL) scripts/write_views.tcl
 
 # Timing models, one corner a session
@@ -62,9 +65,9 @@ $(HANDOFF_DIR)/jilin_irx_%.sdc: $(HANDOFF_DIR)/jilin_irx.spef $(STAMP_DIR)/const
 # are nominal and take the chip's derates, while their setup and hold arcs hold ours.
 # The timer's options for the models stand in the file that PNR_MODEL_OPTIONS names:
 # they time the inputs of a gate that carry one signal as sign-off does.
-$(HANDOFF_DIR)/jilin_irx_views.sdc: $(STAMP_DIR)/constraints.sha256
+$(HANDOFF_DIR)/jilin_irx_views.sdc: $(HANDOFF_SDC_STAMP)
 	mkdir -p $(HANDOFF_DIR)
-	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_SDC) > $@
 	if grep -q set_driving_cell $@; then echo "set_driving_cell is left in $@"; exit 1; fi
 
 $(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib: $(HANDOFF_DIR)/jilin_irx_%.lib: \
@@ -88,28 +91,30 @@ handoff-clean:
 # The block is timed on its final netlist and parasitics, and a test top with the model
 # as its one cell, both with the same budgets, one corner a session. Each port group's
 # setup and hold slack must agree within the tolerance.
-MODEL_CHECK_DIR = build/checks/models
+MODEL_CHECK_DIR ?= build/checks/models
 MODEL_TOP = tests/cases/timing_model_top
+MODEL_TOP_SDC ?= $(MODEL_TOP)/jilin_irx_top.sdc
 MODEL_TOLERANCE = 3
 corner_name = $(if $(filter ss,$(1)),SS,FF)
 
-$(MODEL_CHECK_DIR)/block_%.txt: $(HANDOFF_DIR)/jilin_irx.v $(HANDOFF_DIR)/jilin_irx.spef $(SDC) scripts/port_timing.tcl
+$(MODEL_CHECK_DIR)/block_%.txt: $(HANDOFF_DIR)/jilin_irx.v $(HANDOFF_DIR)/jilin_irx.spef $(HANDOFF_SDC) $(HANDOFF_SDC_STAMP) \
+  scripts/port_timing.tcl
 	mkdir -p $(MODEL_CHECK_DIR)
 	CORNER=$(call corner_name,$*) PORT_DESIGN=block PORT_TIMING=$@.new NETLIST=$(HANDOFF_DIR)/jilin_irx.v \
-	  SPEF=$(HANDOFF_DIR)/jilin_irx.spef PROJECT_SDC=$(SDC) $(VIEW_TOOL) scripts/port_timing.tcl \
+	  SPEF=$(HANDOFF_DIR)/jilin_irx.spef PROJECT_SDC=$(HANDOFF_SDC) $(VIEW_TOOL) scripts/port_timing.tcl \
 	  > $(MODEL_CHECK_DIR)/block_$*.log 2>&1 || { tail -5 $(MODEL_CHECK_DIR)/block_$*.log; exit 1; }
 	mv $@.new $@
 
 # model_top: CORNER MODEL BLOCK_RESULTS OUT
 define model_top
 CORNER=$(1) PORT_DESIGN=top PORT_TIMING=$(4).new MODEL=$(2) ABSTRACT=$(HANDOFF_DIR)/jilin_irx.lef \
-  TOP_NETLIST=$(MODEL_TOP)/jilin_irx_top.v TOP_SDC=$(MODEL_TOP)/jilin_irx_top.sdc REFERENCE=$(3) \
+  TOP_NETLIST=$(MODEL_TOP)/jilin_irx_top.v TOP_SDC=$(MODEL_TOP_SDC) REFERENCE=$(3) \
   $(VIEW_TOOL) scripts/port_timing.tcl > $(4:.txt=.log) 2>&1 || { tail -5 $(4:.txt=.log); exit 1; }
 mv $(4).new $(4)
 endef
 
 $(MODEL_CHECK_DIR)/top_%.txt: $(HANDOFF_DIR)/jilin_irx_%.lib $(HANDOFF_DIR)/jilin_irx.lef $(MODEL_CHECK_DIR)/block_%.txt \
-  $(MODEL_TOP)/jilin_irx_top.v $(MODEL_TOP)/jilin_irx_top.sdc scripts/port_timing.tcl
+  $(MODEL_TOP)/jilin_irx_top.v $(MODEL_TOP_SDC) $(HANDOFF_SDC_STAMP) scripts/port_timing.tcl
 	$(call model_top,$(call corner_name,$*),$<,$(MODEL_CHECK_DIR)/block_$*.txt,$@)
 
 check-timing-models: $(addprefix $(MODEL_CHECK_DIR)/,block_ss.txt top_ss.txt block_ff.txt top_ff.txt)
@@ -139,7 +144,7 @@ check-timing-models-bad: $(MODEL_CHECK_DIR)/block_ss.txt $(HANDOFF_DIR)/jilin_ir
 	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/missing.txt $(HANDOFF_DIR)/jilin_irx_ss.lib
 
 # Abstract against the final DEF and GDS, and the pin order against the integration notes
-ABSTRACT_CHECK_DIR = build/checks/abstract
+ABSTRACT_CHECK_DIR ?= build/checks/abstract
 ABSTRACT_BAD = tests/cases/abstract_bad
 PDK_ROOT ?= /opt/pdk
 KIT_LAYERS = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
@@ -172,3 +177,26 @@ check-handoff: handoff check-abstract check-abstract-bad check-timing-models che
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc \
   handoff-pins handoff-clean check-timing-models check-timing-models-bad check-abstract check-abstract-bad \
   check-handoff
+
+# Speed grade 1G25
+# The rules above, called again with the speed grade's final layout (speed_grade.mk) and
+# its own constraints, test top and check folders. Its layout files are named by their
+# full path, which no rule of the layout has as its target, so the views follow their
+# dates but never start the flow.
+G25_HANDOFF_DIR = $(G25_DIR)/handoff
+G25_HANDOFF = $(MAKE) --no-print-directory HANDOFF_DIR=$(G25_HANDOFF_DIR) \
+  HANDOFF_ODB=$(G25_RESULTS)/6_final.odb HANDOFF_DEF=$(abspath $(G25_FINAL_DEF)) \
+  HANDOFF_GDS=$(abspath $(G25_FINAL_GDS)) HANDOFF_NETLIST=$(abspath $(G25_FINAL_NETLIST)) \
+  HANDOFF_SDC=$(G25_SDC) HANDOFF_SDC_STAMP=$(G25_STAMP_DIR)/constraints.sha256 \
+  MODEL_TOP_SDC=tests/cases/timing_model_top_1g25/jilin_irx_top.sdc \
+  MODEL_CHECK_DIR=$(G25_CHECKS_DIR)/models ABSTRACT_CHECK_DIR=$(G25_CHECKS_DIR)/abstract
+
+g25-handoff:
+	+$(G25_HANDOFF) handoff
+
+# The handed-over GDS is also held to the kit's layers, as the layout's own check does.
+g25-check-handoff:
+	+$(G25_HANDOFF) check-handoff
+	python3 scripts/gds_kit_layers.py $(KIT_LAYERS) $(G25_HANDOFF_DIR)/jilin_irx.gds
+
+.PHONY: g25-handoff g25-check-handoff
