@@ -1,12 +1,10 @@
 # Speed grade 1G25, included by the Makefile after eco.mk
-# A new layout of release 1.1 at the compute period of the level jilin_irx_1g25. Its RTL
-# is release 1.1's patched copy with the modules of speed_grade/rtl/ put in their place.
+# A new layout of release 1.1's RTL at the compute period of the level jilin_irx_1g25.
 
 G25_LEVEL = jilin_irx_1g25
 G25_LIMITS = signoff/$(G25_LEVEL).limits.toml
-# A trial of other modules builds apart with G25_DIR=build/NAME G25_MODULE_DIR=FOLDER.
+# A trial of other settings builds apart with G25_DIR=build/NAME.
 G25_DIR ?= build/1g25
-G25_MODULE_DIR ?= speed_grade/rtl
 G25_STAMP_DIR = $(G25_DIR)/stamps
 G25_SDC = constraints/jilin_irx_1g25.sdc
 
@@ -15,30 +13,14 @@ G25_PERIOD := $(shell python3 scripts/clock_period.py $(G25_LIMITS) clk)
 export CLK_PERIOD_PS = $(G25_PERIOD)
 
 # Sources
-# Release 1.1's copy (eco.mk), with each module of G25_MODULE_DIR over the file of its name.
-G25_SRC = $(G25_DIR)/src
-G25_COPIED = $(G25_SRC)/modules.txt
-G25_MODULES = $(sort $(wildcard $(G25_MODULE_DIR)/*.sv))
-G25_RTL_FILES = $(G25_SRC)/rtl/jilin_irx_pkg.sv \
-  $(filter-out %/jilin_irx_pkg.sv,$(shell LC_ALL=C ls $(G25_SRC)/rtl/*.sv 2>/dev/null))
-
-$(G25_STAMP_DIR)/source.sha256: $(ECO_APPLIED) FORCE
-	+@$(CONTENT_STAMP) $@ $(ECO_RTL_FILES) $(shell find $(ECO_SRC)/tb -type f 2>/dev/null) $(G25_MODULES)
-
-$(G25_COPIED): $(G25_STAMP_DIR)/source.sha256
-	rm -rf $(G25_SRC)
-	mkdir -p $(G25_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(G25_SRC)/
-	$(if $(G25_MODULES),cp $(G25_MODULES) $(G25_SRC)/rtl/)
-	echo $(G25_MODULES) > $@
-
-g25-source: $(G25_COPIED)
+# Release 1.1's patched copy (eco.mk), unchanged: the speed grade needs no RTL change.
+G25_RTL_FILES = $(ECO_RTL_FILES)
 
 # Synthesis at SS with RVT, LVT and SLVT
 G25_SYNTH_DIR = $(G25_DIR)/synth
 G25_NETLIST = $(G25_SYNTH_DIR)/jilin_irx.v
 
-$(G25_STAMP_DIR)/synth.sha256: $(G25_COPIED) FORCE
+$(G25_STAMP_DIR)/synth.sha256: $(ECO_APPLIED) FORCE
 	+@$(CONTENT_STAMP) -s 'CLK_PERIOD_PS=$(G25_PERIOD)' $@ $(G25_SDC) tools/synth_1g25.tcl $(G25_RTL_FILES)
 
 $(G25_NETLIST): $(G25_STAMP_DIR)/synth.sha256
@@ -190,8 +172,8 @@ g25-check-utilization: $(G25_PLACED_DEF) $(G25_NETLIST)
 	STAGE_DEF=$(G25_PLACED_DEF) NETLIST=$(G25_NETLIST) $(VIEW_TOOL) scripts/check_utilization.tcl
 
 # SRAM read to write-back in the FFT unit bench, on the speed grade's sources
-g25-check-latency: $(G25_COPIED)
-	BENCH_SOURCE=$(G25_SRC) BENCH_DESIGN=speed_grade/jilin_irx_1g25.json BENCH_OUT=$(G25_DIR)/tb \
+g25-check-latency: $(ECO_APPLIED)
+	BENCH_SOURCE=$(ECO_SRC) BENCH_DESIGN=speed_grade/jilin_irx_1g25.json BENCH_OUT=$(G25_DIR)/tb \
 	  BENCH_PERIOD_NS=$(shell awk 'BEGIN { print $(G25_PERIOD) / 1000 }') THREADS=4 scripts/run_bench.sh fft
 	tclsh scripts/check_latency.tcl $(G25_DIR)/tb/fft/run.log
 
@@ -238,7 +220,7 @@ g25-signoff: g25-gds
 	$(MAKE) --no-print-directory g25-check-reset g25-check-vt-share g25-check-scan g25-check-utilization \
 	  g25-check-gds g25-equivalence-final g25-check-latency
 
-g25-signoff-bench: g25-source
+g25-signoff-bench: eco-source
 	signoff run $(G25_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_1g25
 
 g25-signoff-early: g25-placed-def
@@ -247,7 +229,7 @@ g25-signoff-early: g25-placed-def
 g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-placed g25-check-latency \
   g25-equivalence g25-equivalence-place g25-signoff-early
 
-.PHONY: g25-source g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
+.PHONY: g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
   g25-classes g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
   g25-check-utilization g25-check-latency g25-check-gds g25-equivalence-final g25-timing g25-signoff g25-placed-def \
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci

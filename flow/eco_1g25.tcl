@@ -32,21 +32,32 @@ proc extract {platform results} {
 extract $platform $results
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slews [sta::max_slew_violation_count]
+
+# Slew of the test controls
+# Both modes hold scan_en and scan_mode constant, so the timer gives their trees no slew,
+# yet scan_en switches between capture and shift. Their slews are counted, and repaired,
+# with the case analysis lifted, as sign-off counts them.
+proc slew_violations {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  return $count
+}
+set slews [slew_violations]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
 
 # Repair
 # Fillers come out so that new and resized cells find room. Only the nets whose pins
-# moved or changed lose their wires, and the router then rebuilds just those. Weak
-# drivers that the repair after the tree left on long nets can break the slew limit
-# once the wires are extracted, so slew is repaired here too.
+# moved or changed lose their wires, and the router then rebuilds just those.
 set setup_margin 0.0
 set hold_margin 2.0
 if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
   remove_fillers
   global_route -start_incremental
   if {$slews > 0} {
-    repair_design
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
   }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -62,7 +73,7 @@ if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0} {
   extract $platform $results
   puts [format "ECO: after, setup %.1f ps, hold %.1f ps, %d slew violations" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count]]
+    [slew_violations]]
 }
 report_tns
 write_db $results/6_1_fill.odb
