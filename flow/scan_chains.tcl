@@ -1,6 +1,7 @@
 # Scan chains as the layout has them, traced from each scan_in to its scan_out
-# Repair puts buffers and inverter pairs into the links, so each link is followed through
-# buffers and inverters, and the inversions on the way are counted.
+# Repair puts buffers and inverter pairs into the links, clock inverters among them, so
+# each link is followed through buffers and inverters, and the inversions on the way are
+# counted.
 read_db $::env(STAGE_ODB)
 set block [ord::get_db_block]
 
@@ -21,7 +22,7 @@ proc next_links {net inverted} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $cell] && $pin eq "SI"} {
       lappend found [list flop $inst $inverted]
-    } elseif {[regexp {^(BUF|INV)} $cell kind]} {
+    } elseif {[regexp {^(?:CK)?(BUF|INV)} $cell -> kind]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[next_links $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
