@@ -144,7 +144,7 @@ $(G25_FINAL_SCAN_CHAINS): $(G25_FINAL_DEF) flow/scan_chains.tcl
 	mv $@.new $@
 
 # Worst path of each class of the plan, placed and after the tree
-G25_CLASSES = PROJECT_SDC=$(G25_SDC) $(PNR_TOOL) flow/report_classes.tcl | grep -v '^\['
+G25_CLASSES = PROJECT_SDC=$(G25_SDC) $(PNR_TOOL) flow/report_classes.tcl | grep -v '^\[\|^read \|generated-by'
 
 g25-classes: g25-cts
 	mkdir -p $(G25_DIR)/classes
@@ -232,4 +232,9 @@ g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-place
 .PHONY: g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
   g25-classes g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
   g25-check-utilization g25-check-latency g25-check-gds g25-equivalence-final g25-timing g25-signoff g25-placed-def \
+  g25-layout-picture \
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci
+
+# README picture of the speed grade's layout
+g25-layout-picture: $(G25_FINAL_DEF)
+	python3 scripts/layout_picture.py --def $(G25_FINAL_DEF) --lef $(PICTURE_LEFS) --out runs/layout_2_0.png
