@@ -333,8 +333,8 @@ ps with the release's path figures and the kit's SS and FF libraries.
        and -126.3 ps). The section synthesizes anew at 800 ps, and G1 and G2 measure
        the butterfly at +27.0 and +16.5 ps and the sigma update at +7.4 and +17.1 ps.
        Neither run is routed, so about 17 ps is left for routing on both.
-     - The sign-off ``slack`` check at SS and FF on the first routed layout of the
-       speed grade, with both paths reported by name.
+     - The sign-off ``slack`` check at SS and FF of run G4 (runs/speed_grade.rst):
+       butterfly +33.8 ps, sigma update +44.0 ps, worst +20.4 ps, hold +9.6 ps.
    * - S2
      - The rotating CORDIC (-103 ps), the twiddle ROM (-35), the LMS update (-34) and
        the write collect (-7, inside the 14-cycle loop) miss as well, and the paths
@@ -347,19 +347,20 @@ ps with the release's path figures and the kit's SS and FF libraries.
        +40.0, +63.2 and +52.3, +84.6 and +60.3 ps), so the loop keeps 13 cycles. The
        paths into the buffers are answered by G2 alone (+73.0 ps, see S5). Two
        stages an iteration would still fit the latency limit if routing needs them.
-     - The sign-off ``slack`` check at SS on the first routed layout, the FFT unit
-       bench's ``fft_read_to_writeback_cycles`` (13) and the workload run's
-       ``symbol_latency_cycles``.
+     - The sign-off ``slack`` check at SS of run G4 (rotating CORDIC +27.2, ROM +90.6,
+       LMS +63.6, write collect +107.4 ps), the FFT unit bench's
+       ``fft_read_to_writeback_cycles`` (13) and the workload run's
+       ``symbol_latency_cycles`` (6,246).
    * - S3
      - The latency table gives 6,253 cycles as measured at the ports by the workload
        run. The speed grade's RTL does not exist yet, and G1 and G2 ran release 1.1's
        RTL, which lacks the seven CORDIC stages, so no run can have measured it. The
        figure is release 1.1's 6,246 plus seven.
      - medium
-     - The row is "Expected at the ports" and gives 6,253 as 6,246 plus the seven
-       stages, until the workload run of the speed grade's RTL measures it.
-     - The workload run's ``symbol_latency_cycles`` on the speed grade's RTL, held to
-       6,400 by the goal ``bench_symbol_latency_cycles``.
+     - The row was marked as expected. Since no stage was added in the end (S4), the
+       table now gives release 1.1's latencies, which the speed grade's runs measure.
+     - The workload run's ``symbol_latency_cycles`` at 800 ps, 6,246, held to 6,400 by
+       the goal ``bench_symbol_latency_cycles``.
    * - S4
      - The section calls the speed grade a new layout of release 1.1's RTL, and G1
        and G2 ran that RTL unchanged. Means 2 then splits the vectoring CORDIC into 14
@@ -369,14 +370,12 @@ ps with the release's path figures and the kit's SS and FF libraries.
        CORDIC (-22.9 ps), and after the tree the CORDIC meets at +13.6 ps without the
        split. The netlist that will be built has no placed figure.
      - medium
-     - The first paragraph says that the speed grade changes the vectoring CORDIC and
-       the back-end tail and keeps every other module of release 1.1. Means 2 gives
-       synthesis's own slack for the two-iteration stage as its reason, in place of
-       "the worst class at G1". G1 and G2 are repeated on the changed RTL, and the
-       slack table is replaced by theirs.
-     - The first placement of the speed grade on its own RTL, and sign-off's
-       ``bench``, ``coverage``, ``mutants`` and ``rtl`` checks on the changed
-       sources.
+     - The change was dropped. The routed layout of release 1.1's RTL met at sign-off,
+       the vectoring CORDIC at +21.2 ps, so the speed grade keeps that RTL unchanged,
+       and the section says so. The stage was tried apart (T1): 700 more registers and
+       7 more cycles for +13 ps in its own class and none in the block's worst.
+     - Runs G4 and T1 in runs/speed_grade.rst, and sign-off's ``bench``,
+       ``coverage``, ``mutants`` and ``rtl`` checks on the sources as built.
    * - S5
      - Means 4 keeps ``bank_buf`` single because the paths into the buffers have 22
        ps at G1. G1 times ideal clocks, so its figure leaves out the 60 ps macro
@@ -394,8 +393,8 @@ ps with the release's path figures and the kit's SS and FF libraries.
        the period, 282.3 ps, so ``scan_in`` and ``scan_out`` are 2.3 ps looser than
        in the release.
      - low
-     - ``constraints/jilin_irx_1g25.sdc`` sets the ``func`` figure to ``0.3 * 941``
-       (282.3 ps), and the section says 282 ps.
+     - ``constraints/jilin_irx_1g25.sdc`` sets the ``func`` figure to 282.3 ps, and
+       the section says so.
      - The sign-off ``slack`` check at SS in ``func``, ``scan_out[6]`` included.
    * - S7
      - doc/interface.rst, which the testbench is written from, gives ``clk`` as 941

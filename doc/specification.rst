@@ -984,9 +984,9 @@ The speed grade 1G25 is the same block at 1.25 GHz (800 ps), for a faster part t
 drops into the same chip floorplan. It keeps release 1.1's function, ports, registers
 and reset values, its outline, pins and pin order, its macros and their places, its
 modes, corners, OCV and uncertainties, and both latency limits in cycles. It is a new
-layout of release 1.1's RTL, not an ECO, and it is released as 2.0 beside 1.0 and 1.1,
-which keep building as released. Its level is ``jilin_irx_1g25``, whose limits differ
-from release 1.1's as below.
+layout of release 1.1's RTL, which it uses unchanged, and it is released as 2.0 beside
+1.0 and 1.1, which keep building as released. Its level is ``jilin_irx_1g25``, whose
+limits differ from release 1.1's as below.
 
 .. list-table::
    :header-rows: 1
@@ -1018,9 +1018,9 @@ The port budgets stay in picoseconds because the delays of our neighbours do not
 shrink with our clock. In ``func`` the scan ports keep the 282.3 ps (30% of 941 ps)
 that the tester had in release 1.1, and the compute reset keeps its 470 ps. A sample
 at 100 MS/s now comes every 12.5 cycles of ``clk``, and the testbench paces its
-samples in time, so its workload run gives the activity at the new period. The constraints
-(``constraints/jilin_irx_1g25.sdc``) take the period from the level's limits, so the
-release's constraints are not touched.
+samples in time, so its workload run gives the activity at the new period. The
+constraints (``constraints/jilin_irx_1g25.sdc``) take the period from the level's
+limits, so the release's constraints are not touched.
 
 Budgets
 ~~~~~~~
@@ -1031,100 +1031,123 @@ plan column below is that slack, from the release layout's worst paths by unit
 (runs/paths.rst) and release 1.1's tracker (runs/eco_sco.rst). A scan flop's setup at
 SS is 24 to 36 ps, so a register path has about 620 ps for its gates and wire.
 
-The speed grade is synthesized anew at 800 ps with RVT, LVT and SLVT, and synthesis
-rebuilds each cone for the new period: wider carry networks on the deep adders, and
-SLVT on the cells of paths that need it. Its cones are therefore not the release's,
-and the first placement at 800 ps (run G1, ideal clocks) and the same placement after
-the clock tree and the flow's repair (run G2) measured the slacks below. Both runs are
-of release 1.1's RTL without any change, with 11.8% SLVT after synthesis and 9.3%
-after repair.
+Those are the release's cones, though, and the speed grade does not lay them out
+again. It is synthesized anew at 800 ps with RVT, LVT and SLVT, and synthesis rebuilds
+each cone for the new period: wider carry networks on the deep adders, and SLVT on the
+cells of the paths that need it. The first placement (run G1 in runs/speed_grade.rst,
+ideal clocks, no repair of setup) measured the column G1. The final flow also repairs
+setup on the placed wires (G4), and its routed layout was signed off with the slacks
+of the last column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 32 13 13 14 14 14
 
    * - Path class
      - At 941 ps
      - Plan at 800 ps
      - G1, placed
-     - G2, after the tree
+     - G4, placed
+     - G4, sign-off
    * - SCO tracker, sigma update
      - +14.7
      - -126
      - +7.4
-     - +17.1
+     - +23.7
+     - +44.0
    * - Vectoring CORDIC stage
      - +31.3
      - -110
      - -22.9
-     - +13.6
+     - +20.9
+     - +21.2
    * - Rotating CORDIC stage
      - +37.9
      - -103
      - -17.9
-     - +15.2
+     - +18.7
+     - +27.2
    * - Butterfly, second adder stage
      - +45.0
      - -96
      - +27.0
-     - +16.5
+     - +72.0
+     - +33.8
    * - Twiddle multipliers, last stage
      - +58.2
      - -83
      - -13.9
-     - +15.4
+     - +25.7
+     - +32.7
    * - Block scaler
      - +59.8
      - -81
      - +12.9
-     - +17.2
+     - +35.1
+     - +72.6
    * - Twiddle ROM
      - +106.4
      - -35
      - +7.1
-     - +40.0
+     - +73.6
+     - +90.6
    * - LMS update
      - +106.6
      - -34
      - +63.2
-     - +52.3
+     - +95.0
+     - +63.6
    * - Write collect (``line_slot`` to ``bank_wdata``)
      - +133.6
      - -7
      - +84.6
-     - +60.3
+     - +133.8
+     - +107.4
    * - Into the buffers (``bank_buf`` select)
      - +147.3
      - +6
      - +21.9
-     - +73.0
+     - +117.6
+     - +102.9
    * - Read staging
      - +194.4
      - +53
      - +106.2
      - n/a
+     - +174.9
    * - Read shuffle
      - +231.4
      - +90
      - +121.6
      - n/a
-   * - Channel estimator (drift terms)
+     - +111.9
+   * - Channel estimator
      - not listed
      - not listed
      - -27.7
-     - +20.2
+     - +20.8
+     - +35.2
+   * - Sample packer (elapsed count)
+     - not listed
+     - not listed
+     - +10.0
+     - +19.1
+     - +20.4
    * - Scan output of chain 6
      - not listed
      - not listed
      - -91.0
      - met
+     - +156.7
 
-The slacks are in ps, at SS with 5% OCV and the setup uncertainty. G1 times ideal
-clocks on placed wires, G2 the built tree on placed wires, and neither includes
-routing. The worst of G1 is the scan output of chain 6, whose last flop lies far from
-its pin: the repair after the tree buffers that wire. Without it G1's worst is the
-channel estimator at -27.7 ps, within 5% of the period, and G2 meets every class
-(worst +13.6 ps, no failing endpoint).
+The slacks are in ps, at SS in ``func`` with 5% OCV and the setup uncertainty. The
+placed columns time ideal clocks on placed wires, and the sign-off column the built
+tree on extracted wires. A macro input at placement lacks the 60 ps by which the macros
+are clocked ahead of the registers, so the paths into the buffers read better there
+than after the tree. G1's worst is the scan output of chain 6, whose last flop lies far
+from its pin, with the scan ports at 240 ps in that run: the setup repair on placed
+wires buffers it. The worst path at sign-off is the sample packer's elapsed
+count at +20.4 ps, and hold at FF has +9.6 ps.
 
 Means
 ~~~~~
@@ -1135,74 +1158,59 @@ need it.
 1. SLVT. Synthesis is given the three flavours and places SLVT on the cells of the
    paths that need it, since it prices the leakiest twin of a cell higher. The share is
    SLVT cells over all standard cells, taps, fill and decaps left out, and it is counted
-   at each stage against 25% (``scripts/check_vt_share.tcl``). Repair after the
-   tree may also swap cells to SLVT. Clock tree buffers stay LVT, as in the release.
-2. Stages outside the loop. The vectoring CORDIC runs one iteration per stage in place
-   of two, since it is the worst class at G1 and after the tree and it misses the
-   period in synthesis's own estimate even with SLVT throughout. This adds seven stages
-   to the CORDIC and seven cycles to the symbol latency, which the back end's tail
-   waits for through the CORDIC's busy flag. The rotating CORDIC keeps one iteration
-   per stage: SLVT closes it, so it is not split over two stages. The twiddle ROM's
-   address and the tracker's sigma update keep their cycles, since both meet at G1.
+   at each stage against 25% (``scripts/check_vt_share.tcl``). Repair may also swap
+   cells to SLVT. Clock tree buffers stay LVT, as in the release.
+2. Stages outside the loop. None is added. The vectoring CORDIC keeps two iterations a
+   stage, the rotating CORDIC one, the twiddle ROM its address register and the tracker
+   its cycles, since each meets at sign-off with SLVT (+21.2, +27.2, +90.6 and +44.0
+   ps). The plan's stages stay the means if a later change misses there: one iteration
+   a stage in the vectoring CORDIC costs seven cycles and seven more register stages in
+   each port, which would also raise the starting utilization.
 3. The read to write-back loop keeps its 13 cycles, one under the limit of 14. The
-   butterfly, multipliers and scaler meet after the tree with SLVT, so the spare cycle
-   stays spare and the writes stay at 1 mod 4.
-4. ``line_slot`` and ``bank_buf`` are not duplicated. After the tree the write collect
-   has 60 ps and the paths into the buffers 73 ps. G1 alone does not decide this,
-   since its ideal clocks leave out the 60 ps by which the macros are clocked ahead of
-   the registers. A copy of ``bank_buf`` per bank stays the means if a routed layout
-   misses there.
-5. ``bin_ready`` keeps its skid buffer as it is. Its worst path, into a skid word, has
-   71 ps at G1 and 51 ps after the tree.
+   butterfly, multipliers and scaler meet with SLVT, so the spare cycle stays spare and
+   the writes stay at 1 mod 4.
+4. ``line_slot`` and ``bank_buf`` are not duplicated. The write collect has 107 ps and
+   the paths into the buffers 103 ps at sign-off. G1 alone did not decide this, since
+   its ideal clocks leave out the macro clock lead.
+5. ``bin_ready`` keeps its skid buffer as it is. Its worst path has 48 ps at sign-off.
 6. Hold at FF. SLVT flops and SLVT cells shorten the fast paths, the scan links among
-   them. Hold repair works at both corners with the release's 10 ps margin, and G2 meets
-   hold with +10.0 ps at the flow's estimate.
+   them. Hold repair works at both corners with the release's 10 ps margin, and
+   sign-off meets hold with +9.6 ps.
+7. Setup is repaired on placed wires, after the flow's electrical repair and before the
+   tree (``flow/place_repair_1g25.tcl``), so that the tree starts from a placement that
+   meets the period. Without it the scan output of chain 6 read -129.9 ps on placed
+   wires with the scan ports at 280 ps (G3), and with it the placed worst is +18.7 ps
+   (G4).
+8. Slew of the test controls. Both modes hold ``scan_en`` and ``scan_mode`` constant, so
+   the layout tool gives their trees no slew, while sign-off counts it, since
+   ``scan_en`` switches between capture and shift. The ECO stage of the speed grade
+   (``flow/eco_1g25.tcl``) counts and repairs those slews with the case analysis
+   lifted. Run G3 failed sign-off's slew limit there (335 ps against 320).
 
 Latency
 ~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
+No stage is added, so both latencies are release 1.1's. The workload run measures
+6,246 cycles from the last sample to the first bin and 2,048 from the first to the last
+bin at 800 ps, and the FFT unit bench measures 13 cycles from an SRAM read to its
+write-back, with the limit at 14.
 
-   * - Step
-     - Release 1.1
-     - Speed grade 1G25
-   * - Last sample to its row in the buffer
-     - 3
-     - 3
-   * - Six passes and six drains
-     - 6,228
-     - 6,228
-   * - Separator read and arithmetic
-     - 6
-     - 6
-   * - Vectoring CORDIC, log2, subtract, exp2, rotation CORDIC
-     - 45
-     - 52
-   * - Output register
-     - 1
-     - 1
-   * - Budget
-     - about 6,283
-     - about 6,290
-   * - At the ports, workload run
-     - 6,246 (measured)
-     - 6,253 (expected)
-   * - Limit
-     - 6,400
-     - 6,400
+Utilization
+~~~~~~~~~~~
 
-The read to write-back of one sample stays at 13 cycles, with the limit at 14, and a
-4,096-point symbol still leaves in 2,048 cycles.
+The outline is release 1.0's, which put release 1.0's netlist at 47.3% at the start.
+Release 1.1's RTL adds 1,702 cells, and the speed grade's netlist, synthesized from
+that RTL at 800 ps, starts at 47.7% over the L, 0.7 points over the specification's
+47% and outside the project's window of half a point. The outline is frozen for the
+drop-in, so this stays a listed miss.
 
 Build
 ~~~~~
 
-The speed grade's RTL is release 1.1's patched copy (``build/eco/src``) with each
-module of ``speed_grade/rtl/`` put over the file of its name, so the released sources
-build unchanged. Its layout uses release 1.0's floorplan, macro, pin, grid, scan and
-clock tree scripts, with the settings of ``flow/config_1g25.mk`` on top. Its sign-off
-configuration is ``signoff/jilin_irx_1g25.toml``, whose ``[frozen]`` table starts from
-release 1.1's final layout and keeps its ports, pins, pin order and outline, so that
-sign-off shows that the part drops into release 1.1's place.
+The speed grade is built from release 1.1's patched copy (``build/eco/src``), so the
+released sources build unchanged. Its layout uses release 1.0's floorplan, macro, pin,
+grid, scan and clock tree scripts, with the settings of ``flow/config_1g25.mk`` on top
+and its own ECO stage. Its sign-off configuration is ``signoff/jilin_irx_1g25.toml``,
+whose ``[frozen]`` table starts from release 1.1's final layout and keeps its ports,
+pins, pin order and outline, so that sign-off shows that the part drops into release
+1.1's place.

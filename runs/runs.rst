@@ -30,6 +30,11 @@ E3     ECO GDS            -2.3       not read    not read   2              0    
 E4     ECO GDS            -0.8       not read    +9.7       2              0      not read    ``eco_sco.rst``, C in two cycles
 E5     ECO GDS            -12.0      not read    +7.8       7              0      not read    ``eco_sco.rst``, quotient held
 E6     ECO GDS            +14.7      0           +9.2       2              0      26,482      ``eco_sco.rst``, signed quotient held
+G1     detailed place     -91.0      -408.2      not read   not read       n/a    not read    ``speed_grade.rst``, first at 800 ps
+G2     clock tree         +13.6      0           +10.0      n/a            n/a    not read    ``speed_grade.rst``, G1 after the tree
+G3     GDS                +16.6      0           +9.9       0              0      26,494      ``speed_grade.rst``, first sign-off
+G4     GDS                +20.4      0           +9.6       0              0      26,460      ``speed_grade.rst``, placed repair
+G5     GDS                +15.8      not read    +8.5       0              0      not read    ``speed_grade.rst``, slew margin
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 
 Runs E1 to E6 are the SCO tracking ECO of release 1.1 on run 15's final database. Their
@@ -38,6 +43,10 @@ otherwise, and their overflow is that of the incremental global route before its
 repair of it. E6 is release 1.1's layout, which also went through the whole sign-off run,
 and release 1.1's release run rebuilt it byte for byte from an empty build folder
 (``release_1_1.rst``).
+
+Runs G1 to G5 are the speed grade 1G25, release 1.1's RTL laid out anew at 800 ps. Their
+setup slacks are at 800 ps, those of G3 to G5 sign-off's, and G4 is the speed grade's
+layout.
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave
