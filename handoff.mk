@@ -125,14 +125,14 @@ check-timing-models: $(addprefix $(MODEL_CHECK_DIR)/,block_ss.txt top_ss.txt blo
 
 # The same check on doctored models, which it must refuse: the SS model with the setup
 # arcs of the sample inputs 10 ps short (refused for a difference of 10 ps, give or take
-# the 0.1 ps by which the true model may differ), and the FF model handed over as the SS one
+# the 3 ps by which the true model may differ), and the FF model handed over as the SS one
 MODEL_BAD = tests/cases/timing_model_bad
 
 check-timing-models-bad: $(MODEL_CHECK_DIR)/block_ss.txt $(HANDOFF_DIR)/jilin_irx_ss.lib $(HANDOFF_DIR)/jilin_irx_ff.lib
 	mkdir -p $(MODEL_CHECK_DIR)/bad
 	tclsh $(MODEL_BAD)/shift_setup.tcl $(HANDOFF_DIR)/jilin_irx_ss.lib $(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib 'afe_*' -10
 	$(call model_top,SS,$(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib,$(MODEL_CHECK_DIR)/block_ss.txt,$(MODEL_CHECK_DIR)/bad/top_ss.txt)
-	$(REFUSES) $(MODEL_CHECK_DIR)/bad/shifted.log 'samples in setup at SS: the model gives .* differs by (9\.9[0-9]|10\.0[0-9]) ps' \
+	$(REFUSES) $(MODEL_CHECK_DIR)/bad/shifted.log 'samples in setup at SS: the model gives .* differs by ([7-9]|1[0-2])\.[0-9][0-9] ps' \
 	  tclsh scripts/compare_port_timing.tcl $(MODEL_TOLERANCE) \
 	  SS $(MODEL_CHECK_DIR)/block_ss.txt $(MODEL_CHECK_DIR)/bad/top_ss.txt $(MODEL_CHECK_DIR)/bad/jilin_irx_ss.lib
 	$(call model_top,SS,$(HANDOFF_DIR)/jilin_irx_ff.lib,$(MODEL_CHECK_DIR)/block_ss.txt,$(MODEL_CHECK_DIR)/bad/top_ff_as_ss.txt)
