@@ -327,3 +327,91 @@ shift mode. Release 1.0's GDS carried the DEF's placement blockages on layer 31/
 the die outline on 235/0, neither of them a layer of the kit; release 1.1's holds the
 kit's layers alone (``make eco-check-gds``). The pins ``ahb_htrans[0]`` and ``ahb_hwdata[29]`` to ``[31]`` are read by
 no logic, so they have a pin shape and no wire inside the block.
+
+Speed grade 1G25
+----------------
+
+The speed grade 1G25 is release 1.1's block laid out anew for a compute clock of
+800 ps (1.25 GHz), with SLVT cells on the paths that need them. Its function,
+registers, ports, pins, pin order and outline are those of release 1.1, so a chip
+floorplan made for release 1.1 takes it in the same place. Its abstract and pin order
+file come out byte for byte the same as release 1.1's. The sections above hold for it
+except for what follows. The figures below are those of its sign-off run G4
+(``runs/speed_grade.rst``) unless another source is named.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 800 ps, and the crossings between ``clk`` and ``hclk`` are bounded by
+one compute period, 800 ps in place of 941 ps, with hold not checked. As in release
+1.1, these bounds are exceptions inside the block and the timing models do not carry
+them. ``hclk`` stays at 3.0 ns and scan shift at 10 ns. The port budgets keep their
+values in ps (330 ps on the samples, 425 ps on the bins, 470 ps on ``rst_n`` and 1.5 ns
+on AHB-Lite), because the delays of the neighbours do not shrink with our clock. The
+``clk`` scan ports keep the 282.3 ps of release 1.1 in the function mode. Scan capture
+runs the functional paths, which meet 800 ps.
+
+The built tree is a little slower than release 1.1's. These are the insertion delays
+from the clock pin without derates, on the final netlist and parasitics, as ``make
+g25-check-handoff`` prints them:
+
+=====  ======  ===================  ==========  ===================
+Clock  Corner  Registers, min-max   Mean        SRAM clock pins
+=====  ======  ===================  ==========  ===================
+clk    SS      260.5 to 287.7 ps    275.3 ps    213.2 to 230.3 ps
+clk    FF      160.2 to 181.2 ps    171.3 ps    125.5 to 136.1 ps
+hclk   SS      114.4 to 123.2 ps    119.5 ps    none
+hclk   FF      70.7 to 77.3 ps      74.8 ps     none
+=====  ======  ===================  ==========  ===================
+
+The latencies keep their cycle counts. The last sample of a 4,096-point symbol reaches
+the first equalized bin in 6,246 cycles in the workload run, as in release 1.1, which is
+5.0 us at 800 ps. The chains are stitched anew with the layout: chains 0 and 3 hold
+1,487 flops, chains 1, 2 and 4 to 6 hold 1,488 and the ``hclk`` chain 105, so the
+longest chain is 87 flops shorter than release 1.1's.
+
+Cells, power and supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout holds 64,016 standard cells and the ten macros: 45,403 RVT, 9,328 LVT
+and 9,285 SLVT, which is 14.50% SLVT against the limit of 25% (``make
+g25-check-vt-share``, taps, fill and decaps left out).
+
+=======================  ===============  ================
+Figure                   Release 1.1      Speed grade 1G25
+=======================  ===============  ================
+Power, workload, TT      90.7 mW          105.9 mW
+Of it in the SRAMs       85.95 mW         100.94 mW
+Leakage, workload, TT    1.31 mW          1.41 mW
+Static drop, VDD / VSS   1.17% / 1.35%    1.35% / 1.61%
+=======================  ===============  ================
+
+The SRAM power rests on the limits' 5.89 mW for each 256x128 macro and 9.42 mW for
+each 256x256 macro, so it is an estimate, and so are the drops. Sign-off gives leakage
+at TT only, and leakage at SS was not read.
+
+The drop was computed with the same 29 ``VDD`` and 26 ``VSS`` feed points as release
+1.1's. The chip's grid from each bump down to the M8 straps may therefore drop at most
+1.65% on ``VDD`` and 1.39% on ``VSS`` for the speed grade, which is less than for
+release 1.1.
+
+Views
+~~~~~
+
+Run ``make g25-gds`` first and then ``make g25-handoff``, which writes the same views
+under the same file names to ``build/1g25/handoff/`` from the speed grade's final
+database. Like ``make handoff``, it never restarts the flow. The GDS holds the kit's
+layers alone. The constraints views carry the 800 ps period.
+
+The models keep the library names ``jilin_irx_ss`` and ``jilin_irx_ff`` and the cell
+name ``jilin_irx``, so that the grade drops into a chip netlist unchanged. A chip must
+therefore read one grade's set of views, never both.
+
+``make g25-check-handoff`` runs the checks of release 1.1 on these views, with the
+speed grade's constraints and its own test top (``tests/cases/timing_model_top_1g25``),
+and holds the GDS to the kit's layers. Every check and every refusal passed. The models
+agree with the block in all 32 port groups within 3 ps, the largest difference being
+0.97 ps on the scan inputs' setup at FF. The tightest port group in setup is the bins'
+input (``bin_ready``) at SS, with 46.6 ps of slack, and in hold the AHB-Lite and scan
+inputs at FF, with 11.3 ps. What release 1.1's checks leave out, listed under What is
+checked, is left out here too.
