@@ -214,11 +214,13 @@ g25-equivalence-place: g25-placed-def
 # Sign-off
 G25_SIGNOFF = signoff/jilin_irx_1g25.toml
 
-# Whole sign-off of the speed grade's layout, then the project's own checks on it
+# Whole sign-off of the speed grade's layout, then the project's own checks on it. The
+# starting utilization is a listed miss (signoff/pending), so it runs last and the others
+# run whatever it gives.
 g25-signoff: g25-gds
 	signoff run $(G25_SIGNOFF)
-	$(MAKE) --no-print-directory g25-check-reset g25-check-vt-share g25-check-scan g25-check-utilization \
-	  g25-check-gds g25-equivalence-final g25-check-latency
+	$(MAKE) --no-print-directory -k g25-check-reset g25-check-vt-share g25-check-scan g25-check-gds \
+	  g25-equivalence-final g25-check-latency g25-check-utilization
 
 g25-signoff-bench: eco-source
 	signoff run $(G25_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_1g25
