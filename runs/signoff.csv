@@ -14,6 +14,23 @@ jilin_irx,setup_slack_ns,0.031259
 jilin_irx,synth_cells,55035
 jilin_irx,timed_endpoints,44498
 jilin_irx,wire_length_um,530242
+jilin_irx_1g25,bench_sco_error_mdeg,333
+jilin_irx_1g25,bench_sco_wrong_points,0
+jilin_irx_1g25,bench_symbol_latency_cycles,6246
+jilin_irx_1g25,bench_symbol_output_cycles,2048
+jilin_irx_1g25,cell_area_um2,9637.95
+jilin_irx_1g25,core_area_um2,61595.2
+jilin_irx_1g25,die_area_um2,62672
+jilin_irx_1g25,excepted_endpoints,320
+jilin_irx_1g25,exceptions,6
+jilin_irx_1g25,hold_slack_ns,0.009557
+jilin_irx_1g25,max_delays_ns,0.8
+jilin_irx_1g25,period_ns,0.8
+jilin_irx_1g25,power_mw,105.947
+jilin_irx_1g25,setup_slack_ns,0.020439
+jilin_irx_1g25,synth_cells,56701
+jilin_irx_1g25,timed_endpoints,45598
+jilin_irx_1g25,wire_length_um,545492
 jilin_irx_sco,bench_sco_error_mdeg,333
 jilin_irx_sco,bench_sco_wrong_points,0
 jilin_irx_sco,bench_symbol_latency_cycles,6246
