@@ -160,7 +160,8 @@ iteration a stage gave the same outputs on all 2^34 inputs and passed every run 
 bench, with a symbol latency of 6,253 cycles. Placed, its class went from +20.9 to +34.1
 ps, while the worst of the block stayed at +19.5 ps (rotating CORDIC), and synthesis
 gave 700 more registers (11,219). G4 meets at sign-off without it, so the speed grade
-keeps release 1.1's CORDIC.
+keeps release 1.1's CORDIC. The trial's module is not kept in the repository, since no
+build uses it, so T1's figures cannot be rebuilt from the committed files.
 
 Not run
 -------
