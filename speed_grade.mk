@@ -39,6 +39,10 @@ G25_REPORTS = $(G25_FLOW_DIR)/reports/asap7/jilin_irx/base
 G25_LOGS = $(G25_FLOW_DIR)/logs/asap7/jilin_irx/base
 G25_CONFIG = flow/config_1g25.mk
 G25_LAYOUT = $(G25_DIR)/flow/jilin_irx
+G25_PLACED_DEF = $(G25_LAYOUT)_placed.def
+G25_PLACED_NETLIST = $(G25_LAYOUT)_placed.v
+G25_PLACED_FUNCTIONAL_NETLIST = $(G25_LAYOUT)_placed_functional.v
+G25_SCAN_CHAINS = $(G25_LAYOUT)_scan_chains.txt
 G25_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(G25_CONFIG) WORK_HOME=$(G25_FLOW_DIR) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
@@ -187,10 +191,6 @@ g25-timing: $(G25_FINAL_GDS)
 	signoff run $(G25_SIGNOFF) --only slack,electrical --out $(G25_DIR)/signoff_timing
 
 # Placed DEF and netlists
-G25_PLACED_DEF = $(G25_LAYOUT)_placed.def
-G25_PLACED_NETLIST = $(G25_LAYOUT)_placed.v
-G25_PLACED_FUNCTIONAL_NETLIST = $(G25_LAYOUT)_placed_functional.v
-G25_SCAN_CHAINS = $(G25_LAYOUT)_scan_chains.txt
 
 $(G25_PLACED_DEF): $(G25_RESULTS)/3_place.odb $(STAMP_DIR)/write_def.sha256
 	STAGE_ODB=$< STAGE_DEF=$@ STAGE_NETLIST=$(G25_PLACED_NETLIST) \
