@@ -108,14 +108,15 @@ The release run's DRC deck ran on its default draw of 136 windows with no judged
 violation. Three more draws (``--only drc --seed N``, each with its own ``--out``) ran on
 the GDS of the build folder, whose layout the release run rebuilt (same DEF and netlist,
 and a GDS that KLayout finds equal). They ran with ``-j 3``
-beside the release run, one after the other at first. ``scripts/drc_windows.py`` counts
-the windows::
+beside the release run and the CI run, seeds 1 and 2 one after the other at first.
+``scripts/drc_windows.py`` counts the windows::
 
   .../signoff_release: 136 windows drawn, 136 distinct, 136 not drawn before
   build/1g25/drc_seed1: 136 windows drawn, 136 distinct, 64 not drawn before
-  all: 200 of 676 windows
+  build/1g25/drc_seed2: 136 windows drawn, 136 distinct, 41 not drawn before
+  all: 241 of 676 windows
 
-Seed 1 took 78 minutes and found no judged violation (238,915 markers of the 14 rules
-that stock blocks break too). Seeds 2 and 3 had not finished when this record was
-written, so only one of the three draws is done, and 200 of the 676 windows were
-checked.
+Seeds 1 and 2 took 78 and 113 minutes and found no judged violation (238,915 and
+238,758 markers of the rules that stock blocks break too). Seed 3 had not finished when
+this record was written, so two of the three draws are done, and 241 of the 676
+windows were checked.
