@@ -43,10 +43,21 @@ if {[info exists ::env(SYNTH_LEAK_PRICE)]} {
   set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 }
 
-# Registers stay as written, named and in their own polarity
+# Registers stay as written, named and in their own polarity. SYNTH_REGISTER_POLICY=free
+# lets synthesis drop or join registers that are constant, equal or complementary from
+# reset on (a trial of the starting utilization; sign-off's RTL check cannot follow it).
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+set register_policy keep
+if {[info exists ::env(SYNTH_REGISTER_POLICY)]} {
+  set register_policy $::env(SYNTH_REGISTER_POLICY)
+}
+if {$register_policy eq "keep"} {
+  set_register_policy keep
+  set_keep_registers
+} elseif {$register_policy ne "free"} {
+  puts stderr "SYNTH_REGISTER_POLICY must be keep or free, not $register_policy"
+  exit 1
+}
 
 # Design
 read_rtl -top jilin_irx {*}$rtl_files
@@ -54,7 +65,16 @@ link_design jilin_irx
 
 read_sdc -read_dir /opt/signoff constraints/jilin_irx_1g25.sdc
 
-synthesize -stages $out_dir/stages
+# Effort and goal stay the synthesizer's defaults; SYNTH_EFFORT and SYNTH_GOAL give others
+# for trials of the starting utilization.
+set synth_options {}
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  lappend synth_options -effort $::env(SYNTH_EFFORT)
+}
+if {[info exists ::env(SYNTH_GOAL)]} {
+  lappend synth_options -goal $::env(SYNTH_GOAL)
+}
+synthesize {*}$synth_options -stages $out_dir/stages
 write_netlist $out_dir/jilin_irx.v
 
 # Reports
