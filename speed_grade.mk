@@ -20,8 +20,13 @@ G25_RTL_FILES = $(ECO_RTL_FILES)
 G25_SYNTH_DIR = $(G25_DIR)/synth
 G25_NETLIST = $(G25_SYNTH_DIR)/jilin_irx.v
 
+# Trials of the starting utilization set these (tools/synth_1g25.tcl); the release sets none.
+G25_SYNTH_TRIAL = SYNTH_REGISTER_POLICY SYNTH_EFFORT SYNTH_GOAL
+
 $(G25_STAMP_DIR)/synth.sha256: $(ECO_APPLIED) FORCE
-	+@$(CONTENT_STAMP) -s 'CLK_PERIOD_PS=$(G25_PERIOD)' $@ $(G25_SDC) tools/synth_1g25.tcl $(G25_RTL_FILES)
+	+@$(CONTENT_STAMP) -s 'CLK_PERIOD_PS=$(G25_PERIOD)' \
+	  $(foreach name,$(G25_SYNTH_TRIAL),$(if $($(name)),-s '$(name)=$($(name))')) \
+	  $@ $(G25_SDC) tools/synth_1g25.tcl $(G25_RTL_FILES)
 
 $(G25_NETLIST): $(G25_STAMP_DIR)/synth.sha256
 	rm -rf $(G25_SYNTH_DIR)
