@@ -257,14 +257,27 @@ signoff: gds
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory g25-signoff
 
-ci: signoff-bench synth place check-floorplan check-floorplan-bad equivalence equivalence-place signoff-early ci-checks \
-  eco-ci g25-ci
+# CI: the three releases' checks side by side, each release's in order in a make of its
+# own (-j1: the flow's stages and the checks on the placed DEF rely on that order). The
+# patched sources that releases 1.1 and 2.0 share are made first. The layout, synthesis
+# and equivalence tools keep their pinned cores and thread count, so that their results
+# are those of a run alone; each release writes its own folders, and the stamps are safe
+# under -j.
+ci: eco-source
+	+$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-in-order-ci-1-0 ci-in-order-eco-ci \
+	  ci-in-order-g25-ci
+
+ci-in-order-%:
+	+$(MAKE) --no-print-directory -k -j1 $*
+
+ci-1-0: signoff-bench synth place check-floorplan check-floorplan-bad equivalence equivalence-place signoff-early \
+  ci-checks
 
 clean-flow:
 	rm -rf build/flow
 
 .PHONY: FORCE synth floorplan place cts route eco final gds routed-picture layout-picture clock-report path-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
-  equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci clean-flow
+  equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci ci-1-0 clean-flow
 
 include checks.mk
 include eco.mk
