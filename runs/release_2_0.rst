@@ -114,9 +114,12 @@ beside the release run and the CI run, seeds 1 and 2 one after the other at firs
   .../signoff_release: 136 windows drawn, 136 distinct, 136 not drawn before
   build/1g25/drc_seed1: 136 windows drawn, 136 distinct, 64 not drawn before
   build/1g25/drc_seed2: 136 windows drawn, 136 distinct, 41 not drawn before
-  all: 241 of 676 windows
+  build/1g25/drc_seed3: 136 windows drawn, 135 distinct, 33 not drawn before
+  all: 274 of 676 windows
 
 Seeds 1 and 2 took 78 and 113 minutes and found no judged violation (238,915 and
-238,758 markers of the rules that stock blocks break too). Seed 3 had not finished when
-this record was written, so two of the three draws are done, and 241 of the 676
-windows were checked.
+238,758 markers of the rules that stock blocks break too). Seed 3 did not finish beside
+the release run; it ran again alone on the same GDS with ``-j 6`` (``signoff run
+signoff/jilin_irx_1g25.toml --only drc --seed 3 -j 6 --out build/1g25/drc_seed3``) and
+passed in 1,337 s with no judged violation (231,232 markers in 15 such rules). The four
+draws checked 274 of the 676 windows; the other 402 were not checked.
