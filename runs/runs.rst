@@ -35,6 +35,7 @@ G2     clock tree         +13.6      0           +10.0      n/a            n/a  
 G3     GDS                +16.6      0           +9.9       0              0      26,494      ``speed_grade.rst``, first sign-off
 G4     GDS                +20.4      0           +9.6       0              0      26,460      ``speed_grade.rst``, placed repair
 G5     GDS                +15.8      not read    +8.5       0              0      not read    ``speed_grade.rst``, slew margin
+U3     GDS                +11.4      0           +9.6       0              0      26,151      ``speed_grade.rst``, registers not kept
 =====  =================  =========  ==========  =========  =============  =====  ==========  ========================================
 
 Runs E1 to E6 are the SCO tracking ECO of release 1.1 on run 15's final database. Their
@@ -46,7 +47,8 @@ and release 1.1's release run rebuilt it byte for byte from an empty build folde
 
 Runs G1 to G5 are the speed grade 1G25, release 1.1's RTL laid out anew at 800 ps. Their
 setup slacks are at 800 ps, those of G3 to G5 sign-off's, and G4 is the speed grade's
-layout.
+layout. U3 is a trial of the starting utilization with G4's flow and a synthesis that
+may drop or join registers; its slacks are sign-off's, from a whole run.
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave

@@ -148,9 +148,63 @@ Starting utilization
 
 The utilization check reads 47.73% over the L at the start, against the specification's
 47% to within 0.5 points. The outline is release 1.0's, where release 1.0's netlist
-started at 47.3%, and release 1.1's RTL adds 1,702 cells. Synthesis for area alone at
-800 ps gave 24,646 um2 against 24,653 um2, so no setting of ours brings it back, and
-the outline is frozen for the drop-in. It stays listed in ``signoff/pending``.
+started at 47.3%, and release 1.1's RTL adds 1,702 cells. The outline is frozen for the
+drop-in, so only a smaller netlist brings the figure back. Three syntheses of release
+1.1's RTL at 800 ps were tried beside the release's, each with a setting of
+``tools/synth_1g25.tcl`` in a folder of its own (``make G25_DIR=build/NAME SETTING=VALUE
+g25-synth``), and the utilization script was run on each netlist with the release run's
+placed DEF for the L. Area is synthesis's, with plain flops; the start counts each flop
+as its scan twin.
+
+=====  ==============================  ======  =========  ==========  =======
+Run    Setting                         Cells   Registers  Area (um2)  Start
+=====  ==============================  ======  =========  ==========  =======
+G4     none (the release)              56,711  10,519     24,652.6    47.73%
+U1     ``SYNTH_GOAL=area``             56,703  10,519     24,646.0    47.72%
+U2     ``SYNTH_EFFORT=high``           56,711  10,519     24,652.6    47.73%
+U3     ``SYNTH_REGISTER_POLICY=free``  52,718  10,369     24,211.7    46.89%
+=====  ==============================  ======  =========  ==========  =======
+
+U1 builds for area and gives back 6.6 um2. In U2 synthesis rated its effort-3 build
+12.4% worse than the medium one and kept that, so the netlist is byte for byte the
+release's. With every register kept by name, the logic is at its area for the period.
+
+U3 lets synthesis drop or join registers that are constant, equal or complementary from
+reset on, where the release keeps every register by name so that sign-off's RTL check can
+pair them. It dropped 150 registers, made 57 register bits constant (the equalizer's
+level offsets among them; one that no reset sets was taken to power up with its constant
+value), and started at 46.89%, within the specification's band. Synthesis estimated a
+miss of 216 ps on the vectoring CORDIC and aimed at a period in reach, yet the layout
+(``make G25_DIR=build/u3 SYNTH_REGISTER_POLICY=free g25-gds``) placed at +13.07 ps,
+routed with no violation and read +6.94 ps in the flow's final report (G4: +18.74 and
++14.01 ps). The project's equivalence check proved its synthesized netlist equal to the
+RTL. Sign-off's RTL check then failed: 60 registers' next states differ from the RTL
+and 13 of the RTL's have no partner, all in the CORDICs' phase stages, the equalizer's
+level registers and two partial products of the twiddle multipliers
+(``build/u3/signoff_rtl``, ``--only rtl,equiv,structure``). With those registers listed
+under ``[[retimed]]`` (``speed_grade/trial_u3.toml``, release 2.0's configuration with
+the trial's paths), the whole sign-off run on U3 (``signoff run speed_grade/trial_u3.toml
+-j 12 --out build/u3/signoff``) passed every check but the record, which holds release
+2.0's figures (synthesized cells 52,708 against 56,701, cell area 9,329 against 9,638 um2,
+wire 528,861 against 545,492 um)::
+
+  FAIL  record       16 of 19 items passed, 0 s
+  SIGNOFF FAIL jilin_irx_1g25 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures beside release 2.0's: setup +11.4 ps (vectoring CORDIC) against +20.4, hold
++9.6 ps at FF against +9.6, shift +320.6 ps against +404.3, 62,627 placed cells against
+64,016, SLVT 12.06% against 14.50%, power 105.9 mW at TT with 1.38 mW of leakage against
+1.41, drop 1.37% and 1.58% against 1.35% and 1.61%. The RTL check's note says that 181 of
+33,087 compare points rest on random cycles, not a proof. The project's own checks on its final layout passed (four-state reset, SLVT share, shift
+through all eight chains, kit layers of the GDS, equivalence of the final netlist, and
+the starting utilization at 46.89%).
+
+The release keeps G4's netlist, and the starting utilization stays listed in
+``signoff/pending`` with its 47.73% (U1's 47.72% is the best build that keeps every
+register). U3 meets it, but it is another netlist and layout of the level. It passed
+sign-off's checks but the record only in this trial, behind a ``[[retimed]]`` entry for
+the registers that synthesis dropped or joined; no run wrote its record, and it has had
+no release run. Taking it would be a release of its own.
 
 One iteration a stage in the vectoring CORDIC (T1)
 --------------------------------------------------
@@ -166,5 +220,6 @@ build uses it, so T1's figures cannot be rebuilt from the committed files.
 Not run
 -------
 
-Routing and sign-off of T1. The sign-off record of the level is written by the next whole
-run (``--record``).
+Routing and sign-off of T1. Layouts of U1 and U2 (their netlists are the release's or
+within 7 um2 of it). For U3: a run with ``--record``, the hand-off views and their checks,
+and the further DRC draws; its whole sign-off drew the default 136 windows.
