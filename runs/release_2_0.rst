@@ -11,7 +11,7 @@ Command                                                            Time        R
 =================================================================  ==========  ======================================
 ``make signoff``                                                   134 min     SIGNOFF PASS on all three levels; exit 2 on the listed utilization miss
 ``make g25-check-handoff``                                         7 min       every view built and checked, exit 0
-``signoff run signoff/jilin_irx_1g25.toml --release``              33 min     SIGNOFF PASS at the release bars
+``signoff run signoff/jilin_irx_1g25.toml --release``              33 min      SIGNOFF PASS at the release bars
 =================================================================  ==========  ======================================
 
 What ``make signoff`` did
