@@ -1202,7 +1202,11 @@ The outline is release 1.0's, which put release 1.0's netlist at 47.3% at the st
 Release 1.1's RTL adds 1,702 cells, and the speed grade's netlist, synthesized from
 that RTL at 800 ps, starts at 47.7% over the L, 0.7 points over the specification's
 47% and outside the project's window of half a point. The outline is frozen for the
-drop-in, so this stays a listed miss.
+drop-in, so this stays a listed miss. Synthesis with every register kept gives no less
+(47.72% for area); a synthesis that may drop or join registers that are constant, equal
+or complementary from reset on starts at 46.89%, but sign-off's RTL check then needs
+those registers listed as retimed, and the release keeps every register
+(``runs/speed_grade.rst``, trials U1 to U3).
 
 Build
 ~~~~~
