@@ -192,6 +192,13 @@ g25-check-gds: $(G25_FINAL_GDS)
 g25-equivalence-final: $(G25_FINAL_DEF)
 	$(call run-equivalence,$(G25_DIR)/equivalence_final,$(G25_FINAL_FUNCTIONAL_NETLIST),$(G25_SYNTH_DIR)/stages,$(G25_RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF),$(SS_LIBS_1G25))
 
+# Leakage of the final layout at SS, TT and FF, by threshold flavour and for the macros
+g25-leakage: $(G25_FINAL_DEF)
+	for corner in SS TT FF; do \
+	  STAGE_ODB=$(G25_RESULTS)/6_final.odb CORNER=$$corner $(PNR_TOOL) flow/report_leakage.tcl \
+	    | grep -v '^\[\|^read \|generated-by' || exit 1; \
+	done | tee $(G25_DIR)/leakage.txt
+
 g25-timing: $(G25_FINAL_GDS)
 	signoff run $(G25_SIGNOFF) --only slack,electrical --out $(G25_DIR)/signoff_timing
 
@@ -237,7 +244,7 @@ g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-place
   g25-equivalence g25-equivalence-place g25-signoff-early
 
 .PHONY: g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
-  g25-classes g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
+  g25-classes g25-leakage g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
   g25-check-utilization g25-check-latency g25-check-gds g25-equivalence-final g25-timing g25-signoff g25-placed-def \
   g25-layout-picture \
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci

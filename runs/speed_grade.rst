@@ -143,6 +143,24 @@ the starting utilization (below). The shift check first failed: the chain tracer
 follow a clock inverter (``CKINVDCx16``) that repair had put in the link to
 ``scan_out[1]``, and it now follows clock buffers and inverters too.
 
+Leakage by flavour
+------------------
+
+``make g25-leakage`` (``flow/report_leakage.tcl``) sums the timer's leakage of the final
+layout's instances by threshold flavour, with fill, tap and decap cells counted in their
+flavour, and of the macros, at each corner's Liberty (the releases that synthesis reads).
+It ran on the build folder's final database of G4, whose DEF is the release run's::
+
+  corner   RVT        LVT        SLVT       macros     total
+  SS       0.0727 mW  0.1013 mW  0.4882 mW  1.2890 mW  1.9511 mW
+  TT       0.0053 mW  0.0104 mW  0.0799 mW  1.2890 mW  1.3846 mW
+  FF       0.0040 mW  0.0056 mW  0.0511 mW  1.2890 mW  1.3497 mW
+
+The SRAM views are typical-only, so the macros' 1.289 mW is the same at every corner and
+an estimate. Of the standard cells' leakage, SLVT takes 74% at SS and 84% at TT. At TT
+the total is 1.38 mW where sign-off's power check gives 1.41 mW on the workload; the
+difference was not traced.
+
 Starting utilization
 --------------------
 
