@@ -115,11 +115,19 @@ beside the release run and the CI run, seeds 1 and 2 one after the other at firs
   build/1g25/drc_seed1: 136 windows drawn, 136 distinct, 64 not drawn before
   build/1g25/drc_seed2: 136 windows drawn, 136 distinct, 41 not drawn before
   build/1g25/drc_seed3: 136 windows drawn, 135 distinct, 33 not drawn before
-  all: 274 of 676 windows
+  build/1g25/drc_seed4: 136 windows drawn, 136 distinct, 13 not drawn before
+  build/1g25/drc_seed5: 136 windows drawn, 135 distinct, 14 not drawn before
+  build/1g25/drc_seed6: 136 windows drawn, 135 distinct, 9 not drawn before
+  build/1g25/drc_seed7: 136 windows drawn, 136 distinct, 10 not drawn before
+  all: 320 of 676 windows
 
 Seeds 1 and 2 took 78 and 113 minutes and found no judged violation (238,915 and
 238,758 markers of the rules that stock blocks break too). Seed 3 did not finish beside
 the release run; it ran again alone on the same GDS with ``-j 6`` (``signoff run
 signoff/jilin_irx_1g25.toml --only drc --seed 3 -j 6 --out build/1g25/drc_seed3``) and
-passed in 1,337 s with no judged violation (231,232 markers in 15 such rules). The four
-draws checked 274 of the 676 windows; the other 402 were not checked.
+passed in 1,337 s with no judged violation (231,232 markers in 15 such rules). Four
+draws beyond the three that the release asks for (seeds 4 to 7, two at a time with ``-j
+7``) each passed in 29 to 32 minutes with no judged violation (233,523 to 237,137 such
+markers). The draws favour the same windows, so the later seeds added 9 to 14 windows
+each. The eight draws checked 320 of the 676 windows; the other 356, the notch's among
+them, were not checked.
