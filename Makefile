@@ -282,4 +282,5 @@ clean-flow:
 include checks.mk
 include eco.mk
 include speed_grade.mk
+include recovery.mk
 include handoff.mk

@@ -14,7 +14,12 @@ export CLK_PERIOD_PS = $(G25_PERIOD)
 
 # Sources
 # Release 1.1's patched copy (eco.mk), unchanged: the speed grade needs no RTL change.
-G25_RTL_FILES = $(ECO_RTL_FILES)
+# Release 2.1 (recovery.mk) names its own copy, design file and configuration.
+G25_SOURCE ?= $(ECO_SRC)
+G25_SOURCE_APPLIED ?= $(ECO_APPLIED)
+G25_DESIGN ?= speed_grade/jilin_irx_1g25.json
+G25_RTL_FILES = $(G25_SOURCE)/rtl/jilin_irx_pkg.sv \
+  $(filter-out %/jilin_irx_pkg.sv,$(shell LC_ALL=C ls $(G25_SOURCE)/rtl/*.sv 2>/dev/null))
 
 # Synthesis at SS with RVT, LVT and SLVT
 G25_SYNTH_DIR = $(G25_DIR)/synth
@@ -23,7 +28,7 @@ G25_NETLIST = $(G25_SYNTH_DIR)/jilin_irx.v
 # Trials of the starting utilization set these (tools/synth_1g25.tcl); the release sets none.
 G25_SYNTH_TRIAL = SYNTH_REGISTER_POLICY SYNTH_EFFORT SYNTH_GOAL
 
-$(G25_STAMP_DIR)/synth.sha256: $(ECO_APPLIED) FORCE
+$(G25_STAMP_DIR)/synth.sha256: $(G25_SOURCE_APPLIED) FORCE
 	+@$(CONTENT_STAMP) -s 'CLK_PERIOD_PS=$(G25_PERIOD)' \
 	  $(foreach name,$(G25_SYNTH_TRIAL),$(if $($(name)),-s '$(name)=$($(name))')) \
 	  $@ $(G25_SDC) tools/synth_1g25.tcl $(G25_RTL_FILES)
@@ -42,7 +47,9 @@ G25_FLOW_DIR = $(CURDIR)/$(G25_DIR)/flow
 G25_RESULTS = $(G25_FLOW_DIR)/results/asap7/jilin_irx/base
 G25_REPORTS = $(G25_FLOW_DIR)/reports/asap7/jilin_irx/base
 G25_LOGS = $(G25_FLOW_DIR)/logs/asap7/jilin_irx/base
-G25_CONFIG = flow/config_1g25.mk
+G25_CONFIG ?= flow/config_1g25.mk
+# Settings files that a configuration includes beside release 1.0's
+G25_CONFIG_INCLUDES ?=
 G25_LAYOUT = $(G25_DIR)/flow/jilin_irx
 G25_PLACED_DEF = $(G25_LAYOUT)_placed.def
 G25_PLACED_NETLIST = $(G25_LAYOUT)_placed.v
@@ -66,7 +73,7 @@ $(G25_RESULTS)/1_2_yosys.sdc: $(G25_STAMP_DIR)/constraints.sha256
 	cp $(G25_SDC) $@
 
 $(G25_STAMP_DIR)/floorplan.sha256: FORCE
-	+@$(CONTENT_STAMP) -s 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' $@ $(G25_CONFIG) flow/config.mk \
+	+@$(CONTENT_STAMP) -s 'DONT_USE_CELLS=$(LAYOUT_DONT_USE)' $@ $(G25_CONFIG) $(G25_CONFIG_INCLUDES) flow/config.mk \
 	  flow/repair.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl \
 	  flow/pdn.tcl flow/supply.tcl flow/fastroute.tcl
 
@@ -79,9 +86,12 @@ g25-floorplan: $(G25_RESULTS)/1_2_yosys.v $(G25_RESULTS)/1_2_yosys.sdc $(G25_FLO
 	+$(PIN) $(G25_FLOW) floorplan
 	$(call check-flow-logs,$(G25_LOGS)/1_synth.log $(G25_LOGS)/2_1_floorplan.log)
 
+# Release 2.1 adds the hooks of its spare cells.
+G25_PLACE_HOOKS ?=
+
 $(G25_STAMP_DIR)/place.sha256: FORCE
 	+@$(CONTENT_STAMP) $@ flow/global_place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl \
-	  flow/place_repair_1g25.tcl
+	  flow/place_repair_1g25.tcl $(G25_PLACE_HOOKS)
 
 $(G25_FLOW_DIR)/scan.stamp: $(G25_STAMP_DIR)/place.sha256
 	mkdir -p $(G25_RESULTS)
@@ -108,13 +118,16 @@ g25-route: g25-cts
 	+$(PIN) $(G25_FLOW) route
 
 # Timing ECO on the routed database, the final database and its GDS
+# Release 2.1 starts it from the database of its leakage recovery (recovery.mk).
 G25_ECO_ODB = $(G25_RESULTS)/6_1_fill.odb
+G25_ECO_START ?= 5_route
 
 $(G25_STAMP_DIR)/eco.sha256: FORCE
 	+@$(CONTENT_STAMP) $@ flow/eco_1g25.tcl
 
-$(G25_ECO_ODB): $(G25_RESULTS)/5_route.odb $(G25_STAMP_DIR)/eco.sha256
+$(G25_ECO_ODB): $(G25_RESULTS)/$(G25_ECO_START).odb $(G25_STAMP_DIR)/eco.sha256
 	FLOW_RESULTS=$(G25_RESULTS) FLOW_REPORTS=$(G25_REPORTS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  ECO_START=$(G25_ECO_START) \
 	  $(PNR_TOOL) flow/eco_1g25.tcl 2>&1 | tee $(G25_LOGS)/5_4_eco.log
 	cp $(G25_RESULTS)/5_route.sdc $(G25_RESULTS)/6_1_fill.sdc
 
@@ -177,12 +190,16 @@ g25-check-vt-share-placed: $(G25_PLACED_DEF)
 g25-check-scan: $(G25_FINAL_SCAN_CHAINS)
 	scripts/scan_shift.sh $(G25_FINAL_NETLIST) $(G25_FINAL_SCAN_CHAINS) $(G25_CHECKS_DIR)/scan
 
+# Release 2.1 counts its spare cells into the start (recovery.mk).
+G25_UTILIZATION_OPTIONS ?=
+
 g25-check-utilization: $(G25_PLACED_DEF) $(G25_NETLIST)
-	STAGE_DEF=$(G25_PLACED_DEF) NETLIST=$(G25_NETLIST) $(VIEW_TOOL) scripts/check_utilization.tcl
+	STAGE_DEF=$(G25_PLACED_DEF) NETLIST=$(G25_NETLIST) $(G25_UTILIZATION_OPTIONS) \
+	  $(VIEW_TOOL) scripts/check_utilization.tcl
 
 # SRAM read to write-back in the FFT unit bench, on the speed grade's sources
-g25-check-latency: $(ECO_APPLIED)
-	BENCH_SOURCE=$(ECO_SRC) BENCH_DESIGN=speed_grade/jilin_irx_1g25.json BENCH_OUT=$(G25_DIR)/tb \
+g25-check-latency: $(G25_SOURCE_APPLIED)
+	BENCH_SOURCE=$(G25_SOURCE) BENCH_DESIGN=$(G25_DESIGN) BENCH_OUT=$(G25_DIR)/tb \
 	  BENCH_PERIOD_NS=$(shell awk 'BEGIN { print $(G25_PERIOD) / 1000 }') THREADS=4 scripts/run_bench.sh fft
 	tclsh scripts/check_latency.tcl $(G25_DIR)/tb/fft/run.log
 
@@ -213,8 +230,12 @@ g25-placed-def: g25-place
 
 # Floorplan and scan targets on the placed design. The routing layers are release
 # 1.0's settings, which the speed grade's include.
+# Release 2.1 also checks its spare cells (recovery.mk).
+G25_FLOORPLAN_OPTIONS ?=
+
 g25-check-floorplan: g25-placed-def
-	STAGE_DEF=$(G25_PLACED_DEF) FLOW_CONFIG=flow/config.mk $(VIEW_TOOL) scripts/check_floorplan.tcl
+	STAGE_DEF=$(G25_PLACED_DEF) FLOW_CONFIG=flow/config.mk $(G25_FLOORPLAN_OPTIONS) \
+	  $(VIEW_TOOL) scripts/check_floorplan.tcl
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 g25-equivalence: $(G25_NETLIST)
@@ -224,7 +245,7 @@ g25-equivalence-place: g25-placed-def
 	$(call run-equivalence,$(G25_DIR)/equivalence_place,$(G25_PLACED_FUNCTIONAL_NETLIST),$(G25_SYNTH_DIR)/stages,$(G25_RTL_FILES),$(EQ_LAYOUT_KEYS),$(EQ_LAYOUT_REF),$(SS_LIBS_1G25))
 
 # Sign-off
-G25_SIGNOFF = signoff/jilin_irx_1g25.toml
+G25_SIGNOFF ?= signoff/jilin_irx_1g25.toml
 
 # Whole sign-off of the speed grade's layout, then the project's own checks on it. The
 # starting utilization is a listed miss (signoff/pending), so it runs last and the others
@@ -234,8 +255,10 @@ g25-signoff: g25-gds
 	$(MAKE) --no-print-directory -k g25-check-reset g25-check-vt-share g25-check-scan g25-check-gds \
 	  g25-equivalence-final g25-check-latency g25-check-utilization
 
-g25-signoff-bench: eco-source
-	signoff run $(G25_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench_1g25
+G25_BENCH_OUT ?= build/signoff/ci_bench_1g25
+
+g25-signoff-bench: $(G25_SOURCE_APPLIED)
+	signoff run $(G25_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(G25_BENCH_OUT)
 
 g25-signoff-early: g25-placed-def
 	signoff run $(G25_SIGNOFF) --early $(G25_PLACED_DEF)
@@ -250,5 +273,7 @@ g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-place
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci
 
 # README picture of the speed grade's layout
+G25_PICTURE ?= runs/layout_2_0.png
+
 g25-layout-picture: $(G25_FINAL_DEF)
-	python3 scripts/layout_picture.py --def $(G25_FINAL_DEF) --lef $(PICTURE_LEFS) --out runs/layout_2_0.png
+	python3 scripts/layout_picture.py --def $(G25_FINAL_DEF) --lef $(PICTURE_LEFS) --out $(G25_PICTURE)

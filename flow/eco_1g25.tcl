@@ -14,7 +14,11 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
   read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
 }
-read_db $results/5_route.odb
+set start 5_route
+if {[info exists ::env(ECO_START)]} {
+  set start $::env(ECO_START)
+}
+read_db $results/$start.odb
 read_sdc $results/5_route.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
