@@ -45,9 +45,25 @@ RECOVERY = $(MAKE) --no-print-directory G25_DIR=$(RECOVERY_DIR) G25_SOURCE=$(REC
   G25_PLACE_HOOKS="flow/global_place_recovery.tcl flow/spares.tcl" G25_ECO_START=5_5_leakage \
   G25_SIGNOFF=signoff/jilin_irx_1g25_recovery.toml G25_BENCH_OUT=build/signoff/ci_bench_recovery \
   G25_PICTURE=runs/layout_2_1.png G25_UTILIZATION_OPTIONS="SPARE_PREFIX=spare_" \
-  G25_FLOORPLAN_OPTIONS="SPARE_PREFIX=spare_"
+  G25_FLOORPLAN_OPTIONS="SPARE_PREFIX=spare_" G25_VT_SHARE_LIMIT=14.49 G25_LEAKAGE_LIMIT_MW=0.50 \
+  G25_SIGNOFF_CHECKS="$(RECOVERY_CHECKS)"
+
+# Own checks beside those of the speed grade: the sources' and netlist's reset, the spares
+# and the floorplan on the placed design, and the leakage at SS
+RECOVERY_CHECKS = g25-check-reset-rtl g25-check-reset-netlist g25-check-floorplan g25-check-leakage
+
+recovery-check-leakage-bad:
+	$(REFUSES) $(RECOVERY_DIR)/checks/leakage_bad/over.log 'standard-cell leakage at SS .* is over' \
+	  tclsh scripts/check_leakage.tcl tests/cases/leakage_bad/leakage.txt SS 0.50
+	$(REFUSES) $(RECOVERY_DIR)/checks/leakage_bad/no_ss.log 'no section for SS' \
+	  tclsh scripts/check_leakage.tcl tests/cases/leakage_bad/no_ss.txt SS 0.50
+
+# CI: the speed grade's checks with 2.1's settings, the reset on its sources and netlist, and
+# the refusals of the spare and leakage checks
+recovery-ci: recovery-check-leakage-bad
+	+$(RECOVERY) g25-ci g25-check-reset-rtl g25-check-reset-netlist
 
 recovery-%: FORCE
 	+$(RECOVERY) g25-$*
 
-.PHONY: recovery-source
+.PHONY: recovery-source recovery-check-leakage-bad recovery-ci

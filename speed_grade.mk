@@ -181,8 +181,22 @@ g25-check-reset: $(G25_FINAL_DEF) $(CELL_MODELS)
 	tools/reset_sim.sh $(G25_CHECKS_DIR)/reset/sim.log $(G25_FINAL_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) \
 	  $(G25_CHECKS_DIR)/reset/watch.sv
 
+# Release 2.1 holds its final layout below release 2.0's share as well (recovery.mk).
+G25_VT_SHARE_LIMIT ?=
+
 g25-check-vt-share: $(G25_FINAL_DEF)
-	tclsh scripts/check_vt_share.tcl $(G25_FINAL_DEF)
+	tclsh scripts/check_vt_share.tcl $(G25_FINAL_DEF) $(G25_VT_SHARE_LIMIT)
+
+# Four-state reset on the sources and on the synthesized netlist
+g25-check-reset-rtl: $(G25_NETLIST)
+	tclsh scripts/reset_watch.tcl rtl $(G25_NETLIST) $(G25_CHECKS_DIR)/reset_rtl/watch.sv
+	tools/reset_sim.sh $(G25_CHECKS_DIR)/reset_rtl/sim.log $(G25_RTL_FILES) tb/models/*.sv \
+	  $(G25_CHECKS_DIR)/reset_rtl/watch.sv
+
+g25-check-reset-netlist: $(G25_NETLIST) $(CELL_MODELS)
+	tclsh scripts/reset_watch.tcl netlist $(G25_NETLIST) $(G25_CHECKS_DIR)/reset_netlist/watch.sv
+	tools/reset_sim.sh $(G25_CHECKS_DIR)/reset_netlist/sim.log $(G25_NETLIST) $(CELL_MODELS) \
+	  $(SRAM_MODELS) $(G25_CHECKS_DIR)/reset_netlist/watch.sv
 
 g25-check-vt-share-placed: $(G25_PLACED_DEF)
 	tclsh scripts/check_vt_share.tcl $(G25_PLACED_DEF)
@@ -216,6 +230,12 @@ g25-leakage: $(G25_FINAL_DEF)
 	    | grep -v '^\[\|^read \|generated-by' || exit 1; \
 	done | tee $(G25_DIR)/leakage.txt
 
+# Standard-cell leakage at SS against a bound that release 2.1 sets
+G25_LEAKAGE_LIMIT_MW ?=
+
+g25-check-leakage: g25-leakage
+	tclsh scripts/check_leakage.tcl $(G25_DIR)/leakage.txt SS $(G25_LEAKAGE_LIMIT_MW)
+
 g25-timing: $(G25_FINAL_GDS)
 	signoff run $(G25_SIGNOFF) --only slack,electrical --out $(G25_DIR)/signoff_timing
 
@@ -246,6 +266,8 @@ g25-equivalence-place: g25-placed-def
 
 # Sign-off
 G25_SIGNOFF ?= signoff/jilin_irx_1g25.toml
+# Own checks that release 2.1 adds (recovery.mk)
+G25_SIGNOFF_CHECKS ?=
 
 # Whole sign-off of the speed grade's layout, then the project's own checks on it. The
 # starting utilization is a listed miss (signoff/pending), so it runs last and the others
@@ -253,7 +275,7 @@ G25_SIGNOFF ?= signoff/jilin_irx_1g25.toml
 g25-signoff: g25-gds
 	signoff run $(G25_SIGNOFF)
 	$(MAKE) --no-print-directory -k g25-check-reset g25-check-vt-share g25-check-scan g25-check-gds \
-	  g25-equivalence-final g25-check-latency g25-check-utilization
+	  g25-equivalence-final g25-check-latency $(G25_SIGNOFF_CHECKS) g25-check-utilization
 
 G25_BENCH_OUT ?= build/signoff/ci_bench_1g25
 
@@ -267,7 +289,7 @@ g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-place
   g25-equivalence g25-equivalence-place g25-signoff-early
 
 .PHONY: g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
-  g25-classes g25-leakage g25-check-reset g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
+  g25-classes g25-leakage g25-check-leakage g25-check-reset g25-check-reset-rtl g25-check-reset-netlist g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
   g25-check-utilization g25-check-latency g25-check-gds g25-equivalence-final g25-timing g25-signoff g25-placed-def \
   g25-layout-picture \
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci

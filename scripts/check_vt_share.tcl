@@ -77,12 +77,12 @@ set share [expr {$cells ? 100.0 * [dict get $flavours SL] / $cells : 0.0}]
 puts [format "%s: %d cells (RVT %d, LVT %d, SLVT %d), %d physical, %d macros" \
   [file tail $def] $cells [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] \
   $physical $macros]
-puts [format "SLVT share %.2f%%, limit %.1f%%" $share $limit]
+puts [format "SLVT share %.2f%%, limit %.2f%%" $share $limit]
 if {$cells == 0} {
   fail "no standard cells"
 }
 if {$share > $limit} {
-  fail [format "SLVT share %.2f%% is over %.1f%%" $share $limit]
+  fail [format "SLVT share %.2f%% is over %.2f%%" $share $limit]
 }
 
 if {$failures} {
