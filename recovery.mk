@@ -62,8 +62,28 @@ recovery-check-leakage-bad:
 # the refusals of the spare and leakage checks
 recovery-ci: recovery-check-leakage-bad
 	+$(RECOVERY) g25-ci g25-check-reset-rtl g25-check-reset-netlist
+	+$(MAKE) --no-print-directory recovery-check-floorplan-bad
 
 recovery-%: FORCE
 	+$(RECOVERY) g25-$*
 
 .PHONY: recovery-source recovery-check-leakage-bad recovery-ci
+
+# The floorplan check on a copy of the placed design with the spare cluster nearest the
+# middle removed and a spare flop in the southeast moved to hclk, which it must refuse
+RECOVERY_SPARES_BAD = $(RECOVERY_DIR)/checks/spares_bad
+
+recovery-check-floorplan-bad:
+	+$(RECOVERY) g25-placed-def
+	mkdir -p $(RECOVERY_SPARES_BAD)
+	STAGE_DEF=$(RECOVERY_DIR)/flow/jilin_irx_placed.def BAD_DEF=$(RECOVERY_SPARES_BAD)/jilin_irx.def \
+	  SPARE_PREFIX=spare_ $(VIEW_TOOL) tests/cases/spares_bad/break_spares.tcl | grep '^break_spares'
+	$(REFUSES) $(RECOVERY_SPARES_BAD)/check.log 'spare clusters missing between' \
+	  env STAGE_DEF=$(RECOVERY_SPARES_BAD)/jilin_irx.def FLOW_CONFIG=flow/config.mk SPARE_PREFIX=spare_ \
+	  $(VIEW_TOOL) scripts/check_floorplan.tcl
+	for pattern in 'logic cells lie over 30 um from every spare cluster' 'has hclk flops .* from the AHB slave'; do \
+	  grep -E "^FAIL .*$$pattern" $(RECOVERY_SPARES_BAD)/check.log \
+	    || { echo "REFUSAL MISSING: the check did not say '$$pattern'"; exit 1; }; \
+	done
+
+.PHONY: recovery-check-floorplan-bad

@@ -293,6 +293,228 @@ foreach net {VDD VSS} {
     fail "supply pins of $net are on [lsort -unique $layers], not M8"
   }
 }
+
+# Spare cells
+# Only layouts with spare clusters name their prefix. Cells are named PREFIX<cluster>_<kind>,
+# and a cluster stands where the mean of its cells lies.
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+  set prefix $::env(SPARE_PREFIX)
+  set reach 30.0
+  set mix {
+    INVx1 4 NAND2xp5 4 NOR2xp33 4 AOI22xp33 2 OAI22xp33 2 XOR2xp5 2 BUFx2 2 SDFHx1 2 TIELOx1 1
+  }
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] \
+      [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  }
+
+  # The clock port behind a pin, through the buffers of the tree
+  proc clock_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+  }
+
+  # Spares by cluster, type and clock
+  set clusters {}
+  set types {}
+  set spare_area 0.0
+  set flop_clocks {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $prefix* $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(\d+)_} [string range $name [string length $prefix] end] -> cluster]} {
+      fail "spare $name has no cluster number"
+      continue
+    }
+    dict lappend clusters $cluster $inst
+    dict incr types [$master getName]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![string match SDF* [$master getName]]} {
+      continue
+    }
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    dict lappend flop_clocks $clock $inst
+    set data [[$inst findITerm D] getNet]
+    set tied 0
+    if {$data ne "NULL"} {
+      foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      fail "spare flop $name has D off a tie-low cell"
+    }
+    if {$clock ni {clk hclk}} {
+      fail "spare flop $name is clocked from '$clock', not clk or hclk"
+    }
+  }
+  puts [format "spares: %d clusters, %d cells, %.1f um2" [dict size $clusters] \
+    [::tcl::mathop::+ {*}[dict values $types]] $spare_area]
+  foreach type [lsort [dict keys $types]] {
+    puts "spares: [dict get $types $type] $type"
+  }
+  if {[dict size $clusters] == 0} {
+    fail "no spare cells named $prefix*"
+  }
+
+  # Full mix in every cluster, numbered from 0 without a gap
+  set numbers [lsort -integer [dict keys $clusters]]
+  set missing {}
+  for {set number 0} {$number <= [lindex $numbers end]} {incr number} {
+    if {$number ni $numbers} {
+      lappend missing $number
+    }
+  }
+  if {[llength $missing]} {
+    fail "spare clusters missing between 0 and [lindex $numbers end]: [join $missing {, }]"
+  }
+  set sites {}
+  dict for {cluster insts} $clusters {
+    set found {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      regexp {^([^_]+)_ASAP7} [[$inst getMaster] getName] -> kind
+      dict incr found $kind
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    foreach {kind count} $mix {
+      set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+      if {$have != $count} {
+        fail "spare cluster $cluster holds $have $kind, not $count"
+      }
+    }
+    foreach kind [dict keys $found] {
+      if {![dict exists $mix $kind]} {
+        fail "spare cluster $cluster holds [dict get $found $kind] $kind, which is not in the mix"
+      }
+    }
+    dict set sites $cluster [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+  }
+
+  # Clock of each cluster
+  # Clusters of hclk flops must lie beside the AHB slave or the fabric half of the bridge,
+  # within the reach of one of their cells, and every one of those cells must have such a
+  # cluster within the reach.
+  set cluster_clocks {}
+  dict for {clock insts} $flop_clocks {
+    foreach inst $insts {
+      regexp {^(\d+)_} [string range [$inst getName] [string length $prefix] end] -> cluster
+      dict lappend cluster_clocks $cluster $clock
+    }
+  }
+  set hclk_sites {}
+  dict for {cluster clocks} $cluster_clocks {
+    if {[llength [lsort -unique $clocks]] > 1} {
+      fail "spare cluster $cluster has flops on [join [lsort -unique $clocks] { and }]"
+    }
+    if {"hclk" in $clocks} {
+      dict set hclk_sites $cluster [dict get $sites $cluster]
+    }
+  }
+  set fabric {}
+  foreach inst [$block getInsts] {
+    if {[string match u_ahb_slave.* [$inst getName]] || [string match u_bridge_fabric.* [$inst getName]]} {
+      lappend fabric $inst
+    }
+  }
+  if {![llength $fabric]} {
+    fail "no cells of u_ahb_slave or u_bridge_fabric to place the hclk spares by"
+  }
+  dict for {cluster site} $hclk_sites {
+    set nearest Inf
+    foreach inst $fabric {
+      lassign [centre $inst] x y
+      set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+    }
+    if {$nearest > $reach} {
+      fail [format "spare cluster %s has hclk flops %.1f um from the AHB slave and the bridge" \
+        $cluster $nearest]
+    }
+  }
+  set far 0
+  foreach inst $fabric {
+    lassign [centre $inst] x y
+    set nearest Inf
+    dict for {cluster site} $hclk_sites {
+      set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+    }
+    if {$nearest > $reach} {
+      incr far
+      set far_name [$inst getName]
+      set far_distance $nearest
+    }
+  }
+  if {$far} {
+    fail [format "%d cells of the AHB slave and the bridge have no hclk spare within %.0f um, such as %s (%.1f um)" \
+      $far $reach $far_name $far_distance]
+  }
+  set by_clock [lmap clock [lsort [dict keys $flop_clocks]] {
+    format "%d on '%s'" [llength [dict get $flop_clocks $clock]] $clock
+  }]
+  puts "spare flops: [join $by_clock {, }], hclk in clusters [join [lsort -integer [dict keys $hclk_sites]] {, }]"
+
+  # Reach of the clusters
+  set worst 0.0
+  set worst_name ""
+  set beyond 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match $prefix* [$inst getName]] ||
+        [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set nearest Inf
+    set nearest_cluster ""
+    dict for {cluster site} $sites {
+      set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $cluster
+      }
+    }
+    if {$nearest > $reach} {
+      incr beyond
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [$inst getName]
+      set worst_cluster $nearest_cluster
+    }
+  }
+  if {$worst_name ne ""} {
+    puts [format "spare reach: logic cell %s is farthest, %.1f um from cluster %s" \
+      $worst_name $worst $worst_cluster]
+  }
+  if {$beyond} {
+    fail [format "%d logic cells lie over %.0f um from every spare cluster, the farthest %s at %.1f um" \
+      $beyond $reach $worst_name $worst]
+  }
+}
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1

@@ -90,7 +90,21 @@ close $netlist
 if {$instances == 0} {
   fail "no instances read from $::env(NETLIST)"
 }
-set start [expr {100.0 * ($start_cells + $start_macros) / $l_area}]
+
+# Spare cells join the layout after synthesis, so those of the placed design are added
+# to the start.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set spare_cells 0
+set spare_area 0.0
+if {$spare_prefix ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + [area_of [$inst getMaster]]}]
+    }
+  }
+}
+set start [expr {100.0 * ($start_cells + $spare_area + $start_macros) / $l_area}]
 
 # Placed design
 set placed_cells 0.0
@@ -107,6 +121,10 @@ set placed [expr {100.0 * ($placed_cells + $placed_macros) / $l_area}]
 
 puts [format "L %.3f x %.3f um less a notch of %.3f x %.3f um: %.0f um2" \
   $width $height $notch_x $notch_y $l_area]
+if {$spare_prefix ne ""} {
+  puts [format "spares: %d cells named %s*, %.1f um2, counted in the start" \
+    $spare_cells $spare_prefix $spare_area]
+}
 puts [format "start:  cells %.0f um2, macros %.0f um2, utilization %.2f%%" $start_cells $start_macros $start]
 puts [format "placed: cells %.0f um2, macros %.0f um2, utilization %.2f%%" $placed_cells $placed_macros $placed]
 if {abs($start - 47.0) > 0.5} {
