@@ -1218,3 +1218,394 @@ and its own ECO stage. Its sign-off configuration is ``signoff/jilin_irx_1g25.to
 whose ``[frozen]`` table starts from release 1.1's final layout and keeps its ports,
 pins, pin order and outline, so that sign-off shows that the part drops into release
 1.1's place.
+
+Release 2.1
+-----------
+
+Release 2.1 is the production layout of the speed grade. It keeps release 2.0's
+function at the ports and registers, so release 2.0's testbench judges it unchanged,
+and everything that release 2.0 keeps of release 1.1: the ports, outline, pins and pin
+order, the macros and their places, the modes, corners, OCV and uncertainties, and both
+latency limits in cycles. It runs at 800 ps under the limits of the level
+``jilin_irx_1g25``.
+
+Release 2.0 met every target but the starting utilization, 47.73% over the L against
+the specification's 47% to within half a point. Its 9,285 SLVT cells (14.50%) leak
+0.49 mW of the standard cells' 0.66 mW at SS, and no release so far holds spare cells,
+so a fix after tape-out would need a full mask set. Release 2.1 changes three things.
+
+* The netlist is smaller. An RTL change removes register bits that are constant from
+  reset and copies of registers that no path needs.
+* After routing, cells whose paths have slack to spare go to a slower threshold
+  flavour, which recovers leakage.
+* Clusters of spare cells are spread over the standard-cell area, so that a later fix
+  needs only metal masks.
+
+It is built by ``make recovery-NAME`` (``recovery.mk``), which runs the speed grade's
+target ``g25-NAME`` in ``build/recovery``. The sources are release 1.1's patched copy
+with the patches of ``recovery/`` on its RTL, and the layout takes the settings of
+``flow/config_1g25_recovery.mk`` on top of the speed grade's. The sign-off configuration
+is ``signoff/jilin_irx_1g25_recovery.toml``. It includes the level's limits but keeps
+its own name, so that sign-off's record check writes release 2.1's figures into rows of
+their own in ``runs/signoff.csv``, beside release 2.0's. Under the level's name the
+check would hold the smaller netlist to release 2.0's rows within 2%, as it did with
+trial U3 (synthesized cells, cell area and wire length failed), and rows written by
+release 2.1 would then fail release 2.0's next run. The ``[frozen]`` table starts from
+release 2.0's final layout and keeps its ports, pins, pin order and outline. Releases
+1.0, 1.1 and 2.0 keep building as released.
+
+Area budget
+~~~~~~~~~~~
+
+The outline is frozen, so only a smaller netlist brings the start back into the band.
+The utilization check counts the spare cells as standard cells, which leaves this
+much for the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Item
+     - Area (um2)
+   * - The L, 250.668 by 250.02 um (62,672 um2) less the notch of 87.75 by 99.9 um
+       (8,766 um2)
+     - 53,906
+   * - Ten macros, eight ``fakeram_256x128`` of 16.72 by 84 um and two
+       ``fakeram7_256x256`` of 33.25 by 84 um
+     - 16,822
+   * - Standard cells of release 2.0 at the start (synthesis, each flop at its scan
+       twin), 47.73%
+     - 8,907
+   * - Standard cells at 47.5%, the top of the band
+     - 8,783
+   * - Spare cells, 40 clusters of 2.129 um2
+     - 85
+   * - Logic of release 2.1, at most
+     - 8,698
+
+The logic must therefore lose at least 209 um2, 2.3% of release 2.0's. The bottom of
+the band, 46.5%, would leave 8,159 um2 of logic, 539 um2 lower still, so the change
+cannot overshoot it.
+
+RTL change
+~~~~~~~~~~
+
+Synthesis settings alone give back 6.6 um2 (trial U1 in ``runs/speed_grade.rst``), so
+the area has to come from the RTL. Trial U3 let synthesis drop or join registers that
+are constant, equal or complementary from reset on. It found 57 register bits constant
+from reset and 150 registers that equal or complement another, and it started at
+46.89%. It aimed at a period slower than 800 ps, since it estimated a miss of 216 ps,
+and it also removed copies that exist for timing, so it bounds the saving and does not
+measure it.
+
+The change is a patch in ``recovery/`` on release 1.1's patched RTL, which the build
+applies to a copy (``build/recovery/src``) as release 2.0's build does with release
+1.1's patch. The patched RTL is synthesized at 800 ps with every remaining register
+kept, and the utilization check is run on that netlist, with 85 um2 for the spares,
+before any layout is built on it. If it starts above 47.5%, the next cuts are named
+from that netlist's area by unit.
+
+Registers removed
+~~~~~~~~~~~~~~~~~
+
+The change removes two kinds of register and nothing else. A register bit that is
+constant from reset on goes, together with the logic that computes it, and its
+constant is carried into the logic that reads it. A bit counts as constant only when
+reset gives it its value and no later write changes it. No removed register is
+replaced by a power-up value, so a bit that reset does not set stays, even where
+synthesis would take it to power up at its constant. A register that equals or
+complements another from reset on goes where timing does not need it, and its readers
+take the other one. Copies that exist for timing, such as a select register duplicated
+per bank to cut its fanout and wire, stay. Every remaining register keeps its name, so
+sign-off's RTL check pairs it with its RTL register without a ``[[retimed]]`` entry.
+
+The table below comes from the change itself and lists every register that it removes.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare cluster holds 22 RVT cells. The areas are the cells' LEF sizes, at the row
+height of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Cell
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - ``INVx1``
+     - 4
+     - 0.0437
+     - 0.175
+   * - ``NAND2xp5``
+     - 4
+     - 0.0583
+     - 0.233
+   * - ``NOR2xp33``
+     - 4
+     - 0.0583
+     - 0.233
+   * - ``AOI22xp33``
+     - 2
+     - 0.0875
+     - 0.175
+   * - ``OAI22xp33``
+     - 2
+     - 0.0875
+     - 0.175
+   * - ``XOR2xp5``
+     - 2
+     - 0.1312
+     - 0.262
+   * - ``BUFx2``
+     - 2
+     - 0.0729
+     - 0.146
+   * - ``SDFHx1``
+     - 2
+     - 0.3645
+     - 0.729
+   * - Cluster
+     - 22
+     -
+     - 2.129
+
+The clusters stand on a grid over the standard-cell area, so that no logic cell is more
+than 30 um from one. A square grid of 30 um pitch leaves every point within 15 um of a
+cluster in x and in y, 30 um as a wire runs. The standard-cell area, the L less the
+macros, is about 37,100 um2, which takes about 41 such squares, so there are about 40
+clusters (85 um2 and 80 spare flops). They are placed after global placement
+(``flow/spares.tcl``), ahead of scan stitching, so that the stitcher puts their flops
+into the chains by location.
+
+Every gate input is tied low through a tie cell, and the gates are ``dont_touch`` so
+that neither repair nor the flavour swap changes them. The spare flops are not
+``dont_touch``, because the clock tree builder refuses a ``dont_touch`` flop as a sink.
+Their D is tied low and they are stitched into the chain of their clock, so a change
+that takes one keeps full scan. The clusters beside the AHB-Lite slave and the fabric
+half of the bridge hold ``hclk`` flops in the ``hclk`` chain, so that a fix in the
+fabric domain finds a flop of its own clock and no chain has to cross a domain. Every
+other cluster holds ``clk`` flops, clocked from the tree. The plan counts 76 ``clk`` and
+4 ``hclk`` spare flops.
+
+A metal-only change wires spare cells into the logic. Say a control bit turns out to
+need an inversion that the netlist lacks. The input of a spare ``INVx1`` in the nearest
+cluster is taken off its tie and wired to the net, and its output drives the pins that
+read it, in place of the net. A fix that needs a new register takes a spare flop of the
+register's clock domain. Its D goes to the new logic and its QN to the readers, while
+SI and SE stay in its chain. Where the new wiring crosses the flop's chain link, the
+chain is re-linked in metal around it, so every chain keeps its flops and its order.
+Only metal and via masks change.
+
+The floorplan check (``make recovery-check-floorplan``, with ``SPARE_PREFIX=spare_``)
+counts the spare cells by type and the spare flops by clock, and measures the distance
+from every logic cell to the nearest cluster against 30 um. The shift check (``make
+recovery-check-scan``) shifts every chain with the spare flops in it.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The RVT, LVT and SLVT views of an ASAP7 cell share footprint and pins, so a swap
+between them moves no wire. Only the extraction changes, and the GDS, which is streamed
+again from the swapped database. The swap (``flow/leakage_recovery.tcl``) runs on the
+routed database and writes ``5_5_leakage``, from which the speed grade's ECO stage
+starts, so that any timing repair still needed afterwards gets its wires from the ECO.
+
+Each SLVT cell, then each LVT cell, whose paths all keep more setup slack than the swap
+margin goes to the next slower flavour of the same footprint, SLVT to LVT and LVT to
+RVT. The value of the swap margin, and the reason for it, stand in the stage's script.
+
+Two groups of cells are left out.
+
+* Clock buffers and inverters, and clock gates. A slower clock cell adds about 4 ps a
+  stage at FF. From LVT to RVT, ``BUFx12`` goes from 22.5 to 26.5 ps, ``BUFx16f`` from
+  22.9 to 26.8 ps and ``BUFx4`` from 25.1 to 29.7 ps, and three such stages add 12.7 ps,
+  more than release 2.0's hold slack of +9.6 ps at FF. They take the same from the 60 ps
+  by which the macros are clocked ahead of their 50 ps input hold. A slower clock cell
+  also raises setup slack at its sinks, so a rule that looked at setup alone would pick
+  these cells first.
+* The cells of the ``scan_en`` and ``scan_mode`` trees. Both modes hold these pins
+  constant, so the timer sees no timed path through them and would swap them all, while
+  sign-off counts their slew, since ``scan_en`` switches between capture and shift.
+  Release 2.0's run G3 failed sign-off's slew check on that tree (335 ps against 320).
+
+Swaps are made in batches, and a batch is undone unless all three of these hold after
+it:
+
+* the worst setup slack at SS in ``func`` is not lower,
+* the worst hold slack at FF is not lower, in ``func`` or in ``shift``,
+* the count of slew violations with the case analysis on ``scan_en`` and ``scan_mode``
+  lifted stays at zero.
+
+Leakage and power
+~~~~~~~~~~~~~~~~~
+
+``make g25-leakage`` gave the standard-cell leakage of release 2.0 by flavour
+(``runs/speed_grade.rst``, Leakage by flavour). The SRAM views add 1.289 mW at every
+corner, an estimate from their typical-only views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - RVT (mW)
+     - LVT (mW)
+     - SLVT (mW)
+     - Standard cells (mW)
+   * - SS
+     - 0.0727
+     - 0.1013
+     - 0.4882
+     - 0.6622
+   * - TT
+     - 0.0053
+     - 0.0104
+     - 0.0799
+     - 0.0956
+   * - FF
+     - 0.0040
+     - 0.0056
+     - 0.0511
+     - 0.0607
+
+The target at SS is at most 0.50 mW, a quarter below 0.66 mW, so 0.162 mW must go, a
+third of the SLVT cells' 0.488 mW. The kit's Liberty gives the leakage of single cells
+at SS (the value that holds in any input state).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Cell
+     - SLVT (nW)
+     - LVT (nW)
+     - RVT (nW)
+     - SLVT over LVT
+   * - ``NAND2x1``
+     - 46.3
+     - 7.24
+     - 1.02
+     - 6.39
+   * - ``INVx2``
+     - 61.4
+     - 9.66
+     - 1.41
+     - 6.35
+   * - ``AO21x1``
+     - 70.1
+     - 11.0
+     - 1.60
+     - 6.38
+   * - ``DFFHQNx1``
+     - 137.4
+     - 21.5
+     - 3.15
+     - 6.38
+
+An SLVT cell thus leaks about 6.4 times as much as its LVT twin at SS, and an LVT cell
+about 7 times as much as its RVT twin. An SLVT cell of release 2.0 leaks 0.4882 mW /
+9,285 = 52.6 nW on average, and as LVT it keeps 8.2 nW and saves 44.4 nW. Taking
+0.162 mW out therefore means moving about 3,650 of the 9,285 SLVT cells (39%), which
+leaves about 5,600, or 8.8% of release 2.0's cells. Swaps from LVT to RVT and the
+smaller netlist lower that count. The spare cells, all RVT, add 25 nW a cluster, about
+1 uW in all.
+
+Sign-off's leakage at TT was 1.4115 mW for release 2.0, 1.289 mW of it in the SRAM
+views, which release 2.1 does not change. A quarter of the standard cells' 0.1225 mW is
+0.0306 mW, so sign-off's leakage goal is 1.381 mW. At TT an SLVT cell leaks about ten
+times as much as its LVT twin, and the swaps that meet the target at SS take about 30%
+off the standard cells at TT (0.028 of 0.096 mW in the leakage report), more than the
+quarter that the goal asks for. The goal stands on sign-off's figure, since the leakage
+report reads 1.385 mW at TT where sign-off reads 1.4115 mW for the same layout.
+
+The power goal at TT on the workload is release 2.0's 105.947 mW plus the clock power
+of the spare flops, which the clock trees switch every cycle. Each spare flop costs
+three parts, at 0.7 V:
+
+* the internal energy of the ``CLK`` pin of ``SDFHx1_ASAP7_75t_R`` in the TT Liberty,
+  0.233 fJ on the rising and 0.371 fJ on the falling edge, 0.604 fJ a cycle at 20 ps of
+  clock slew in a spare's own state (D low, QN high), and within 3% of that from 5 to
+  80 ps,
+* the pin's capacitance of 0.477 fF, switched at C V^2 f,
+* about 15 um of clock wire to the flop at 0.2 fF/um, 3.0 fF, also switched at C V^2 f.
+  The flow's extraction gives 0.15 to 0.19 fF/um on M2 to M4, so 0.2 fF/um is an upper
+  figure.
+
+With the plan's 76 ``clk`` flops at 1.25 GHz and 4 ``hclk`` flops at 333 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - ``clk``, 76 flops (uW)
+     - ``hclk``, 4 flops (uW)
+   * - ``CLK`` pin, internal energy
+     - 57.4
+     - 0.8
+   * - ``CLK`` pin capacitance
+     - 22.2
+     - 0.3
+   * - Clock wire
+     - 139.7
+     - 2.0
+   * - Total
+     - 219.2
+     - 3.1
+
+The spare flops' clock power is therefore 0.223 mW, and the power goal is 105.947 +
+0.223 = 106.17 mW. The wire is nearly two thirds of it. The goal takes no credit for
+the leakage that the swap recovers or for the smaller netlist, and sign-off's power
+groups are recorded beside release 2.0's.
+
+Targets
+~~~~~~~
+
+Release 2.1 is held to the level's limits and to these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Starting utilization over the L, spare cells counted
+     - 47.73%
+     - 47% to within half a point
+   * - Standard-cell leakage at SS
+     - 0.66 mW
+     - at most 0.50 mW
+   * - SLVT share
+     - 14.50% (9,285 cells)
+     - below 14.50%
+   * - Leakage at TT, sign-off
+     - 1.4115 mW
+     - at most 1.381 mW
+   * - Power at TT, workload
+     - 105.947 mW
+     - at most 106.17 mW (release 2.0's and the spare flops' 0.223 mW)
+   * - Spare cells
+     - none
+     - about 40 clusters, no logic cell more than 30 um from one, every spare flop in
+       the chain of its clock
+   * - Sign-off, ``func`` and ``shift`` at SS and FF with 5% OCV
+     - SIGNOFF PASS (setup +20.4 ps, hold +9.6 ps)
+     - SIGNOFF PASS
+   * - Symbol latency, SRAM read to write-back
+     - 6,246 and 13 cycles
+     - at most 6,400 and 14 cycles
+   * - SCO phase error, 1,024-QAM bins
+     - 333 mdeg
+     - at most 500 mdeg
+   * - Static IR drop
+     - 1.35% VDD, 1.61% VSS
+     - at most 3% per rail
+   * - Ports, pins, pin order, outline
+     - release 1.1's
+     - release 2.0's, unchanged
+
+Every other target of release 2.0 holds as the speed grade states it.
