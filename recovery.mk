@@ -46,7 +46,10 @@ RECOVERY = $(MAKE) --no-print-directory G25_DIR=$(RECOVERY_DIR) G25_SOURCE=$(REC
   G25_SIGNOFF=signoff/jilin_irx_1g25_recovery.toml G25_BENCH_OUT=build/signoff/ci_bench_recovery \
   G25_PICTURE=runs/layout_2_1.png G25_UTILIZATION_OPTIONS="SPARE_PREFIX=spare_" \
   G25_FLOORPLAN_OPTIONS="SPARE_PREFIX=spare_" G25_VT_SHARE_LIMIT=14.49 G25_LEAKAGE_LIMIT_MW=0.50 \
-  G25_SIGNOFF_CHECKS="$(RECOVERY_CHECKS)"
+  G25_SIGNOFF_CHECKS="$(RECOVERY_CHECKS)" G25_UTILIZATION_START_OPTIONS="SPARE_AREA_UM2=$(RECOVERY_SPARE_AREA_UM2)"
+
+# Planned spare area: 43 clusters of 22 cells and a tie (doc/specification.rst, Release 2.1)
+RECOVERY_SPARE_AREA_UM2 = 93.4
 
 # Own checks beside those of the speed grade: the sources' and netlist's reset, the spares
 # and the floorplan on the placed design, and the leakage at SS

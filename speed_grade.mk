@@ -207,6 +207,18 @@ g25-check-scan: $(G25_FINAL_SCAN_CHAINS)
 # Release 2.1 counts its spare cells into the start (recovery.mk).
 G25_UTILIZATION_OPTIONS ?=
 
+# The start before placement, on the floorplan's outline, with the spares' planned area
+G25_FLOORPLAN_DEF = $(G25_LAYOUT)_floorplan.def
+G25_UTILIZATION_START_OPTIONS ?=
+
+$(G25_FLOORPLAN_DEF): $(G25_RESULTS)/2_1_floorplan.odb $(STAMP_DIR)/write_def.sha256
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_TOOL) flow/write_def.tcl
+
+g25-check-utilization-start: g25-floorplan
+	$(MAKE) --no-print-directory $(G25_FLOORPLAN_DEF)
+	STAGE_DEF=$(G25_FLOORPLAN_DEF) NETLIST=$(G25_NETLIST) $(G25_UTILIZATION_START_OPTIONS) \
+	  $(VIEW_TOOL) scripts/check_utilization.tcl
+
 g25-check-utilization: $(G25_PLACED_DEF) $(G25_NETLIST)
 	STAGE_DEF=$(G25_PLACED_DEF) NETLIST=$(G25_NETLIST) $(G25_UTILIZATION_OPTIONS) \
 	  $(VIEW_TOOL) scripts/check_utilization.tcl
@@ -289,7 +301,7 @@ g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-place
   g25-equivalence g25-equivalence-place g25-signoff-early
 
 .PHONY: g25-synth g25-floorplan g25-place g25-cts g25-route g25-eco g25-final g25-gds \
-  g25-classes g25-leakage g25-check-leakage g25-check-reset g25-check-reset-rtl g25-check-reset-netlist g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
+  g25-classes g25-leakage g25-check-leakage g25-check-utilization-start g25-check-reset g25-check-reset-rtl g25-check-reset-netlist g25-check-vt-share g25-check-vt-share-placed g25-check-scan \
   g25-check-utilization g25-check-latency g25-check-gds g25-equivalence-final g25-timing g25-signoff g25-placed-def \
   g25-layout-picture \
   g25-check-floorplan g25-equivalence g25-equivalence-place g25-signoff-bench g25-signoff-early g25-ci

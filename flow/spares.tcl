@@ -279,8 +279,9 @@ puts [format "Spares: %d sites on a %.1f x %.1f um grid and %d more, every row w
   [expr {[llength $sites] - $grid_sites}] [expr {$distance / $dbu}]]
 
 # Clock of each cluster
-# The flops of the clusters nearest to the cells of the AHB slave and the fabric half of
-# the bridge go on hclk, so that a fix in either finds a flop of its own clock close by.
+# The clusters nearest to the cells of the AHB slave and the fabric half of the bridge
+# put their first flop on hclk, so that a fix in either finds a flop of its own clock
+# close by. Their second flop stays on clk for the compute registers around them.
 set clocks [lrepeat [llength $sites] clk]
 set fabric_cells 0
 foreach inst [$block getInsts] {
@@ -330,6 +331,9 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
     } elseif {[string match flop_* $suffix]} {
       # SI stays on scan_en, as for the design's flops, until the chains are stitched.
       set clock [lindex $clocks $index]
+      if {$suffix eq "flop_1"} {
+        set clock clk
+      }
       [$inst findITerm D] connect $low
       [$inst findITerm SE] connect $scan_enable
       [$inst findITerm SI] connect $scan_enable
@@ -358,4 +362,4 @@ foreach cell [lsort [dict keys $counts]] {
   puts "Spares: [dict get $counts $cell] $cell"
 }
 set hclk_clusters [lsearch -all -exact $clocks hclk]
-puts "Spares: clusters [join $hclk_clusters {, }] clock their flops by hclk"
+puts "Spares: clusters [join $hclk_clusters {, }] clock their first flop by hclk"

@@ -310,7 +310,7 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
       [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
   }
 
-  # The clock port behind a pin, through the buffers of the tree
+  # The clock port behind a pin, through the buffers of the tree and the clock gates
   proc clock_port {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
       foreach bterm [$net getBTerms] {
@@ -322,10 +322,17 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
           set driver $iterm
         }
       }
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq ""} {
         return ""
       }
-      set net [[[$driver getInst] findITerm A] getNet]
+      set cell [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $cell]} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+      } elseif {[string match BUF* $cell]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+      } else {
+        return ""
+      }
     }
     return ""
   }
@@ -416,9 +423,9 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
   }
 
   # Clock of each cluster
-  # Clusters of hclk flops must lie beside the AHB slave or the fabric half of the bridge,
-  # within the reach of one of their cells, and every one of those cells must have such a
-  # cluster within the reach.
+  # Clusters with an hclk flop must lie beside the AHB slave or the fabric half of the
+  # bridge, within the reach of one of their cells, and every one of those cells must have
+  # such a cluster within the reach.
   set cluster_clocks {}
   dict for {clock insts} $flop_clocks {
     foreach inst $insts {
@@ -428,9 +435,6 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
   }
   set hclk_sites {}
   dict for {cluster clocks} $cluster_clocks {
-    if {[llength [lsort -unique $clocks]] > 1} {
-      fail "spare cluster $cluster has flops on [join [lsort -unique $clocks] { and }]"
-    }
     if {"hclk" in $clocks} {
       dict set hclk_sites $cluster [dict get $sites $cluster]
     }
@@ -476,6 +480,44 @@ if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
     format "%d on '%s'" [llength [dict get $flop_clocks $clock]] $clock
   }]
   puts "spare flops: [join $by_clock {, }], hclk in clusters [join [lsort -integer [dict keys $hclk_sites]] {, }]"
+
+  # Reach of the spare flops by clock
+  # A fix that needs a register takes a spare flop of the register's own clock, so every
+  # register must have one within the reach.
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match $prefix* [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  dict for {clock spare_flops} $flop_clocks {
+    set worst 0.0
+    set worst_name ""
+    set beyond 0
+    set spare_points [lmap inst $spare_flops { centre $inst }]
+    foreach inst $registers {
+      if {[clock_port [[$inst findITerm CLK] getNet]] ne $clock} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set nearest Inf
+      foreach point $spare_points {
+        set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+      }
+      if {$nearest > $reach} {
+        incr beyond
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_name [$inst getName]
+      }
+    }
+    puts [format "spare flop reach on '%s': register %s is farthest, %.1f um" $clock $worst_name $worst]
+    if {$beyond} {
+      fail [format "%d registers on '%s' lie over %.0f um from every spare flop of their clock, the farthest %s at %.1f um" \
+        $beyond $clock $reach $worst_name $worst]
+    }
+  }
 
   # Reach of the clusters
   set worst 0.0

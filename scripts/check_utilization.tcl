@@ -104,6 +104,15 @@ if {$spare_prefix ne ""} {
     }
   }
 }
+# Before placement the spares' planned area stands in for them.
+set planned_spares [expr {[info exists ::env(SPARE_AREA_UM2)] ? $::env(SPARE_AREA_UM2) : ""}]
+if {$planned_spares ne ""} {
+  if {$spare_prefix ne "" || ![string is double -strict $planned_spares]} {
+    fail "SPARE_AREA_UM2 must be a number, and is not given with SPARE_PREFIX"
+    exit 1
+  }
+  set spare_area $planned_spares
+}
 set start [expr {100.0 * ($start_cells + $spare_area + $start_macros) / $l_area}]
 
 # Placed design
@@ -124,6 +133,9 @@ puts [format "L %.3f x %.3f um less a notch of %.3f x %.3f um: %.0f um2" \
 if {$spare_prefix ne ""} {
   puts [format "spares: %d cells named %s*, %.1f um2, counted in the start" \
     $spare_cells $spare_prefix $spare_area]
+}
+if {$planned_spares ne ""} {
+  puts [format "spares: %.1f um2 as planned, counted in the start" $spare_area]
 }
 puts [format "start:  cells %.0f um2, macros %.0f um2, utilization %.2f%%" $start_cells $start_macros $start]
 puts [format "placed: cells %.0f um2, macros %.0f um2, utilization %.2f%%" $placed_cells $placed_macros $placed]
