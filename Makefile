@@ -249,23 +249,24 @@ signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
 # Whole sign-off of the final layout, then the project's own checks on it, and the same
-# for release 1.1, the ECO on that layout (eco.mk), and for the speed grade (speed_grade.mk)
+# for release 1.1, the ECO on that layout (eco.mk), for the speed grade (speed_grade.mk) and
+# for release 2.1 (recovery.mk). Release 2.0's listed miss does not stop release 2.1.
 signoff: gds
 	signoff run signoff/jilin_irx.toml
 	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
 	  check-latency check-utilization
 	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory g25-signoff
+	$(MAKE) --no-print-directory -k g25-signoff recovery-signoff
 
-# CI: the three releases' checks side by side, each release's in order in a make of its
+# CI: the four releases' checks side by side, each release's in order in a make of its
 # own (-j1: the flow's stages and the checks on the placed DEF rely on that order). The
-# patched sources that releases 1.1 and 2.0 share are made first. The layout, synthesis
+# patched sources that releases 1.1, 2.0 and 2.1 share are made first. The layout, synthesis
 # and equivalence tools keep their pinned cores and thread count, so that their results
 # are those of a run alone; each release writes its own folders, and the stamps are safe
 # under -j.
 ci: eco-source
-	+$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-in-order-ci-1-0 ci-in-order-eco-ci \
-	  ci-in-order-g25-ci
+	+$(MAKE) --no-print-directory -k -j4 --output-sync=target ci-in-order-ci-1-0 ci-in-order-eco-ci \
+	  ci-in-order-g25-ci ci-in-order-recovery-ci
 
 ci-in-order-%:
 	+$(MAKE) --no-print-directory -k -j1 $*

@@ -307,8 +307,66 @@ if {$fabric_cells == 0} {
   error "Spares: no cells of u_ahb_slave or u_bridge_fabric found"
 }
 
+# Clock net of each spare flop
+# A spare flop takes the clock net of the nearest register of its clock, gated or not.
+# On the free-running root of clk the spares alone would need a tree of their own across
+# the die, which costs more clock power than all the spares draw themselves.
+proc clock_port {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set registers {clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set clock [clock_port $net]
+  if {$clock in {clk hclk}} {
+    set box [$inst getBBox]
+    dict lappend registers $clock [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+  }
+}
+
+proc nearest_clock_net {registers clock x y} {
+  set best Inf
+  set best_net NULL
+  foreach register [dict get $registers $clock] {
+    lassign $register register_x register_y net
+    set distance [expr {hypot($register_x - $x, $register_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set best_net $net
+    }
+  }
+  return $best_net
+}
+
 # Clusters
-set clock_nets [dict create clk [[$block findBTerm clk] getNet] hclk [[$block findBTerm hclk] getNet]]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set kept_cells {}
 set kept_nets {}
@@ -337,7 +395,8 @@ for {set index 0} {$index < [llength $sites]} {incr index} {
       [$inst findITerm D] connect $low
       [$inst findITerm SE] connect $scan_enable
       [$inst findITerm SI] connect $scan_enable
-      [$inst findITerm CLK] connect [dict get $clock_nets $clock]
+      [$inst findITerm CLK] connect [nearest_clock_net $registers $clock [lindex [lindex $sites $index] 2] \
+        [lindex [lindex $sites $index] 3]]
       dict incr counts "[$master getName] on $clock"
     } else {
       foreach mterm [$master getMTerms] {
