@@ -248,15 +248,46 @@ signoff-bench:
 signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
-# Whole sign-off of the final layout, then the project's own checks on it, and the same
-# for release 1.1, the ECO on that layout (eco.mk), for the speed grade (speed_grade.mk) and
-# for release 2.1 (recovery.mk). Release 2.0's listed miss does not stop release 2.1.
-signoff: gds
-	signoff run signoff/jilin_irx.toml
+# Whole sign-off of the four releases: each layout, its sign-off run and the project's own
+# checks on it. Release 1.0's layout, release 2.0's and release 2.1's are built side by side,
+# each in a folder of its own, with the tools at the thread count of a run alone and on
+# cores of its own (SIGNOFF_CPUS), since the layout tool's results depend on the thread
+# count and not on the cores. The sign-off runs then go side by side on SIGNOFF_JOBS cores
+# each: release 1.0's, then release 1.1's ECO on that layout and its run (eco.mk); release
+# 2.0's (speed_grade.mk); release 2.1's (recovery.mk), whose frozen start is release 2.0's
+# final DEF. Release 2.0's listed miss does not stop release 2.1.
+SIGNOFF_CPUS = 0-4 5-9 10-14
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+signoff: eco-source
+	+$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-layout-1 signoff-layout-2 \
+	  signoff-layout-3
+	+$(MAKE) --no-print-directory -k -j3 --output-sync=target SIGNOFF_JOBS=5 \
+	  signoff-runs-1 signoff-runs-2 signoff-runs-3
+
+signoff-layout-1:
+	+$(MAKE) --no-print-directory CPUS=$(word 1,$(SIGNOFF_CPUS)) gds
+
+signoff-layout-2:
+	+$(MAKE) --no-print-directory CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-gds
+
+signoff-layout-3:
+	+$(MAKE) --no-print-directory CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-gds
+
+signoff-runs-1:
+	+$(MAKE) --no-print-directory CPUS=$(word 1,$(SIGNOFF_CPUS)) signoff-1-0 eco-signoff
+
+signoff-runs-2:
+	+$(MAKE) --no-print-directory CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-signoff
+
+signoff-runs-3:
+	+$(MAKE) --no-print-directory CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-signoff
+
+signoff-1-0: gds
+	$(SIGNOFF_RUN) signoff/jilin_irx.toml
 	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
 	  check-latency check-utilization
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory -k g25-signoff recovery-signoff
 
 # CI: the four releases' checks side by side, each release's in order in a make of its
 # own (-j1: the flow's stages and the checks on the placed DEF rely on that order). The
@@ -278,7 +309,8 @@ clean-flow:
 	rm -rf build/flow
 
 .PHONY: FORCE synth floorplan place cts route eco final gds routed-picture layout-picture clock-report path-report layout-report scan-chains placed-def picture check-floorplan check-floorplan-bad \
-  equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff ci ci-1-0 clean-flow
+  equivalence equivalence-place equivalence-final signoff-bench signoff-early signoff signoff-1-0 signoff-layout-1 \
+  signoff-layout-2 signoff-layout-3 signoff-runs-1 signoff-runs-2 signoff-runs-3 ci ci-1-0 clean-flow
 
 include checks.mk
 include eco.mk

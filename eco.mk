@@ -211,7 +211,7 @@ eco-ci: eco-signoff-bench eco-equivalence eco-signoff-early
 # Whole sign-off of release 1.1's layout, then the project's own checks on it
 eco-signoff: eco-gds
 	$(MAKE) --no-print-directory $(ECO_FROZEN)
-	signoff run signoff/jilin_irx_sco.toml
+	$(SIGNOFF_RUN) signoff/jilin_irx_sco.toml
 	$(MAKE) --no-print-directory eco-check-reset eco-check-vt-share eco-check-scan eco-check-gds \
 	  eco-equivalence-final check-latency eco-check-gds-bad eco-compare-bad
 

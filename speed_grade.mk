@@ -285,7 +285,7 @@ G25_SIGNOFF_CHECKS ?=
 # starting utilization is a listed miss (signoff/pending), so it runs last and the others
 # run whatever it gives.
 g25-signoff: g25-gds
-	signoff run $(G25_SIGNOFF)
+	$(SIGNOFF_RUN) $(G25_SIGNOFF)
 	$(MAKE) --no-print-directory -k g25-check-reset g25-check-vt-share g25-check-scan g25-check-gds \
 	  g25-equivalence-final g25-check-latency $(G25_SIGNOFF_CHECKS) g25-check-utilization
 
