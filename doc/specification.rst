@@ -1278,14 +1278,13 @@ much for the logic.
      - 8,907
    * - Standard cells at 47.5%, the top of the band
      - 8,783
-   * - Spare cells, 40 clusters of 2.129 um2
-     - 85
+   * - Spare cells, 43 clusters of 2.173 um2 (Spare cells, below)
+     - 93
    * - Logic of release 2.1, at most
-     - 8,698
+     - 8,690
 
-The logic must therefore lose at least 209 um2, 2.3% of release 2.0's. The bottom of
-the band, 46.5%, would leave 8,159 um2 of logic, 539 um2 lower still, so the change
-cannot overshoot it.
+The logic must therefore lose at least 217 um2, 2.4% of release 2.0's. The bottom of
+the band, 46.5%, would leave 8,066 um2 of logic, so the change cannot overshoot it.
 
 RTL change
 ~~~~~~~~~~
@@ -1301,9 +1300,25 @@ measure it.
 The change is a patch in ``recovery/`` on release 1.1's patched RTL, which the build
 applies to a copy (``build/recovery/src``) as release 2.0's build does with release
 1.1's patch. The patched RTL is synthesized at 800 ps with every remaining register
-kept, and the utilization check is run on that netlist, with 85 um2 for the spares,
-before any layout is built on it. If it starts above 47.5%, the next cuts are named
+kept, and the utilization check is run on that netlist with 93.4 um2 for the spares
+and the floorplan's outline before anything is placed (``make
+recovery-check-utilization-start``). If it starts above 47.5%, the next cuts are named
 from that netlist's area by unit.
+
+The change removes 92 register bits and saves 72.7 um2 (8,834 against 8,907 um2 at the
+start), a third of what the budget needs. Synthesis gives 56,172 cells and 10,427
+registers, and the start is 47.59% without the spares and 47.77% with them, a miss of
+0.27 points that stays listed in ``signoff/pending``. The largest units of that netlist
+are the FFT engine (3,146 um2: read shuffle 509, twiddle ROM 454, three multipliers of
+about 454 each, write shuffle 329, butterfly 203, scaler 148), the equalizer (2,397 um2,
+757 of its own and two rotating CORDICs of 549), the channel estimator (627), the two
+vectoring CORDICs (481 and 472) and the SCO tracker (465). What is left beyond the change
+is function: five 512-bit words of about 187 um2 each (the equalizer's ``held_word``,
+the read shuffle's ``staging``, the write shuffle's ``bank_wdata``, the channel
+estimator's ``entries_low`` and ``entries_high``, and the LMS slot entries), the rotating
+CORDIC stages (429 um2) and the multiplier pipelines (about 390 um2). Cutting any of
+them changes the architecture. Two further attempts were measured and missed as well
+(``runs/recovery.rst``, Starting utilization).
 
 Registers removed
 ~~~~~~~~~~~~~~~~~
@@ -1319,7 +1334,197 @@ take the other one. Copies that exist for timing, such as a select register dupl
 per bank to cut its fanout and wire, stay. Every remaining register keeps its name, so
 sign-off's RTL check pairs it with its RTL register without a ``[[retimed]]`` entry.
 
-The table below comes from the change itself and lists every register that it removes.
+The tables below come from the change itself and list every register that it removes.
+
+A register without a reset counts as constant only if it is loaded at every edge of its
+clock, which runs during reset, from logic that gives the constant whatever the registers
+before it hold. Its value then never rests on its power-up state. The one exception is a
+one-cycle reset straight after power-up: the top digit bits of the twiddle ROM, the sign
+sums of the multipliers and the zero flags at the CORDIC outputs need a second edge, so
+for up to two cycles after such a reset the removed registers would still have held
+values from power-up. The FFT and the CORDICs carry no sample then. Copies without a
+reset are loaded at the same edges with the same value as the register they repeat.
+
+These registers are copies or complements of another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Register
+     - Bits
+     - Equal to
+     - Why
+   * - ``u_sample_packer.claim_buf``
+     - all
+     - ``u_sample_packer.fill_buf``
+     - Both reset to 0 and take ``start_buf`` at each kept symbol start
+   * - ``u_sample_packer.claim_short``
+     - all
+     - ``u_sample_packer.fill_short``
+     - Both reset to 0 and take ``in_short`` at each kept symbol start
+   * - ``u_sample_packer.row_lanes``
+     - 15, 31, 47, 63, 79, 95
+     - bits 14, 30, 46, 62, 78, 94
+     - A stored half is the 12-bit sample times 8 with one extra sign bit
+   * - ``u_sample_packer.pk_wdata``
+     - 15, 31, 47, 63, 79, 95, 111, 127
+     - bits 14, 30, 46, 62, 78, 94, 110, 126
+     - As ``row_lanes``, the bank channels take bit 14 twice
+   * - ``u_buffer_control.desc_buf``
+     - all
+     - ``u_buffer_control.fft_start_buf``
+     - Both take ``launch_buf`` at each launch
+   * - ``u_buffer_control.desc_short``
+     - all
+     - ``u_buffer_control.fft_start_short``
+     - Both take the launched buffer's size at each launch
+   * - ``u_sco_tracker.previous_valid``
+     - all
+     - ``u_sco_tracker.preamble``
+     - Both reset to 0 and take ``ctx_preamble`` at ``ctx_start``
+   * - ``u_chan_estimator.word_slope[0]``, ``[1]``
+     - 20 to 17
+     - bit 16
+     - Sign extension of the 17-bit slope, range narrowed to [16:0]
+   * - ``u_chan_estimator.word_turn[0]``, ``[1]``
+     - 18 to 16
+     - bit 15
+     - Sign extension of the 16-bit turn, range narrowed to [15:0]
+   * - ``u_cordic_vector0.g_pair[1].phase_q``, and the same in ``u_cordic_vector1``
+     - 13 to 4, 2
+     - bit 3, bit 1 or their complements
+     - Iteration 0 leaves bits 13 to 0 at 0x2000, so after iterations 1 and 2 each bit
+       shows one of the two directions
+   * - ``u_cordic_vector0.zero_late``, ``u_cordic_vector0.u_log2.zero_q``, and the same
+       in ``u_cordic_vector1``
+     - all
+     - complement of ``phase_late[0]``
+     - The phase parity after the last iteration is odd, and a zero bin has phase 0
+   * - ``u_cordic_vector0.out_zero``, ``u_cordic_vector1.out_zero``
+     - all
+     - complement of ``out_phase[0]``
+     - As above, one stage later
+   * - ``u_separator.out_p0_re``
+     - 0
+     - ``u_separator.out_p1_im[0]``
+     - Bit 0 of z_re + w_re and of w_re - z_re
+   * - ``u_separator.out_p0_im``
+     - 0
+     - ``u_separator.out_p1_re[0]``
+     - Bit 0 of z_im - w_im and of z_im + w_im
+   * - ``u_equalizer.triple``
+     - 0, 33
+     - ``multiplicand[0]``, ``multiplicand[31]``
+     - 3 sigma has the bit 0 and the sign of sigma, range narrowed to [32:1]
+   * - ``u_equalizer.u_lms.valid``
+     - all
+     - ``u_equalizer.stage_valid[5]``
+     - Both reset to 0 and take ``stage_valid[4]``
+   * - ``u_equalizer.u_lms.last``
+     - all
+     - ``u_equalizer.stage_last[5]``
+     - Both take the last flag of stage 4
+   * - ``u_equalizer.g_port[0].u_exp2.zero_held``, ``g_port[1]``
+     - all
+     - ``u_equalizer.u_lms.dead[0]``, ``[1]``
+     - Both take ``dead4`` of their port
+   * - ``u_equalizer.u_lms.phase_error``
+     - 15, 31
+     - bits 14, 30
+     - A decided phase error repeats bit 14 in bit 15
+   * - ``u_equalizer.u_lms.phase_step``
+     - 16, 33
+     - bits 15, 32
+     - The step of such an error, shifted arithmetically
+   * - ``u_fft_engine.g_butterfly[0].u_butterfly.sum_re``, ``sum_im``
+     - 17, 51
+     - bits 0, 34
+     - Bit 0 of the sum and of the difference of a pair
+   * - ``u_fft_engine.g_butterfly[0].u_twiddle_rom.table_address3``
+     - 0
+     - ``table_address1[0]``
+     - 3t has the bit 0 of t, and folding keeps it, range narrowed to [9:1]
+
+These bits are constant from reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 10 42
+
+   * - Register
+     - Bits
+     - Value
+     - Why
+   * - ``u_fft_engine.g_butterfly[0].u_twiddle_rom.cosine_digits``, ``sine_digits``
+     - 22, 46, 70
+     - 0
+     - A twiddle is at most 2^14, so the top Booth digit is never two
+   * - ``u_fft_engine.g_butterfly[0].u_twiddle_rom.cosine_digits``
+     - 23
+     - 0
+     - The cosine of twiddle 1 is never negative
+   * - ``u_fft_engine.g_butterfly[0].u_twiddle_rom.sine_digits``
+     - 23, 47
+     - 0
+     - The sines of twiddles 1 and 2 are never negative
+   * - ``u_fft_engine.g_butterfly[0].g_multiplier[1].u_multiplier.g_part[0].stage1_last``
+     - 1, 0
+     - 0, 0
+     - Sum of the last rows' signs with neither top digit negative
+   * - ``u_fft_engine.g_butterfly[0].g_multiplier[1].u_multiplier.g_part[1].stage1_last``
+     - 1, 0
+     - 0, 1
+     - As above, with the negated sine
+   * - ``u_fft_engine.g_butterfly[0].g_multiplier[2].u_multiplier.g_part[0].stage1_last``
+     - 1
+     - 0
+     - The sine of twiddle 2 is never negative
+
+The multipliers take the constant digit bits from two parameters of
+``fft_complex_multiplier`` (``COSINE_NEGATIVE``, ``SINE_NEGATIVE``), so the ROM's registers
+for them have no reader, and the Booth rows of the top digits lose their sign logic.
+
+These candidates of trial U3, and like ones, stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Register
+     - Why it stays
+   * - ``u_fft_engine.u_sequencer.bank_ce[3:1]``, ``bank_we[3:1]``, eight bits of
+       ``bank_addr``
+     - Per-bank commands and row addresses, one set for each bank channel
+   * - ``g_bank[1:3].u_bank_channel.read_buf``
+     - Read select of each bank's pair of macros
+   * - ``u_fft_engine.u_read_shuffle.lane_select`` bits 3, 4, 6, 7
+     - One select for each operand's lane multiplexer at the 512-bit staging register,
+       the timing risk of the block
+   * - ``radix2_local`` of the read shuffle and twiddle ROM, ``word_local`` of the write
+       shuffle
+     - Each unit's local copy of a pass setting
+   * - ``u_cordic_vector0.first_x[0]``, ``first_y[17]``, and the same in
+       ``u_cordic_vector1``
+     - Copies of ``first_y[0]`` and ``first_y[16]``, which split the fanout of the first
+       direction and of bit 2 of x. Merged, they put the first pair's path at -111 to
+       -127 ps in the synthesis estimate, against -42 ps for release 2.0's worst path
+   * - ``u_cordic_vector1.valid``
+     - Equal to ``u_cordic_vector0.valid``, but each drives its own unit's clock gate
+   * - ``u_equalizer.level_offset[9:0]``, ``u_sample_packer.pk_wdata`` and
+       ``row_lanes`` bits 2 to 0 of each half, ``complete_mask[14]``,
+       ``u_buffer_control.mask[1:0][14]``, ``fft_start_mask[14]``
+     - Constant once loaded, but without a reset and loaded only on an enable, so they
+       hold their power-up value after reset
+   * - ``u_sample_packer.pk_buf``
+     - Equal to ``complete_buf`` once a row is written, but ``complete_buf`` is reset and
+       ``pk_buf`` is not, and ``pk_buf`` is the buffer select of all four banks
+   * - ``g_multiplier[2]`` and ``g_multiplier[3]``, ``g_part[1].stage1_last``
+     - Equal to or the complement of ``g_part[0].stage1_last[0]``, which part 1 would
+       have to read across the two parts' generate blocks
+
+The locked testbench passes on the patched RTL with release 2.0's figures, and the
+synthesized netlist is proved equal to the patched RTL (``make recovery-equivalence``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1367,28 +1572,45 @@ height of 0.27 um.
      - 2
      - 0.3645
      - 0.729
+   * - ``TIELOx1``
+     - 1
+     - 0.0437
+     - 0.044
    * - Cluster
-     - 22
+     - 23
      -
-     - 2.129
+     - 2.173
 
-The clusters stand on a grid over the standard-cell area, so that no logic cell is more
-than 30 um from one. A square grid of 30 um pitch leaves every point within 15 um of a
-cluster in x and in y, 30 um as a wire runs. The standard-cell area, the L less the
-macros, is about 37,100 um2, which takes about 41 such squares, so there are about 40
-clusters (85 um2 and 80 spare flops). They are placed after global placement
-(``flow/spares.tcl``), ahead of scan stitching, so that the stitcher puts their flops
-into the chains by location.
+The clusters stand on a grid over the standard-cell area, so that no logic cell lies
+more than 30 um from one, measured in a straight line from the cell's centre to the
+cluster's centre. A wire between them runs up to 1.41 times as far. The script cuts the
+core into 7 by 7 tiles of 35.5 by 35.4 um and puts a cluster at the centre of the rows
+of each tile that is at least a quarter rows, 37 in all, then adds one wherever rows are
+still out of reach, 6 more. The 43 clusters hold 989 cells of 93.4 um2. Clusters may
+stand in the soft blockages of the bank channels, since the shuffle logic at the macro
+pins is placed there too. They are placed after global placement (``flow/spares.tcl``),
+ahead of scan stitching, so that the stitcher puts their flops into the chains by
+location, and ahead of the clock trees.
 
-Every gate input is tied low through a tie cell, and the gates are ``dont_touch`` so
-that neither repair nor the flavour swap changes them. The spare flops are not
-``dont_touch``, because the clock tree builder refuses a ``dont_touch`` flop as a sink.
-Their D is tied low and they are stitched into the chain of their clock, so a change
-that takes one keeps full scan. The clusters beside the AHB-Lite slave and the fabric
-half of the bridge hold ``hclk`` flops in the ``hclk`` chain, so that a fix in the
-fabric domain finds a flop of its own clock and no chain has to cross a domain. Every
-other cluster holds ``clk`` flops, clocked from the tree. The plan counts 76 ``clk`` and
-4 ``hclk`` spare flops.
+Every gate input is tied low through the cluster's tie cell, and the gates, the tie
+cells and their nets are ``dont_touch``, so that neither repair nor the flavour swap
+changes them. The spare flops are not ``dont_touch``, because the clock tree builder
+refuses a ``dont_touch`` flop as a sink. Their D is tied low and they are stitched into
+the chain of their clock, so a change that takes one keeps full scan. The clusters
+nearest to the cells of the AHB-Lite slave and of the fabric half of the bridge put their
+first flop on ``hclk``, in the ``hclk`` chain, so that a fix in the fabric domain finds a
+flop of its own clock and no chain has to cross a domain. Their second flop stays on
+``clk`` for the compute registers around them. On release 2.1's placement four clusters
+do so, which gives 82 ``clk`` and 4 ``hclk`` spare flops.
+
+Each spare flop takes the clock net of the nearest register of its own clock, which is
+behind a clock gate for most registers. The first layout hung every ``clk`` spare on the
+free-running root of ``clk``, where only a few registers sit, and the tree builder then
+spread that root across the die for the spares alone: 20 of its leaf buffers drove
+nothing else, and sign-off's clock power rose by 0.43 mW (run V1 in
+``runs/recovery.rst``). On a gated net a spare flop adds a pin and a few microns of wire
+to a branch that is built anyway, and it is clocked only while that branch runs. A fix
+that needs a free-running clock moves the flop's clock pin to another net in metal.
 
 A metal-only change wires spare cells into the logic. Say a control bit turns out to
 need an inversion that the netlist lacks. The input of a spare ``INVx1`` in the nearest
@@ -1400,9 +1622,13 @@ chain is re-linked in metal around it, so every chain keeps its flops and its or
 Only metal and via masks change.
 
 The floorplan check (``make recovery-check-floorplan``, with ``SPARE_PREFIX=spare_``)
-counts the spare cells by type and the spare flops by clock, and measures the distance
-from every logic cell to the nearest cluster against 30 um. The shift check (``make
-recovery-check-scan``) shifts every chain with the spare flops in it.
+counts the spare cells by type and the spare flops by clock, checks the mix of every
+cluster and the tie on every spare flop's D, and measures against 30 um the distance
+from every logic cell to the nearest cluster and from every register to the nearest
+spare flop of its own clock. ``make recovery-check-floorplan-bad`` shows it refusing a
+placement with one cluster removed and a spare flop moved onto ``hclk`` far from the
+fabric domain. The shift check (``make recovery-check-scan``) shifts every chain with
+the spare flops in it.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -1415,11 +1641,19 @@ starts, so that any timing repair still needed afterwards gets its wires from th
 
 Each SLVT cell, then each LVT cell, whose paths all keep more setup slack than the swap
 margin goes to the next slower flavour of the same footprint, SLVT to LVT and LVT to
-RVT. The value of the swap margin, and the reason for it, stand in the stage's script.
+RVT. The swap margin is 30 ps of setup slack at SS after the swap. Release 2.0's worst
+path reads 14 ps on the layout tool's extraction and 20 ps at sign-off, so swapped paths
+stay clear of it, with room for differences of extraction path by path and for the nets
+that the timing ECO reroutes nearby. A cell is tried only if its slack also covers the
+delay that the slower flavour adds at SS, about 7 ps from SLVT to LVT and 11 ps from LVT
+to RVT (``MAJx2``, ``XOR2x1``). The timer slows a gate whose inputs switch together, so a
+swap can slow a path that it is not on, and the margin is checked on every cell swapped
+so far after each batch.
 
 Two groups of cells are left out.
 
-* Clock buffers and inverters, and clock gates. A slower clock cell adds about 4 ps a
+* Every cell with a pin on the clock network, so clock buffers and inverters, clock
+  gates and the flops, whose clock pins load the leaf nets. A slower clock cell adds about 4 ps a
   stage at FF. From LVT to RVT, ``BUFx12`` goes from 22.5 to 26.5 ps, ``BUFx16f`` from
   22.9 to 26.8 ps and ``BUFx4`` from 25.1 to 29.7 ps, and three such stages add 12.7 ps,
   more than release 2.0's hold slack of +9.6 ps at FF. They take the same from the 60 ps
@@ -1437,7 +1671,8 @@ it:
 * the worst setup slack at SS in ``func`` is not lower,
 * the worst hold slack at FF is not lower, in ``func`` or in ``shift``,
 * the count of slew violations with the case analysis on ``scan_en`` and ``scan_mode``
-  lifted stays at zero.
+  lifted is not higher. It is zero on release 2.1's routed database before the stage,
+  and the timing ECO after it repairs any such violation.
 
 Leakage and power
 ~~~~~~~~~~~~~~~~~
@@ -1516,50 +1751,55 @@ smaller netlist lower that count. The spare cells, all RVT, add 25 nW a cluster,
 Sign-off's leakage at TT was 1.4115 mW for release 2.0, 1.289 mW of it in the SRAM
 views, which release 2.1 does not change. A quarter of the standard cells' 0.1225 mW is
 0.0306 mW, so sign-off's leakage goal is 1.381 mW. At TT an SLVT cell leaks about ten
-times as much as its LVT twin, and the swaps that meet the target at SS take about 30%
-off the standard cells at TT (0.028 of 0.096 mW in the leakage report), more than the
-quarter that the goal asks for. The goal stands on sign-off's figure, since the leakage
-report reads 1.385 mW at TT where sign-off reads 1.4115 mW for the same layout.
+times as much as its LVT twin, and SLVT cells hold 0.080 of the standard cells' 0.096 mW
+in the leakage report. Moving 39% of them, as the SS target needs, takes about 0.028 mW
+off at TT, a little less than the goal asks, so the goal at TT is the stricter of the
+two and needs about 43% of the SLVT cells moved. The goal stands on sign-off's figure,
+since the leakage report reads 1.385 mW at TT where sign-off reads 1.4115 mW for the
+same layout; the difference was not traced.
 
 The power goal at TT on the workload is release 2.0's 105.947 mW plus the clock power
-of the spare flops, which the clock trees switch every cycle. Each spare flop costs
-three parts, at 0.7 V:
+of the spare flops. Each spare flop costs three parts, at 0.7 V:
 
-* the internal energy of the ``CLK`` pin of ``SDFHx1_ASAP7_75t_R`` in the TT Liberty,
-  0.233 fJ on the rising and 0.371 fJ on the falling edge, 0.604 fJ a cycle at 20 ps of
-  clock slew in a spare's own state (D low, QN high), and within 3% of that from 5 to
-  80 ps,
+* the internal energy of the ``CLK`` pin of ``SDFHx1_ASAP7_75t_R`` in the TT Liberty.
+  In a spare's own state (D low, QN high) and at 20 ps of clock slew its supply table
+  gives 0.233 fJ on the rising and 0.371 fJ on the falling edge, and its ground table
+  0.358 and 0.246 fJ, which the timer adds, so 1.208 fJ a cycle, within 3% of that from
+  5 to 80 ps. At 1.25 GHz that is 1.51 uW, and sign-off's power check read 1.53 uW on
+  each ``clk`` spare flop of run V1.
 * the pin's capacitance of 0.477 fF, switched at C V^2 f,
 * about 15 um of clock wire to the flop at 0.2 fF/um, 3.0 fF, also switched at C V^2 f.
   The flow's extraction gives 0.15 to 0.19 fF/um on M2 to M4, so 0.2 fF/um is an upper
   figure.
 
-With the plan's 76 ``clk`` flops at 1.25 GHz and 4 ``hclk`` flops at 333 MHz:
+With the 82 ``clk`` flops at 1.25 GHz and 4 ``hclk`` flops at 333 MHz of release 2.1's
+placement:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Part
-     - ``clk``, 76 flops (uW)
+     - ``clk``, 82 flops (uW)
      - ``hclk``, 4 flops (uW)
    * - ``CLK`` pin, internal energy
-     - 57.4
-     - 0.8
+     - 123.8
+     - 1.6
    * - ``CLK`` pin capacitance
-     - 22.2
+     - 23.9
      - 0.3
    * - Clock wire
-     - 139.7
+     - 150.7
      - 2.0
    * - Total
-     - 219.2
-     - 3.1
+     - 298.4
+     - 3.9
 
-The spare flops' clock power is therefore 0.223 mW, and the power goal is 105.947 +
-0.223 = 106.17 mW. The wire is nearly two thirds of it. The goal takes no credit for
-the leakage that the swap recovers or for the smaller netlist, and sign-off's power
-groups are recorded beside release 2.0's.
+The spare flops' clock power is therefore 0.302 mW, and the power goal is 105.947 +
+0.302 = 106.25 mW. The figure takes every spare flop as clocked every cycle, while most
+of them sit behind a clock gate and switch only when their branch runs, so it is an
+upper bound. The goal takes no credit for the leakage that the swap recovers or for the
+smaller netlist, and sign-off's power groups are recorded beside release 2.0's.
 
 Targets
 ~~~~~~~
@@ -1587,11 +1827,11 @@ Release 2.1 is held to the level's limits and to these figures.
      - at most 1.381 mW
    * - Power at TT, workload
      - 105.947 mW
-     - at most 106.17 mW (release 2.0's and the spare flops' 0.223 mW)
+     - at most 106.25 mW (release 2.0's and the spare flops' 0.302 mW)
    * - Spare cells
      - none
-     - about 40 clusters, no logic cell more than 30 um from one, every spare flop in
-       the chain of its clock
+     - 43 clusters, no logic cell more than 30 um from one and no register more than
+       30 um from a spare flop of its clock, every spare flop in the chain of its clock
    * - Sign-off, ``func`` and ``shift`` at SS and FF with 5% OCV
      - SIGNOFF PASS (setup +20.4 ps, hold +9.6 ps)
      - SIGNOFF PASS

@@ -22,7 +22,7 @@ reason = "release 2.1 is a new layout of the speed grade that must drop into rel
 # power (doc/specification.rst, Release 2.1)
 [[goal]]
 figure = "power_mw"
-max = 106.17
+max = 106.25
 
 # Leakage at TT, a quarter of release 2.0's standard-cell share below its 1.4115 mW, with
 # the SRAM views' 1.289 mW unchanged
