@@ -255,7 +255,8 @@ signoff-early: placed-def
 # count and not on the cores. The sign-off runs then go side by side on SIGNOFF_JOBS cores
 # each: release 1.0's, then release 1.1's ECO on that layout and its run (eco.mk); release
 # 2.0's (speed_grade.mk); release 2.1's (recovery.mk), whose frozen start is release 2.0's
-# final DEF. Release 2.0's listed miss does not stop release 2.1.
+# final DEF. Release 2.0's listed miss does not stop release 2.1. Each make below runs -j1, as
+# the flow's stages rely on their order.
 SIGNOFF_CPUS = 0-4 5-9 10-14
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -267,22 +268,22 @@ signoff: eco-source
 	  signoff-runs-1 signoff-runs-2 signoff-runs-3
 
 signoff-layout-1:
-	+$(MAKE) --no-print-directory CPUS=$(word 1,$(SIGNOFF_CPUS)) gds
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 1,$(SIGNOFF_CPUS)) gds
 
 signoff-layout-2:
-	+$(MAKE) --no-print-directory CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-gds
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-gds
 
 signoff-layout-3:
-	+$(MAKE) --no-print-directory CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-gds
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-gds
 
 signoff-runs-1:
-	+$(MAKE) --no-print-directory CPUS=$(word 1,$(SIGNOFF_CPUS)) signoff-1-0 eco-signoff
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 1,$(SIGNOFF_CPUS)) signoff-1-0 eco-signoff
 
 signoff-runs-2:
-	+$(MAKE) --no-print-directory CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-signoff
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-signoff
 
 signoff-runs-3:
-	+$(MAKE) --no-print-directory CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-signoff
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-signoff
 
 signoff-1-0: gds
 	$(SIGNOFF_RUN) signoff/jilin_irx.toml

@@ -441,3 +441,166 @@ leakage adds well under a milliwatt; the bridge's rule of a ``clk`` period under
 thirds of ``hclk``; and the drop-in items, since the outline, macro and pin scripts
 are release 1.0's, the die-area goal holds the outline, and sign-off's ``[frozen]``
 table can keep ports, pins, pin order and outline.
+
+Release 2.1
+-----------
+
+Release 2.1 (the last section of the specification) was reviewed once, by a reviewer
+who had no part in it, against the requirements, the specification with the change in
+it and the change itself: the RTL patch, the spare and flavour-swap scripts, the layout
+settings and the sign-off configuration. The reviewer synthesized both RTL versions with
+the project's script, ran the spare script on release 2.0's final layout and the locked
+testbench on the patched RTL, and timed single cells from the kit's Liberty. Rows P1 to
+P5 are the cases that the plan set for the review, and Q1 to Q7 the reviewer's own. The
+runs named in the last column are in ``runs/recovery.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A swap rule on setup at SS alone picks clock cells first, since a slower clock
+       buffer raises the setup slack of its sinks. Three LVT clock buffers as RVT add
+       about 12.5 ps at FF (``BUFx12`` 22.5 to 26.5 ps, ``BUFx16f`` 22.9 to 26.8,
+       ``BUFx4`` 25.1 to 29.7) against release 2.0's hold of +9.6 ps, and take the same
+       from the macros' 60 ps clock lead. The ``scan_en`` tree is untimed under case
+       analysis, and run G3 failed sign-off's slew check there (335 ps against 320).
+     - none
+     - None needed. The stage leaves out every cell with a pin on the clock network,
+       the flops included, every clock gate, and the ``scan_en`` and ``scan_mode``
+       trees (791 and 8 cells on run V1), and undoes a batch that lowers hold at FF in
+       either mode or raises the lifted-case slew count. The specification said that
+       count must stay at zero, while the stage keeps it from rising. It now says so, and
+       that the timing ECO repairs any such violation.
+     - The stage's before and after lines of runs V1 and V3 (setup at SS, hold at FF in
+       ``func`` and ``shift``, lifted-case slews), and sign-off's ``slack`` and
+       ``electrical`` checks on run V3.
+   * - P2
+     - Trial U3 aimed at a slower period and also removed timing copies (3,993 fewer
+       cells for 150 fewer registers), so it bounds the saving and does not measure the
+       change. The plan runs the utilization check on the patched netlist before layout,
+       but the check read the spares from a placed DEF only, so before placement it could
+       neither run nor count them.
+     - medium
+     - ``make recovery-check-utilization-start`` runs the check on the synthesized
+       netlist with the floorplan's outline and the spares' planned 93.4 um2. It does
+       not hold back the layout, since its miss is listed (Q1).
+     - That target on release 2.1's netlist (47.77%), and the placed check
+       ``recovery-check-utilization`` (47.77%).
+   * - P3
+     - Under the name ``jilin_irx_1g25`` the record check would hold release 2.1 to
+       release 2.0's rows within 2% (U3 failed it so on synthesized cells, cell area and
+       wire length), and rows recorded by 2.1 would then fail 2.0's next run in the same
+       ``make signoff``.
+     - none
+     - None needed. The configuration has no ``name`` key, so sign-off names it after
+       its file and keeps its rows and out folder apart. It includes the level's locked
+       limits, which the ``lock`` check accepts.
+     - Run V1, whose whole sign-off run wrote 17 rows under
+       ``jilin_irx_1g25_recovery``, and the record check of run V3 against them.
+   * - P4
+     - The power goal took the spare flop's ``CLK`` internal energy from the Liberty's
+       supply table alone (0.604 fJ a cycle), while the timer also adds its ground table
+       (0.604 fJ), and it counted 76 ``clk`` and 4 ``hclk`` flops where the script gives
+       others. The goal of 106.17 mW was then about 0.06 mW short of the spares' own
+       cost. Run V1 then read 106.36 mW: with every ``clk`` spare on the free-running
+       root of ``clk``, the tree builder spread that root over the die for the spares
+       alone, and sign-off's clock power rose from 1.53 to 1.96 mW.
+     - medium
+     - The specification counts both tables (1.51 uW a ``clk`` spare at 1.25 GHz,
+       against 1.53 uW read by sign-off on run V1) and the placed counts (82 ``clk``, 4
+       ``hclk``), which puts the spares at 0.302 mW and the goal at 106.25 mW. Each spare
+       flop now takes the clock net of the nearest register of its clock, mostly a gated
+       branch, so that no tree is built for the spares alone.
+     - Sign-off's ``power_mw`` and power groups of run V3 beside release 2.0's, and the
+       ``goals`` check.
+   * - P5
+     - A metal-only fix in the AHB slave or the fabric half of the bridge that needs a
+       flop would otherwise move a ``clk`` spare onto ``hclk`` and put an ``hclk`` flop
+       into a ``clk`` chain.
+     - none
+     - None needed. The clusters nearest to the fabric domain's cells hold an ``hclk``
+       flop in the ``hclk`` chain. Every fabric register has one within 24.6 um.
+     - The floorplan check's spare counts by clock and its reach by clock, and the shift
+       check through all eight chains, on run V3.
+   * - Q1
+     - The patched netlist starts at 8,834.0 um2 against release 2.0's 8,907 um2, a saving
+       of 72.7 um2 where the budget needs 217 um2. The start is 47.59% without the
+       spares and 47.77% with them, against at most 47.5%.
+     - high
+     - None within the change's rule. The further cuts named from the netlist's area by
+       unit are function (five 512-bit words, the CORDIC stages, the multiplier
+       pipelines). Two more attempts missed as well: the bits that are constant once
+       loaded but hold their power-up value until then removed too (47.66%), and
+       synthesis for area (47.67%). The start stays listed in ``signoff/pending`` with
+       release 2.1's own figure.
+     - ``recovery-check-utilization`` on run V3, and the attempts in
+       ``runs/recovery.rst`` (Starting utilization).
+   * - Q2
+     - The script gives 43 clusters with a tie cell each, 93.4 um2 rather than the
+       plan's 85 um2 of 40 clusters, and its hclk clusters gave 10 ``hclk`` spare flops on
+       release 2.0's placement rather than 4.
+     - low
+     - The specification takes its counts and areas from the script's output on release
+       2.1's placement: 43 clusters of 2.173 um2, 82 ``clk`` and 4 ``hclk`` flops.
+     - The floorplan check's spare summary on run V3.
+   * - Q3
+     - Clusters turned to ``hclk`` beside the bridge left 135 ``clk`` registers with no
+       ``clk`` spare flop within 30 um (at most 37.2 um), while the check passed, since it
+       measured the reach of clusters of either clock.
+     - low
+     - The fabric-side clusters put their first flop on ``hclk`` and keep the second on
+       ``clk``, and the floorplan check holds every register within 30 um of a spare
+       flop of its own clock. On run V1's placement the new item failed with 174 ``clk``
+       registers beyond (36.2 um).
+     - The floorplan check on run V3 (at most 23.9 um on ``clk`` and 24.6 um on
+       ``hclk``) and its refusal of the bad placement.
+   * - Q4
+     - The specification derived the 30 um as a wire runs (15 um in x and in y), while
+       both scripts measure a straight line. By wire length 1,082 cells of release
+       2.0's placement lie over 30 um from a cluster, at most 36.9 um.
+     - low
+     - The specification states the straight-line distance from a cell's centre to the
+       cluster's centre, and that a wire between them runs up to 1.41 times as far.
+     - The floorplan check's reach item.
+   * - Q5
+     - The specification's own estimate of the swap's saving at TT (0.028 mW) was less
+       than the 0.0306 mW that the leakage goal of 1.381 mW asks for, yet it called the
+       saving larger.
+     - low
+     - The specification now says that the goal at TT is the stricter of the two and
+       needs about 43% of the SLVT cells moved.
+     - Sign-off's ``leakage_power_mw`` and the ``goals`` check on run V3.
+   * - Q6
+     - Release 2.1's own checks run as the speed grade's targets, so its utilization
+       miss would have stood under release 2.0's key ``g25-check-utilization`` with
+       2.0's figure.
+     - low
+     - Release 2.1's miss has its own row, ``recovery-check-utilization``, with its own
+       figure and cause.
+     - ``signoff/pending`` beside the own checks of ``make signoff``.
+   * - Q7
+     - Synthesis of the patched RTL puts 7,346 cells on SLVT against 6,671 for release
+       2.0's (13.1% against 11.8%), where the plan expected the smaller netlist to lower
+       the count.
+     - low
+     - None needed. The flavour swap after routing sets the share, and the plan's
+       arithmetic no longer counts on the smaller netlist for it.
+     - The stage's flavour counts and ``recovery-check-vt-share`` on run V3.
+
+Cases worked without a failure: each removed bit of the RTL patch (the four phases that
+the vectoring CORDIC can hold after iterations 1 and 2, the odd phase parity that serves
+as the zero flag, the copies in the LMS, the tracker, the separator and the slope and
+turn, the multipliers' constant sign terms, and bit 0 of three times the twiddle index
+in both radix modes), and the flush of the removed ROM bits after a one-cycle reset; the
+locked testbench on the patched RTL (16 of 16, 6,246 cycles, 2,048 cycles, 333 mdeg);
+the area table's figures and the cluster area from the LEF; the leakage arithmetic at
+SS; the tie cell's load (44 inputs, 20.5 fF at SS); the commands of the swap stage; the
+hooks of global placement; and the ECO's start from the swapped database. An
+equivalence run of the patched netlist against release 1.1's RTL ended without an
+answer, so unchanged function at the ports rests on the testbench and on this review.
