@@ -44,7 +44,7 @@ RECOVERY = $(MAKE) --no-print-directory G25_DIR=$(RECOVERY_DIR) G25_SOURCE=$(REC
   G25_CONFIG=flow/config_1g25_recovery.mk G25_CONFIG_INCLUDES=flow/config_1g25.mk \
   G25_PLACE_HOOKS="flow/global_place_recovery.tcl flow/spares.tcl" G25_ECO_START=5_5_leakage \
   G25_SIGNOFF=signoff/jilin_irx_1g25_recovery.toml G25_BENCH_OUT=build/signoff/ci_bench_recovery \
-  G25_PICTURE=runs/layout_2_1.png G25_UTILIZATION_OPTIONS="SPARE_PREFIX=spare_" \
+  G25_PICTURE=runs/layout_2_1.png G25_PICTURE_OPTIONS="--clusters spare_" G25_UTILIZATION_OPTIONS="SPARE_PREFIX=spare_" \
   G25_FLOORPLAN_OPTIONS="SPARE_PREFIX=spare_" G25_VT_SHARE_LIMIT=14.49 G25_LEAKAGE_LIMIT_MW=0.50 \
   G25_SIGNOFF_CHECKS="$(RECOVERY_CHECKS)" G25_UTILIZATION_START_OPTIONS="SPARE_AREA_UM2=$(RECOVERY_SPARE_AREA_UM2)"
 

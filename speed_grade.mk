@@ -308,6 +308,9 @@ g25-ci: g25-signoff-bench g25-place g25-check-floorplan g25-check-vt-share-place
 
 # README picture of the speed grade's layout
 G25_PICTURE ?= runs/layout_2_0.png
+# Release 2.1 marks its spare clusters (recovery.mk).
+G25_PICTURE_OPTIONS ?=
 
 g25-layout-picture: $(G25_FINAL_DEF)
-	python3 scripts/layout_picture.py --def $(G25_FINAL_DEF) --lef $(PICTURE_LEFS) --out $(G25_PICTURE)
+	python3 scripts/layout_picture.py --def $(G25_FINAL_DEF) --lef $(PICTURE_LEFS) --out $(G25_PICTURE) \
+	  $(G25_PICTURE_OPTIONS)

@@ -36,6 +36,7 @@ PIN_TEXT = 7.0
 TEXT_BIAS = 0.03
 GAP = 2.0
 MARGIN = (3.0, 3.0, 14.0, 14.0)
+CLUSTER_SIZE = 5.0
 FILL_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
@@ -46,6 +47,8 @@ def arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--highlight", help="cell list of an ECO; its added cells are drawn in their own colour")
+    parser.add_argument("--clusters", metavar="PREFIX",
+                        help="cells named PREFIX<n>_.. form cluster n, drawn as a square at their centre")
     return parser.parse_args()
 
 
@@ -219,6 +222,7 @@ def main():
     strap_layer = picture.layer(STRAP)
     density_layers = [picture.layer(colour) for colour in DENSITY]
     highlight_layer = picture.layer(HIGHLIGHT)
+    cluster_layer = picture.layer(HIGHLIGHT, MACRO_EDGE, width=1)
     die_layer = picture.layer(BACKGROUND, DIE_EDGE, pattern=1, width=2)
     buffer_layer = picture.layer(BUFFER_FILL, MACRO_EDGE, width=1)
     table_layer = picture.layer(TABLE_FILL, MACRO_EDGE, width=1)
@@ -249,6 +253,8 @@ def main():
     macros = []
     highlighted = read_highlight(options.highlight) if options.highlight else set()
     marked = 0
+    clusters = {}
+    cluster_name = re.compile(re.escape(options.clusters) + r"(\d+)_") if options.clusters else None
     for name, master, x, y, orientation in design["components"]:
         if master not in sizes:
             sys.exit(f"layout_picture: no LEF size for {master}")
@@ -262,6 +268,9 @@ def main():
             if name.replace("\\", "") in highlighted:
                 picture.add(highlight_layer, db.DBox(x, y, x + width, y + height))
                 marked += 1
+            cluster = cluster_name.match(name) if cluster_name else None
+            if cluster:
+                clusters.setdefault(int(cluster.group(1)), []).append((x + width / 2, y + height / 2))
     if highlighted and marked != len(highlighted):
         sys.exit(f"layout_picture: {len(highlighted) - marked} cells of {options.highlight} are not in the DEF")
     for row in range(rows):
@@ -275,6 +284,17 @@ def main():
             left = die_box.left + column * TILE
             bottom = die_box.bottom + row * TILE
             picture.add(density_layers[level], db.DBox(left, bottom, left + TILE, bottom + TILE))
+
+    # Clusters, such as the spare cells, over the density map
+    if cluster_name and not clusters:
+        sys.exit(f"layout_picture: no cell named {options.clusters}<n>_ in the DEF")
+    half_cluster = CLUSTER_SIZE / 2
+    for cells in clusters.values():
+        x = sum(point[0] for point in cells) / len(cells)
+        y = sum(point[1] for point in cells) / len(cells)
+        picture.add(cluster_layer, db.DBox(x - half_cluster, y - half_cluster, x + half_cluster, y + half_cluster))
+    if clusters:
+        print(f"layout_picture: {len(clusters)} clusters of {options.clusters}")
 
     # Supply straps
     # Straps are drawn as centre lines only, since the M8 pairs alone cover two thirds of the core.
