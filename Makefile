@@ -249,14 +249,15 @@ signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
 # Whole sign-off of the four releases: each layout, its sign-off run and the project's own
-# checks on it. Release 1.0's layout, release 2.0's and release 2.1's are built side by side,
-# each in a folder of its own, with the tools at the thread count of a run alone and on
-# cores of its own (SIGNOFF_CPUS), since the layout tool's results depend on the thread
-# count and not on the cores. The sign-off runs then go side by side on SIGNOFF_JOBS cores
-# each: release 1.0's, then release 1.1's ECO on that layout and its run (eco.mk); release
-# 2.0's (speed_grade.mk); release 2.1's (recovery.mk), whose frozen start is release 2.0's
-# final DEF. Release 2.0's listed miss does not stop release 2.1. Each make below runs -j1, as
-# the flow's stages rely on their order.
+# checks on it. Release 1.0's layout with release 1.1's ECO on it, release 2.0's layout and
+# release 2.1's are built side by side, each in a folder of its own, with the tools at the
+# thread count of a run alone and on cores of its own (SIGNOFF_CPUS), since the layout
+# tool's results depend on the thread count and not on the cores. The sign-off runs then go
+# side by side on SIGNOFF_JOBS cores each: release 1.0's, then release 1.1's (eco.mk);
+# release 2.0's (speed_grade.mk), whose frozen start is release 1.1's final DEF; release
+# 2.1's (recovery.mk), whose frozen start is release 2.0's final DEF. Each frozen start is
+# thus built before any sign-off run. Release 2.0's listed miss does not stop release 2.1.
+# Each make below runs -j1, as the flow's stages rely on their order.
 SIGNOFF_CPUS = 0-4 5-9 10-14
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -268,7 +269,7 @@ signoff: eco-source
 	  signoff-runs-1 signoff-runs-2 signoff-runs-3
 
 signoff-layout-1:
-	+$(MAKE) --no-print-directory -j1 CPUS=$(word 1,$(SIGNOFF_CPUS)) gds
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 1,$(SIGNOFF_CPUS)) gds eco-gds
 
 signoff-layout-2:
 	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-gds

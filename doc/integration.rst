@@ -415,3 +415,88 @@ agree with the block in all 32 port groups within 3 ps, the largest difference b
 input (``bin_ready``) at SS, with 46.6 ps of slack, and in hold the AHB-Lite and scan
 inputs at FF, with 11.3 ps. What release 1.1's checks leave out, listed under What is
 checked, is left out here too.
+
+Release 2.1
+-----------
+
+Release 2.1 is the speed grade's production layout: the same level, clocks, budgets,
+function, registers that the chip sees, ports, pins, pin order, outline and macro places
+as release 2.0, from a netlist with 92 fewer register bits inside the block, with its
+leakage recovered after routing and with spare cells for metal-only changes
+(doc/specification.rst, Release 2.1). A chip floorplan made for release 1.1 or 2.0 takes
+it in the same place. The sections on the speed grade above hold for it except for what
+follows. The figures are those of its release build (``runs/release_2_1.rst``) unless
+another source is named.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The budgets and periods are release 2.0's. The tree is a little faster than release
+2.0's. These are the insertion delays from the clock pin without derates, on the final
+netlist and parasitics, as ``make recovery-check-handoff`` prints them; the ``hclk``
+registers include the four ``hclk`` spare flops, and the ``clk`` registers the 82
+``clk`` ones:
+
+=====  ======  ===================  ==========  ===================
+Clock  Corner  Registers, min-max   Mean        SRAM clock pins
+=====  ======  ===================  ==========  ===================
+clk    SS      237.3 to 264.9 ps    250.4 ps    189.2 to 208.0 ps
+clk    FF      148.2 to 170.3 ps    159.4 ps    117.5 to 129.9 ps
+hclk   SS      121.6 to 129.6 ps    126.2 ps    none
+hclk   FF      75.0 to 80.5 ps      78.3 ps     none
+=====  ======  ===================  ==========  ===================
+
+The latencies keep their cycle counts (6,246 cycles of symbol latency, 13 from SRAM read
+to write-back). The chains are stitched anew with the layout and carry the spare flops:
+chains 0 to 6 hold 1,486 or 1,487 flops and the ``hclk`` chain 109.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 43 spare clusters on a grid over its standard-cell area, so that no
+logic cell lies more than 30 um (straight line, centre to centre) from one and no
+register more than 30 um from a spare flop of its own clock. Each cluster has four
+``INVx1``, four ``NAND2xp5``, four ``NOR2xp33``, two each of ``AOI22xp33``,
+``OAI22xp33``, ``XOR2xp5`` and ``BUFx2``, two ``SDFHx1`` scan flops and a ``TIELOx1``,
+all RVT. Their instances are named ``spare_N_KIND_M`` in the DEF and netlist (N the
+cluster, 0 to 42), and the squares in ``runs/layout_2_1.png`` mark them. Every gate
+input is tied low through the cluster's tie cell, and every output is open. The spare
+flops have D tied low and stand in the scan chains. 82 are on ``clk`` and 4, in the
+clusters beside the AHB-Lite slave and the fabric half of the register bridge (0, 1, 9
+and 15), on ``hclk`` in the ``hclk`` chain. Each takes the clock net of the nearest
+register of its clock, so most sit on a gated branch and are clocked only while that
+branch runs.
+
+A metal-only change uses them in place of new cells: the inputs of a spare gate are
+taken off the tie and wired to the nets that the fix needs, and its output drives the
+pins that read the fixed signal. A fix that needs a register takes a spare flop of the
+register's clock domain: its D goes to the new logic and its QN (``SDFHx1`` has no Q) to
+the readers, while SI and SE stay in its chain, and where the new wiring crosses the
+chain's link it is re-linked around it in metal, so every chain keeps its flops and
+order. A flop that must run on a free-running clock, or on another gated branch, has its
+``CLK`` pin moved to that net in metal. Only metal and via masks change; the chip's
+masks below M1 stay those of release 2.1. The views of such a change must be built
+again from its database, since the timing models, the netlist and the scan chains
+change.
+
+Cells, power and supply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+{CELLS_POWER}
+
+Views
+~~~~~
+
+Run ``make recovery-gds`` first and then ``make recovery-handoff``, which writes the
+same views under the same file names to ``build/recovery/handoff/`` from release 2.1's
+final database; ``make recovery-check-handoff`` runs every check of release 2.0's views
+on them, and every check and refusal passed (``runs/release_2_1.rst``). The GDS holds
+the kit's layers alone and is streamed from the database after the flavour swap and the
+timing ECO. The models keep the library names ``jilin_irx_ss`` and ``jilin_irx_ff`` and
+the cell name ``jilin_irx``, as release 2.0's do, so a chip reads one release's set of
+views, never two. The models agree with the block in all 32 port groups within 3 ps, the
+largest difference being 1.79 ps on the scan inputs' setup at FF. The tightest port
+group in setup is the bins' input (``bin_ready``) at SS, with 34.6 ps of slack (release
+2.0: 46.6 ps), and in hold the scan inputs at FF, with 10.3 ps (release 2.0: 11.3 ps).
+The spare cells add no pin, and the abstract holds the same 204 signal pins in the same
+order. Release 2.0's views stay buildable with ``make g25-handoff``.
