@@ -31,6 +31,23 @@ jilin_irx_1g25,setup_slack_ns,0.020439
 jilin_irx_1g25,synth_cells,56701
 jilin_irx_1g25,timed_endpoints,45598
 jilin_irx_1g25,wire_length_um,545492
+jilin_irx_1g25_recovery,bench_sco_error_mdeg,333
+jilin_irx_1g25_recovery,bench_sco_wrong_points,0
+jilin_irx_1g25_recovery,bench_symbol_latency_cycles,6246
+jilin_irx_1g25_recovery,bench_symbol_output_cycles,2048
+jilin_irx_1g25_recovery,cell_area_um2,9622.09
+jilin_irx_1g25_recovery,core_area_um2,61595.2
+jilin_irx_1g25_recovery,die_area_um2,62672
+jilin_irx_1g25_recovery,excepted_endpoints,320
+jilin_irx_1g25_recovery,exceptions,6
+jilin_irx_1g25_recovery,hold_slack_ns,0.009604
+jilin_irx_1g25_recovery,max_delays_ns,0.8
+jilin_irx_1g25_recovery,period_ns,0.8
+jilin_irx_1g25_recovery,power_mw,105.994
+jilin_irx_1g25_recovery,setup_slack_ns,0.011011
+jilin_irx_1g25_recovery,synth_cells,56162
+jilin_irx_1g25_recovery,timed_endpoints,45408
+jilin_irx_1g25_recovery,wire_length_um,554703
 jilin_irx_sco,bench_sco_error_mdeg,333
 jilin_irx_sco,bench_sco_wrong_points,0
 jilin_irx_sco,bench_symbol_latency_cycles,6246
