@@ -477,9 +477,9 @@ runs named in the last column are in ``runs/recovery.rst``.
        either mode or raises the lifted-case slew count. The specification said that
        count must stay at zero, while the stage keeps it from rising. It now says so, and
        that the timing ECO repairs any such violation.
-     - The stage's before and after lines of runs V1 and V3 (setup at SS, hold at FF in
-       ``func`` and ``shift``, lifted-case slews), and sign-off's ``slack`` and
-       ``electrical`` checks on run V3.
+     - The stage's before and after lines of runs V1, V3 and V4 (setup at SS, hold at FF
+       in ``func`` and ``shift``, lifted-case slews), and sign-off's ``slack`` and
+       ``electrical`` checks on run V4.
    * - P2
      - Trial U3 aimed at a slower period and also removed timing copies (3,993 fewer
        cells for 150 fewer registers), so it bounds the saving and does not measure the
@@ -501,8 +501,9 @@ runs named in the last column are in ``runs/recovery.rst``.
      - None needed. The configuration has no ``name`` key, so sign-off names it after
        its file and keeps its rows and out folder apart. It includes the level's locked
        limits, which the ``lock`` check accepts.
-     - Run V1, whose whole sign-off run wrote 17 rows under
-       ``jilin_irx_1g25_recovery``, and the record check of run V3 against them.
+     - Run V4, whose whole sign-off run with ``--record`` wrote 17 rows under
+       ``jilin_irx_1g25_recovery`` beside release 2.0's rows, which it left as they
+       were.
    * - P4
      - The power goal took the spare flop's ``CLK`` internal energy from the Liberty's
        supply table alone (0.604 fJ a cycle), while the timer also adds its ground table
@@ -517,8 +518,8 @@ runs named in the last column are in ``runs/recovery.rst``.
        ``hclk``), which puts the spares at 0.302 mW and the goal at 106.25 mW. Each spare
        flop now takes the clock net of the nearest register of its clock, mostly a gated
        branch, so that no tree is built for the spares alone.
-     - Sign-off's ``power_mw`` and power groups of run V3 beside release 2.0's, and the
-       ``goals`` check.
+     - Sign-off's ``power_mw`` (105.99 mW) and power groups of run V4 beside release
+       2.0's, and the ``goals`` check.
    * - P5
      - A metal-only fix in the AHB slave or the fabric half of the bridge that needs a
        flop would otherwise move a ``clk`` spare onto ``hclk`` and put an ``hclk`` flop
@@ -527,7 +528,7 @@ runs named in the last column are in ``runs/recovery.rst``.
      - None needed. The clusters nearest to the fabric domain's cells hold an ``hclk``
        flop in the ``hclk`` chain. Every fabric register has one within 24.6 um.
      - The floorplan check's spare counts by clock and its reach by clock, and the shift
-       check through all eight chains, on run V3.
+       check through all eight chains, on runs V3 and V4.
    * - Q1
      - The patched netlist starts at 8,834.0 um2 against release 2.0's 8,907 um2, a saving
        of 72.7 um2 where the budget needs 217 um2. The start is 47.59% without the
@@ -575,7 +576,7 @@ runs named in the last column are in ``runs/recovery.rst``.
      - low
      - The specification now says that the goal at TT is the stricter of the two and
        needs about 43% of the SLVT cells moved.
-     - Sign-off's ``leakage_power_mw`` and the ``goals`` check on run V3.
+     - Sign-off's ``leakage_power_mw`` and the ``goals`` check on run V4.
    * - Q6
      - Release 2.1's own checks run as the speed grade's targets, so its utilization
        miss would have stood under release 2.0's key ``g25-check-utilization`` with
@@ -591,7 +592,7 @@ runs named in the last column are in ``runs/recovery.rst``.
      - low
      - None needed. The flavour swap after routing sets the share, and the plan's
        arithmetic no longer counts on the smaller netlist for it.
-     - The stage's flavour counts and ``recovery-check-vt-share`` on run V3.
+     - The stage's flavour counts and ``recovery-check-vt-share`` on runs V3 and V4.
 
 Cases worked without a failure: each removed bit of the RTL patch (the four phases that
 the vectoring CORDIC can hold after iterations 1 and 2, the odd phase parity that serves

@@ -425,8 +425,8 @@ as release 2.0, from a netlist with 92 fewer register bits inside the block, wit
 leakage recovered after routing and with spare cells for metal-only changes
 (doc/specification.rst, Release 2.1). A chip floorplan made for release 1.1 or 2.0 takes
 it in the same place. The sections on the speed grade above hold for it except for what
-follows. The figures are those of its release build (``runs/release_2_1.rst``) unless
-another source is named.
+follows. The figures are those of its run V4 (``runs/recovery.rst``) unless another
+source is named.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -482,7 +482,24 @@ change.
 Cells, power and supply
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-{CELLS_POWER}
+The final layout holds 64,667 standard cells and the ten macros: 53,516 RVT, 7,527 LVT
+and 3,624 SLVT, which is 5.60% SLVT (``make recovery-check-vt-share``, taps, fill and
+decaps left out), with the 989 spare cells among them.
+
+=======================  ================  ================
+Figure                   Release 2.0       Release 2.1
+=======================  ================  ================
+Power, workload, TT      105.95 mW         105.99 mW
+Leakage, workload, TT    1.41 mW           1.34 mW
+Standard-cell leakage    0.662 mW at SS    0.352 mW at SS
+Static drop, VDD / VSS   1.35% / 1.61%     1.50% / 1.66%
+=======================  ================  ================
+
+The SRAM power rests on the limits' macro power, as for release 2.0, so the power and
+the drops are estimates. The standard-cell leakage at SS is the layout tool's sum over
+the final layout's cells (``make recovery-leakage``), and the spare cells leak with the
+rest, since they are powered like any cell. The drop was computed with the same 29
+``VDD`` and 26 ``VSS`` feed points as release 1.1's.
 
 Views
 ~~~~~
@@ -490,7 +507,7 @@ Views
 Run ``make recovery-gds`` first and then ``make recovery-handoff``, which writes the
 same views under the same file names to ``build/recovery/handoff/`` from release 2.1's
 final database; ``make recovery-check-handoff`` runs every check of release 2.0's views
-on them, and every check and refusal passed (``runs/release_2_1.rst``). The GDS holds
+on them, and every check and refusal passed on run V4 (``runs/recovery.rst``). The GDS holds
 the kit's layers alone and is streamed from the database after the flavour swap and the
 timing ECO. The models keep the library names ``jilin_irx_ss`` and ``jilin_irx_ff`` and
 the cell name ``jilin_irx``, as release 2.0's do, so a chip reads one release's set of
