@@ -515,5 +515,7 @@ views, never two. The models agree with the block in all 32 port groups within 3
 largest difference being 1.79 ps on the scan inputs' setup at FF. The tightest port
 group in setup is the bins' input (``bin_ready``) at SS, with 34.6 ps of slack (release
 2.0: 46.6 ps), and in hold the scan inputs at FF, with 10.3 ps (release 2.0: 11.3 ps).
-The spare cells add no pin, and the abstract holds the same 204 signal pins in the same
-order. Release 2.0's views stay buildable with ``make g25-handoff``.
+The spare cells add no pin: the abstract and the pin order file come out byte for byte
+the same as release 2.0's, both built from the layouts of the same ``make signoff``.
+Release 2.0's views stay buildable: ``make g25-check-handoff`` built and checked them
+again from the same ``make signoff``'s layout of release 2.0, and every check passed.
