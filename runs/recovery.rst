@@ -276,3 +276,22 @@ and refused its four doctored inputs; the GDS holds the kit's layers only. The t
 models agreed with the block's own timing in all 32 port groups within 3 ps (worst 1.79
 ps, the scan inputs' setup at FF), and the check refused its three bad inputs. The
 insertion delays it printed are in doc/integration.rst, Release 2.1.
+
+DRC draws
+~~~~~~~~~
+
+The recording run's DRC deck drew its default 136 windows with no judged violation.
+Three more draws (``signoff run signoff/jilin_irx_1g25_recovery.toml --only drc --seed N
+-j 4 --out build/recovery/drc_seedN``, seeds 1 to 3 side by side) ran on V4's GDS, each
+in 44 to 45 minutes, and passed with no judged violation (228,039 to 237,783 markers in
+14 or 15 rules that stock blocks break too). ``scripts/drc_windows.py 250.668 250.020``
+counts the windows::
+
+  build/signoff/jilin_irx_1g25_recovery: 136 windows drawn, 136 distinct, 136 not drawn before
+  build/recovery/drc_seed1: 136 windows drawn, 136 distinct, 63 not drawn before
+  build/recovery/drc_seed2: 136 windows drawn, 136 distinct, 40 not drawn before
+  build/recovery/drc_seed3: 136 windows drawn, 135 distinct, 33 not drawn before
+  all: 272 of 676 windows
+
+The other 404 windows, the notch's among them, were not checked on release 2.1's GDS.
+These draws are on V4's build, not on the GDS of a release run.
