@@ -295,3 +295,13 @@ counts the windows::
 
 The other 404 windows, the notch's among them, were not checked on release 2.1's GDS.
 These draws are on V4's build, not on the GDS of a release run.
+
+Repeat of the side-by-side layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mended ``make signoff`` ran from a clean clone of ``348cdbc`` with an empty build
+folder. It built release 1.0's layout with release 1.1's ECO, release 2.0's and release
+2.1's side by side in about 21 minutes and started the four sign-off runs, where release 2.0's
+``frozen`` check read its start, release 1.1's final DEF; it was then stopped. Its final
+DEFs of releases 1.0, 1.1, 2.0 and 2.1, and release 2.1's synthesized and final
+netlists, are byte for byte those of V4's build (``cmp``).
