@@ -305,3 +305,5 @@ folder. It built release 1.0's layout with release 1.1's ECO, release 2.0's and 
 ``frozen`` check read its start, release 1.1's final DEF; it was then stopped. Its final
 DEFs of releases 1.0, 1.1, 2.0 and 2.1, and release 2.1's synthesized and final
 netlists, are byte for byte those of V4's build (``cmp``).
+
+Release 2.1's release run, from a clean clone of ``e1a91a3``, is in ``release_2_1.rst``.

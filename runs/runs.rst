@@ -57,7 +57,9 @@ may drop or join registers; its slacks are sign-off's, from a whole run.
 Runs V1 to V4 are release 2.1, the speed grade's production layout with the area
 recovery patch, spare cells and leakage recovery. The slacks of V1 and V4 are sign-off's,
 from whole runs; those of V2 and V3 the flow's own after the leakage stage (V2 routed, V3
-after the ECO stage), on extracted wires. V4 is release 2.1's layout.
+after the ECO stage), on extracted wires. V4 is release 2.1's layout, and release 2.1's
+release run rebuilt it from an empty build folder with the same figures and picture
+(``release_2_1.rst``).
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave
