@@ -475,8 +475,8 @@ index and the time since the preamble. The tracker keeps one slope sigma, in
 Symbols). A clock offset delta gives ``sigma = 16 * delta * 2^32``, which is
 1,374,390 at 20 ppm.
 
-The preambles set the slope. A preamble with number 0 sets sigma to 0 at its
-start. A preamble with number p >= 1 whose predecessor in processing order was the
+The preambles set the slope. A preamble with number 0 sets sigma to 0 as the
+back end starts it. A preamble with number p >= 1 whose predecessor in processing order was the
 preamble with number p - 1 measures the slope from the phase change between the
 two, summed over both ports::
 
@@ -836,7 +836,6 @@ symbol, so a write to them applies from the next symbol that starts.
 The status registers count only what the back end completed. SYMBOL_COUNT and
 EXPONENT[4:0] change when a data symbol has been output, not when one is skipped.
 PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has been estimated.
-SCO_SLOPE is sigma after the last completed symbol.
 
 Elapsed count
 ~~~~~~~~~~~~~

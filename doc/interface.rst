@@ -468,15 +468,19 @@ The status registers count only what the back end has completed. SYMBOL_COUNT an
 EXPONENT[4:0] change when the last bin of a data symbol has left and the tracking step
 of an LMS symbol has ended, and a skipped symbol changes neither. A read of SCO_SLOPE
 that follows a change of SYMBOL_COUNT therefore returns the sigma that the symbol left. PREAMBLE_COUNT and EXPONENT[12:8] change when a preamble has
-been estimated. SCO_SLOPE reads the current sigma, which changes as a preamble
-starts or ends and as an LMS symbol ends. The busy bits are 0 once each symbol
+been estimated. SCO_SLOPE reads the current sigma. A preamble with number 0 clears it as the
+back end starts that preamble, a preamble that measures the slope sets it as its
+estimate ends, and an LMS symbol changes it once its last bin has been equalized,
+which can be before that bin has left the port. The busy bits are 0 once each symbol
 received has left or been skipped and the back end is idle.
 
 Resets
 ------
 
 Each domain can be reset alone, and neither reset needs the other. Both resets are
-synchronous and need their clock running.
+synchronous and need their clock running. ``hclk`` may stop while no transfer is in
+flight and ``ahb_hresetn`` is high. The receiver carries on, and a compute reset
+during the stop gives its ERROR window once ``hclk`` runs again.
 
 Compute reset
 ~~~~~~~~~~~~~
@@ -565,7 +569,8 @@ Where requests meet
      - No response. The access completes in the compute domain if its request
        had reached it, and is lost otherwise.
    * - AHB-Lite transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises
-     - Served as usual, or ERROR if the compute domain is in reset.
+     - Served as usual, or ERROR while the compute side's reset flag is up. A
+       fabric reset ends the three-cycle tail of a compute reset's ERROR window.
    * - ``afe_first`` in the first ``clk`` cycle after ``rst_n`` rises
      - Taken as the start of a symbol.
    * - ``afe_first`` while a symbol is still being filled
