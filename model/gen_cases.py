@@ -1,7 +1,9 @@
 """Writes the test cases under tests/cases, or checks the committed ones (--check)."""
 
 import argparse
+import cmath
 import filecmp
+import functools
 import math
 import sys
 import tempfile
@@ -14,10 +16,11 @@ from . import fft, packer
 from . import transmitter as tx
 from .output import unpack
 from .receiver import (DROP_COUNT, EXPONENT, GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, PREAMBLE_COUNT,
-                       SCO_GAIN, SCO_SLOPE, SCO_TRACK_GAIN, SCO_TRACK_SHARE, STATUS, SYMBOL_COUNT, Receiver)
+                       SCO_GAIN, SCO_SLOPE, SCO_TRACK_GAIN, SCO_TRACK_SHARE, SHARE_RELEASES, STATUS,
+                       SYMBOL_COUNT, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-RELEASE_FOLDER = "release_1_1"
+RELEASE_FOLDERS = {"1.1": "release_1_1", "2.2": "release_2_2"}
 
 CHANNEL_A = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
              tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
@@ -26,6 +29,10 @@ CHANNEL_B = [tx.Channel([(0, 0.6), (1, 0.35), (3, -0.2), (7, 0.08)]),
 CHANNEL_C = [tx.Channel([(0, 1.0), (4, -0.2)]),
              tx.Channel([(0, 0.5), (2, 0.4), (5, 0.15)])]
 
+# Delay and echo per port, with one phase on every carrier
+ECHO_CHANNELS = [tx.Channel([(18, cmath.rect(1.0, 0.5)), (25, cmath.rect(0.3, 0.5))]),
+                 tx.Channel([(23, cmath.rect(0.9, -1.1)), (34, cmath.rect(0.9 * 0.25, -1.1))])]
+
 QPSK = 4
 BPSK = 2
 QAM = 1024
@@ -33,6 +40,12 @@ QAM_SIDE = 32
 QAM_SCALE = math.sqrt(2 * (QAM - 1) / 3)
 QAM_BINS = range(1800, 2048)
 UNIT_OUTPUT = 512
+NO_LMS = 0x00620001
+
+# Release 2.2 accuracy case
+CLOCKED_QAM_SEED = 131
+CLOCKED_QAM_OFFSET = 40e-6
+CLOCKED_QAM_AMPLITUDE = 8.0
 
 
 @dataclass
@@ -41,6 +54,8 @@ class Symbol:
     ports: list
     dropped: bool = False
     points: object = None
+    start: int = 0
+    frame: object = None
 
 
 @dataclass
@@ -49,24 +64,37 @@ class Case:
     writes: list = field(default_factory=list)
     snapshots: list = field(default_factory=list)
     qam_symbols: list = field(default_factory=list)
+    real_clock: bool = False
 
 
 class Frame:
-    """Preambles then data symbols of one frame, sharing a channel, a clock offset and its guards."""
+    """Preambles then data symbols of one frame, sharing a channel, a clock offset and its guards.
 
-    def __init__(self, case, source, channels, offset, guards=None):
+    Under a real clock the symbols sit at their receiver start samples, counted from the first
+    preamble, with the guards between data symbols. Otherwise the offset only delays each
+    symbol's start.
+    """
+
+    def __init__(self, case, source, channels, offset, guards=None, amplitude=tx.CARRIER_AMPLITUDE):
         self.case = case
         self.source = source
         self.channels = channels
         self.offset = offset
         self.guards = guards or packer.Guards()
+        self.amplitude = amplitude
         self.data_count = 0
+        self.position = 0
 
     def preambles(self, count, dropped=()):
         for index in range(count):
-            drift = tx.preamble_drift(self.offset, index, count)
-            ports = tx.preamble(self.channels, drift, self.source)
-            self.case.symbols.append(Symbol(True, ports, index in dropped))
+            if self.case.real_clock:
+                ports = tx.clocked_preamble(self.channels, self.position, self.offset, self.source,
+                                            amplitude=self.amplitude)
+            else:
+                drift = tx.preamble_drift(self.offset, index, count)
+                ports = tx.preamble(self.channels, drift, self.source, amplitude=self.amplitude)
+            self.case.symbols.append(Symbol(True, ports, index in dropped, start=self.position, frame=self))
+            self.position += tx.PREAMBLE_SPACING
         self.data_count = 0
 
     def data(self, order=QPSK, orders=None, dropped=False):
@@ -74,16 +102,22 @@ class Frame:
             points = tx.mapped_points(self.source, orders)
         else:
             points = tx.constellation_points(self.source, 2047, order)
-        drift = tx.data_drift(self.offset, tx.data_start(self.guards, self.data_count))
-        ports = tx.data_symbol(self.channels, points, drift, self.source)
-        self.case.symbols.append(Symbol(False, ports, dropped, points))
+        self.position += self.guards.before(self.data_count)
+        if self.case.real_clock:
+            ports = tx.clocked_data_symbol(self.channels, points, self.position, self.offset, self.source,
+                                           amplitude=self.amplitude)
+        else:
+            drift = tx.data_drift(self.offset, tx.data_start(self.guards, self.data_count))
+            ports = tx.data_symbol(self.channels, points, drift, self.source, amplitude=self.amplitude)
+        self.case.symbols.append(Symbol(False, ports, dropped, points, self.position, self))
+        self.position += tx.DATA_POINTS
         self.data_count += 1
 
 
 # Cases
 
-def workload():
-    case = Case()
+def workload(real_clock=False):
+    case = Case(real_clock=real_clock)
     frame = Frame(case, tx.Source(101), CHANNEL_A, 20e-6)
     frame.preambles(2)
     for _ in range(6):
@@ -91,8 +125,8 @@ def workload():
     return case
 
 
-def overflow():
-    case = Case()
+def overflow(real_clock=False):
+    case = Case(real_clock=real_clock)
     frame = Frame(case, tx.Source(102), CHANNEL_B, 60e-6)
     frame.preambles(2)
     for number in range(7):
@@ -100,9 +134,9 @@ def overflow():
     return case
 
 
-def mixed():
+def mixed(real_clock=False):
     # BPSK over the whole frame, so every kept data symbol updates the table and the tracker
-    case = Case(writes=[(LMS_CONFIG, 0x0073FF00), (SCO_TRACK_GAIN, 1024)])
+    case = Case(writes=[(LMS_CONFIG, 0x0073FF00), (SCO_TRACK_GAIN, 1024)], real_clock=real_clock)
     source = tx.Source(103)
 
     early = Frame(case, source, CHANNEL_C, 0.0)
@@ -124,8 +158,8 @@ def mixed():
     return case
 
 
-def tonemap():
-    case = Case(writes=[(LMS_CONFIG, 0x00620201)])
+def tonemap(real_clock=False):
+    case = Case(writes=[(LMS_CONFIG, 0x00620201)], real_clock=real_clock)
     source = tx.Source(104)
     frame = Frame(case, source, CHANNEL_A, 20e-6)
     frame.preambles(2)
@@ -138,8 +172,8 @@ def tonemap():
     return case
 
 
-def fullscale():
-    case = Case()
+def fullscale(real_clock=False):
+    case = Case(real_clock=real_clock)
     source = tx.Source(105)
     full = [tx.Channel([(0, 1.0)]), tx.Channel([(0, -1.0)])]
 
@@ -163,10 +197,10 @@ def fullscale():
     return case
 
 
-def preamble_drops():
+def preamble_drops(real_clock=False):
     # The kept preamble of the second frame follows a data symbol in the back end, so it
     # must leave the slope alone although its number is one above the last one estimated.
-    case = Case()
+    case = Case(real_clock=real_clock)
     source = tx.Source(106)
     frame = Frame(case, source, CHANNEL_B, 60e-6)
     frame.preambles(2)
@@ -179,10 +213,10 @@ def preamble_drops():
     return case
 
 
-def guard_classes(seed, writes=()):
+def guard_classes(seed, writes=(), real_clock=False):
     frame_guards = packer.Guards(first=2088, head=756, head_symbols=1, payload=4712)
     start, payload = frame_guards.registers()
-    case = Case(writes=[(GUARD_START, start), (GUARD_PAYLOAD, payload), *writes])
+    case = Case(writes=[(GUARD_START, start), (GUARD_PAYLOAD, payload), *writes], real_clock=real_clock)
     frame = Frame(case, tx.Source(seed), CHANNEL_B, 40e-6, frame_guards)
     frame.preambles(3)
     for number in range(12):
@@ -190,24 +224,24 @@ def guard_classes(seed, writes=()):
     return case
 
 
-def guards():
+def guards(real_clock=False):
     # Guards of three lengths and a dropped symbol in mid-frame, whose number and samples
     # still move the ramp of the symbols after it
-    return guard_classes(107)
+    return guard_classes(107, real_clock=real_clock)
 
 
-def guards_normal():
+def guards_normal(real_clock=False):
     # The same frame with SCO_TRACK_GAIN at 0xFFFF, the setting for LMS on the frame-control
     # symbols, so the tracking step uses the whole width of the gain
-    return guard_classes(109, [(SCO_TRACK_GAIN, 0xFFFF)])
+    return guard_classes(109, [(SCO_TRACK_GAIN, 0xFFFF)], real_clock)
 
 
-def preamble_gap():
+def preamble_gap(real_clock=False):
     # LMS is off, so each frame's data symbols keep the slope that its preambles left.
     # The second frame's middle preamble is dropped while a data symbol holds a buffer,
     # so its third preamble follows the first and must not measure a slope. The third
     # frame ends on the same pattern, and sigma must stay at the 0 of its preamble 0.
-    case = Case(writes=[(LMS_CONFIG, 0x00620001)])
+    case = Case(writes=[(LMS_CONFIG, NO_LMS)], real_clock=real_clock)
     source = tx.Source(108)
     frame = Frame(case, source, CHANNEL_C, -30e-6)
     frame.preambles(2)
@@ -227,10 +261,10 @@ def preamble_gap():
     return case
 
 
-def tones():
+def tones(real_clock=False):
     # A few strong carriers on each port, so that their bins reach the top of the CORDIC
     # range, where the last iterations see large x
-    case = Case()
+    case = Case(real_clock=real_clock)
     source = tx.Source(387)
     carriers0 = sorted({int(k) for k in source.integers(8, 254) + 1})
     carriers1 = sorted({int(k) for k in source.integers(8, 254) + 1} - set(carriers0))
@@ -239,11 +273,9 @@ def tones():
     return case
 
 
-def sco_qam1024():
-    # Preambles at the data amplitude and LMS on data symbols 0 and 1 only, with
-    # 1,024-QAM on the top carriers, where an error in the slope turns them most
-    case = Case()
-    frame = Frame(case, tx.Source(110), CHANNEL_A, 40e-6)
+def accuracy_frame(frame):
+    """Eight preambles, two QPSK symbols for LMS, then 18 symbols with 1,024-QAM on the top carriers."""
+    case = frame.case
     frame.preambles(8)
     frame.data()
     frame.data()
@@ -251,6 +283,37 @@ def sco_qam1024():
     for _ in range(2, 20):
         case.qam_symbols.append(len(case.symbols))
         frame.data(orders=orders)
+    return case
+
+
+def sco_qam1024():
+    # Preambles at the data amplitude and LMS on data symbols 0 and 1 only, with
+    # 1,024-QAM on the top carriers, where an error in the slope turns them most
+    case = Case()
+    return accuracy_frame(Frame(case, tx.Source(110), CHANNEL_A, 40e-6))
+
+
+def clocked_qam1024(seed=CLOCKED_QAM_SEED, offset=CLOCKED_QAM_OFFSET):
+    # The same frame under a real sampling clock, with weaker carriers and long echoes,
+    # judged against the DFT of the samples received
+    case = Case(real_clock=True)
+    frame = Frame(case, tx.Source(seed), ECHO_CHANNELS, offset, amplitude=CLOCKED_QAM_AMPLITUDE)
+    return accuracy_frame(frame)
+
+
+def run_gap():
+    # The preamble at index 3 starts a run and is kept while data symbol 0 of the first run
+    # waits at the bin port. The data symbol and preamble 0 after it are dropped, so the back
+    # end estimates preamble 1 of the last run right after index 3, 6,952 samples later.
+    # Preamble 1 must leave sigma at the 0 that index 3 set, and with LMS off SCO_SLOPE keeps it.
+    case = Case(writes=[(LMS_CONFIG, NO_LMS)], real_clock=True)
+    frame = Frame(case, tx.Source(111), CHANNEL_B, 30e-6)
+    frame.preambles(2)
+    frame.data()
+    frame.preambles(1)
+    frame.data(dropped=True)
+    frame.preambles(2, dropped=(0,))
+    frame.data()
     return case
 
 
@@ -269,9 +332,14 @@ SYMBOL_CASES = {
 
 RELEASE_1_1_CASES = {**SYMBOL_CASES, "sco_qam1024": sco_qam1024}
 
+# Release 2.2 plays the same list under a real sampling clock, with its own accuracy frame
+RELEASE_2_2_CASES = {**{name: functools.partial(builder, real_clock=True) for name, builder in SYMBOL_CASES.items()},
+                     "sco_qam1024": clocked_qam1024, "run_gap": run_gap}
+
 # Release 1.1 plays guards_normal with the proportional loop selected, so that one case
 # runs release 1.0's tracking step on the new RTL and gives release 1.0's bins, and
-# fullscale with SCO_TRACK_GAIN at 0, which holds sigma at the reset share too.
+# fullscale with SCO_TRACK_GAIN at 0, which holds sigma at the reset share too. Release
+# 2.2 adds the same writes.
 RELEASE_1_1_WRITES = {"guards_normal": [(SCO_TRACK_SHARE, 0)], "fullscale": [(SCO_TRACK_GAIN, 0)]}
 
 
@@ -363,6 +431,36 @@ def qam_lines(case):
     return lines
 
 
+def sent_points(symbol, port):
+    """Transmitted points of the 1,024-QAM bins in output units."""
+    return symbol.points[QAM_BINS.start - 1:QAM_BINS.stop - 1] * UNIT_OUTPUT
+
+
+def received_points(symbol, port):
+    """Exact DFT of a port's received samples on the 1,024-QAM bins, in output units rounded half up.
+
+    The channel and the true offset's phase at the symbol's centre are divided out, so the
+    points keep what the stretch of the symbol does to each bin and to its neighbours.
+    """
+    frame = symbol.frame
+    m = np.arange(QAM_BINS.start, QAM_BINS.stop)
+    spectrum = np.fft.fft(np.asarray(symbol.ports[port], dtype=float))[m]
+    centre = symbol.start + (tx.DATA_POINTS - 1) / 2
+    turn = np.exp(2j * np.pi * m * frame.offset * centre / tx.DATA_POINTS)
+    scale = UNIT_OUTPUT / (tx.DATA_POINTS / 2 * frame.amplitude)
+    exact = spectrum / (frame.channels[port].response(m / tx.DATA_POINTS) * turn) * scale
+    return np.floor(exact.real + 0.5) + 1j * np.floor(exact.imag + 0.5)
+
+
+def reference_lines(case):
+    lines = []
+    for index in case.qam_symbols:
+        for port in range(2):
+            for point in received_points(case.symbols[index], port):
+                lines.append(f"{(int(point.real) & 0xFFFF) << 16 | (int(point.imag) & 0xFFFF):08x}")
+    return lines
+
+
 def write_symbol_case(folder, case, release="1.0"):
     folder.mkdir(parents=True, exist_ok=True)
     receiver = Receiver(release)
@@ -385,12 +483,14 @@ def write_symbol_case(folder, case, release="1.0"):
     write_lines(folder / "bins.hex", bins)
     write_lines(folder / "symbols.txt", rows)
     write_lines(folder / "regs.txt", [f"write {offset:03x} {value:08x}" for offset, value in case.writes])
-    reads = STATUS_READS + [SCO_TRACK_SHARE] if release == "1.1" else STATUS_READS
+    reads = STATUS_READS + [SCO_TRACK_SHARE] if release in SHARE_RELEASES else STATUS_READS
     write_lines(folder / "status.txt", [f"read {offset:03x} {receiver.read(offset):08x}" for offset in reads])
     for port in range(2):
         write_lines(folder / f"table{port}.hex", table_lines(receiver, port))
     if case.qam_symbols:
         write_lines(folder / "qam.hex", qam_lines(case))
+    if case.qam_symbols and case.real_clock:
+        write_lines(folder / "qam_reference.hex", reference_lines(case))
     return receiver
 
 
@@ -398,8 +498,9 @@ def qam_decisions(values):
     return np.clip(np.floor((values / UNIT_OUTPUT * QAM_SCALE + QAM_SIDE - 1) / 2 + 0.5), 0, QAM_SIDE - 1)
 
 
-def qam_figures(case, release="1.1"):
-    """Worst mean phase error on the 1,024-QAM bins in millidegrees, with its symbol and port, and the wrong points."""
+def qam_figures(case, release="1.1", reference=sent_points):
+    """Worst mean phase error on the 1,024-QAM bins in millidegrees, with its symbol and port, and the
+    points whose decision differs from the reference's."""
     receiver = Receiver(release)
     for offset, value in case.writes:
         receiver.write(offset, value)
@@ -411,16 +512,32 @@ def qam_figures(case, release="1.1"):
         if index not in case.qam_symbols:
             continue
         words = [unpack(word) for word in record.bins[QAM_BINS.start:QAM_BINS.stop]]
-        sent = symbol.points[QAM_BINS.start - 1:QAM_BINS.stop - 1]
         for port in range(2):
             got = np.array([word[f"real{port}"] + 1j * word[f"imag{port}"] for word in words])
-            error = round(1000 * abs(float(np.angle(got * np.conj(sent), deg=True).mean())))
+            expected = reference(symbol, port)
+            error = round(1000 * abs(float(np.angle(got * np.conj(expected), deg=True).mean())))
             worst = max(worst, (error, record.number, port))
-            real = qam_decisions(got.real) != [qam_index(point.real) for point in sent]
-            imag = qam_decisions(got.imag) != [qam_index(point.imag) for point in sent]
+            real = qam_decisions(got.real) != qam_decisions(expected.real)
+            imag = qam_decisions(got.imag) != qam_decisions(expected.imag)
             wrong += int(np.sum(real | imag))
-            count += len(sent)
+            count += len(expected)
     return worst, wrong, count
+
+
+def release_figures(name):
+    """The 1,024-QAM figures of a case in every release that has it, as printed lines."""
+    lines = []
+    for release, cases, reference in (("1.1", RELEASE_1_1_CASES, sent_points),
+                                      ("2.2", RELEASE_2_2_CASES, received_points)):
+        case = cases[name]() if name in cases else None
+        if case is None or not case.qam_symbols:
+            continue
+        (error, number, port), wrong, count = qam_figures(case, release, reference)
+        against = "the DFT of the samples received" if case.real_clock else "the points sent"
+        lines.append(f"{name}, release {release}: worst mean phase error {error} mdeg (data symbol {number}, "
+                     f"port {port}) on bins {QAM_BINS.start}..{QAM_BINS.stop - 1} against {against}, "
+                     f"{wrong} of {count} 1,024-QAM points wrong")
+    return lines
 
 
 def generate(root, names=None):
@@ -431,7 +548,13 @@ def generate(root, names=None):
         if name in SYMBOL_CASES:
             write_symbol_case(root / name, case)
         case.writes += RELEASE_1_1_WRITES.get(name, [])
-        write_symbol_case(root / RELEASE_FOLDER / name, case, "1.1")
+        write_symbol_case(root / RELEASE_FOLDERS["1.1"] / name, case, "1.1")
+    for name, builder in RELEASE_2_2_CASES.items():
+        if names and name not in names:
+            continue
+        case = builder()
+        case.writes += RELEASE_1_1_WRITES.get(name, [])
+        write_symbol_case(root / RELEASE_FOLDERS["2.2"] / name, case, "2.2")
     for name, (points, (real, imag)) in fft_inputs().items():
         if names and name not in names:
             continue
@@ -439,7 +562,7 @@ def generate(root, names=None):
 
 
 def case_name(path):
-    if path.parts[0] == RELEASE_FOLDER and len(path.parts) > 2:
+    if path.parts[0] in RELEASE_FOLDERS.values() and len(path.parts) > 2:
         return path.parts[1]
     return path.parts[0]
 
@@ -469,18 +592,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
-    parser.add_argument("--figures", metavar="CASE", choices=sorted(RELEASE_1_1_CASES),
-                        help="print the 1,024-QAM figures of a release 1.1 case")
+    parser.add_argument("--figures", metavar="CASE", choices=sorted(RELEASE_1_1_CASES | RELEASE_2_2_CASES),
+                        help="print the 1,024-QAM figures of a case in releases 1.1 and 2.2")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
     if args.figures:
-        case = RELEASE_1_1_CASES[args.figures]()
-        if not case.qam_symbols:
+        lines = release_figures(args.figures)
+        if not lines:
             parser.error(f"{args.figures} has no 1,024-QAM symbols")
-        (error, number, port), wrong, count = qam_figures(case)
-        print(f"{args.figures}, release 1.1: worst mean phase error {error} mdeg (data symbol {number}, port {port}) "
-              f"on bins {QAM_BINS.start}..{QAM_BINS.stop - 1}, {wrong} of {count} 1,024-QAM points wrong")
+        for line in lines:
+            print(line)
         return 0
 
     if args.check:

@@ -15,6 +15,10 @@ ELAPSED_BITS = 24
 ELAPSED_MASK = (1 << ELAPSED_BITS) - 1
 GUARD_MASK = 0x1FFF
 
+# Release 2.2 starts t at 2,048, which with the ramp's m/4 term spans from the chirp's
+# carriers in the preamble to the centre of the data symbol under a stretched clock.
+CENTRE_ELAPSED = 2048
+
 
 def location(index, points):
     """Bank, row and lane of sample index in a buffer."""
@@ -100,10 +104,10 @@ class Guards:
         return self.payload
 
 
-def preamble_elapsed(elapsed, number, kept):
+def preamble_elapsed(elapsed, number, kept, start=SHORT_POINTS):
     """Count after a preamble starts; a dropped preamble p >= 1 adds its 512 samples."""
     if kept or number == 0:
-        return SHORT_POINTS
+        return start
     return (elapsed + SHORT_POINTS) & ELAPSED_MASK
 
 

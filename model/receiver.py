@@ -31,8 +31,9 @@ RESET_VALUES = {CONTROL: 0x00000001, LMS_CONFIG: 0x00620201, SCO_GAIN: 6180, SCO
 WRITE_MASKS = {CONTROL: 0x1, LMS_CONFIG: 0x00FFFF01, SCO_GAIN: 0xFFFF, SCO_TRACK_GAIN: 0xFFFF,
                GUARD_START: 0x1FFF1FFF, GUARD_PAYLOAD: 0x000F1FFF}
 
-# Release 1.1 tracking share
-RELEASES = ("1.0", "1.1")
+# Release 1.1 tracking share, release 2.2 clock stretch and slope link
+RELEASES = ("1.0", "1.1", "2.2")
+SHARE_RELEASES = ("1.1", "2.2")
 SHARE_RESET = 0xC000
 
 
@@ -58,6 +59,7 @@ class SymbolRecord:
     skipped: bool = False
     bins: list = field(default_factory=list)
     sigma: int = 0
+    linked: bool = False
 
 
 def front_end(port0, port1, points):
@@ -74,9 +76,12 @@ class Receiver:
         if release not in RELEASES:
             raise ValueError(f"unknown release {release}")
         self.release = release
+        self.share_loop = release in SHARE_RELEASES
+        self.stretch = release == "2.2"
+        self.elapsed_start = packer.CENTRE_ELAPSED if self.stretch else packer.SHORT_POINTS
         self.reset_values = dict(RESET_VALUES)
         self.write_masks = dict(WRITE_MASKS)
-        if release == "1.1":
+        if self.share_loop:
             self.reset_values[SCO_TRACK_SHARE] = SHARE_RESET
             self.write_masks[SCO_TRACK_SHARE] = 0xFFFF
         self.registers = dict(self.reset_values)
@@ -94,6 +99,7 @@ class Receiver:
         self.preamble_number = 0
         self.elapsed = 0
         self.previous = None
+        self.link = False
         self.overflow = False
         self.drop_count = 0
         self.symbol_count = 0
@@ -147,14 +153,21 @@ class Receiver:
         An abandoned symbol was started in a buffer and cut short by the next afe_first. It
         spends its number and moves the elapsed count as a kept one does, and goes no further.
         """
+        # An afe_first while rx_enable is 0 starts nothing but breaks the slope link, since
+        # the symbol still takes its time on the line.
         if not self.registers[CONTROL] & 1:
+            self.link = False
             return None
+
+        # slope link of release 2.2, taken at every started symbol
+        linked = preamble and self.link
+        self.link = preamble and not dropped and not abandoned
 
         if preamble:
             number = self.preamble_number
             self.preamble_number = (self.preamble_number + 1) & 0xFFF
             self.data_number = 0
-            self.elapsed = packer.preamble_elapsed(self.elapsed, number, not dropped)
+            self.elapsed = packer.preamble_elapsed(self.elapsed, number, not dropped, self.elapsed_start)
             elapsed = self.elapsed
         else:
             number = self.data_number
@@ -162,7 +175,7 @@ class Receiver:
             self.preamble_number = 0
             elapsed, self.elapsed = packer.data_elapsed(self.elapsed, number, self.guards())
 
-        record = SymbolRecord(self.arrivals, preamble, number, dropped, elapsed)
+        record = SymbolRecord(self.arrivals, preamble, number, dropped, elapsed, linked=linked)
         self.arrivals += 1
         if abandoned:
             record.sigma = self.sigma
@@ -192,9 +205,16 @@ class Receiver:
         """A preamble measures the slope only against preamble number - 1 just before it."""
         return number >= 1 and self.previous == (True, number - 1)
 
+    def measures(self, record):
+        """Release 2.2 measures only when the symbol started just before was a preamble that
+        took a buffer and was not abandoned, so no drop can lie between the two."""
+        if self.stretch:
+            return record.linked
+        return self.follows(record.number)
+
     def estimate(self, record, ports, config):
         number = record.number
-        follows = self.follows(number)
+        measures = self.measures(record)
         if number == 0:
             self.sigma = 0
         self.compensation = 0
@@ -207,7 +227,7 @@ class Receiver:
             unwrapped = estimator.unwrap(phase)
             self.table_level[port], self.table_phase[port] = estimator.interpolate(magnitude, unwrapped)
 
-        if follows:
+        if measures:
             self.sigma = sco.preamble_slope(total, config.sco_gain)
         self.table_valid = True
         self.preamble_count = (self.preamble_count + 1) & 0xFFFF
@@ -220,7 +240,7 @@ class Receiver:
         # The normalized loop runs only with both fields set, so a gain of 0 still holds sigma
         normalized = config.sco_track_share if config.sco_track_gain else 0
         offset = sco.ramp_offset(self.compensation) if normalized else 0
-        ramp = sco.ramp(self.sigma, record.elapsed, 2048, offset)
+        ramp = sco.ramp(self.sigma, record.elapsed, 2048, offset, self.stretch)
 
         results = []
         for port, (level, theta, zero) in enumerate(ports):
@@ -235,7 +255,7 @@ class Receiver:
                 self.table_level[port] = result.level
                 self.table_phase[port] = result.phase
                 total += int(np.sum(m * result.phase_error))
-            if self.release == "1.1":
+            if self.share_loop:
                 self.sigma, self.compensation = sco.normalized_step(
                     self.sigma, self.compensation, total, record.elapsed, step, normalized)
             if not normalized:

@@ -16,11 +16,16 @@ def preamble_slope(total, gain):
     return sat32((wrap_signed(total, 34) * gain) >> 16)
 
 
-def ramp(sigma, elapsed, bins, offset=0):
-    """Phase ramp on bins 0..bins-1 of a data symbol that starts `elapsed` samples after its preamble."""
+def ramp(sigma, elapsed, bins, offset=0, curved=False):
+    """Phase ramp on bins 0..bins-1 of a data symbol that starts `elapsed` samples after its preamble.
+
+    The curved ramp of release 2.2 adds floor(m*m*sigma/4), the phase that a stretched
+    chirp's leakage leaves in entry m of the table.
+    """
     step = (elapsed * sigma - offset) & RAMP_MASK
     m = np.arange(bins, dtype=np.int64)
-    return ((m * step + (1 << 31)) & RAMP_MASK) >> 32
+    bend = (m * m * sigma) >> 2 if curved else 0
+    return ((m * step + (1 << 31) + bend) & RAMP_MASK) >> 32
 
 
 def tracking_step(sigma, total, gain):

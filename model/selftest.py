@@ -10,7 +10,7 @@ import numpy as np
 from . import cordic, fft, fixed, gen_cases, packer, sco
 from . import transmitter as tx
 from .output import unpack
-from .receiver import GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, SCO_TRACK_GAIN, SCO_TRACK_SHARE, Receiver
+from .receiver import CONTROL, GUARD_PAYLOAD, GUARD_START, LMS_CONFIG, SCO_TRACK_GAIN, SCO_TRACK_SHARE, Receiver
 
 FFT_MAX_ERROR = 12.0
 FFT_RMS_ERROR = 2.0
@@ -43,6 +43,11 @@ SETTLE_MARGIN_DEGREES = 0.01
 EVERY_SYMBOL = 0x0062FF01
 NO_LMS = 0x00620001
 WORKERS = 3
+
+# Release 2.2 timing and slope link
+CENTRE_STARTS = [3880, 8732, 13584, 18236]
+LINK_OFFSET = 20e-6
+LINK_SEED = 24
 
 MULTIPATH = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
              tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
@@ -414,6 +419,149 @@ def preamble_drop():
           f"P2 with P0 gives {bad_kept:.4f} and {bad_gap:.4f}")
 
 
+def stretch_timing():
+    zeros_long = [np.zeros(4096, dtype=np.int64)] * 2
+    zeros_short = [np.zeros(512, dtype=np.int64)] * 2
+    receiver = Receiver("2.2")
+    for _ in range(2):
+        receiver.receive(True, *zeros_short)
+    starts = [receiver.receive(False, *zeros_long).elapsed for _ in range(4)]
+    check(starts == CENTRE_STARTS, f"release 2.2 elapsed values of D0 to D3 with the reset guards: {starts}")
+
+    # t runs from the preamble's end to the data symbol's centre, 1,536 samples more than
+    # from start to start, which is where the real clock's frame puts the symbols
+    case = gen_cases.Case()
+    frame = gen_cases.Frame(case, tx.Source(9), MULTIPATH, 0.0)
+    frame.preambles(2)
+    for _ in range(4):
+        frame.data()
+    lead = packer.CENTRE_ELAPSED - packer.SHORT_POINTS
+    placed = [symbol.start - case.symbols[1].start + lead for symbol in case.symbols[2:]]
+    check(placed == starts, "the real clock's frame places data symbols where the release 2.2 count puts them")
+
+    # a dropped preamble 0 sets the count, a dropped preamble 1 adds 512 to it
+    receiver = Receiver("2.2")
+    receiver.receive(True, *zeros_short, dropped=True)
+    receiver.receive(True, *zeros_short, dropped=True)
+    all_dropped = receiver.receive(False, *zeros_long).elapsed
+    receiver.receive(True, *zeros_short)
+    receiver.receive(True, *zeros_short, dropped=True)
+    one_dropped = receiver.receive(False, *zeros_long).elapsed
+    expected = packer.CENTRE_ELAPSED + packer.SHORT_POINTS + packer.Guards().first
+    check(all_dropped == one_dropped == expected,
+          f"release 2.2 elapsed value after P0 P1 both dropped {all_dropped}, after P0 kept and P1 dropped "
+          f"{one_dropped}, expected {expected}")
+
+    # the curved ramp bit for bit against the rule, the RTL's 50-bit form and m*t*sigma/2^32 + m*m*sigma/2^34
+    settings = [(sigma, elapsed, sco.ramp_offset(compensation))
+                for sigma in (2748779, -2748779, 123, -1, -(1 << 31), (1 << 31) - 1)
+                for elapsed in (3880, 95532, (1 << 24) - 1)
+                for compensation in (0, 5 * 10 ** 9, -(1 << 39))]
+    # sigma = -1 with A = 2^31 puts bin 1 on a rounding boundary, where floor and truncation differ
+    settings.append((-1, 3880, -3880 - (1 << 31)))
+    exact = wide = True
+    worst = 0.0
+    for sigma, elapsed, offset in settings:
+        step = (elapsed * sigma - offset) % (1 << 48)
+        ramp = [int(value) for value in sco.ramp(sigma, elapsed, 2048, offset, curved=True)]
+        rule = [((m * step + (1 << 31) + (m * m * sigma) // 4) % (1 << 48)) >> 32 for m in range(2048)]
+        long_form = [((4 * m * step + (1 << 33) + m * m * sigma) % (1 << 50)) >> 34 for m in range(2048)]
+
+        # R and E of the equalizer, 50 bits each
+        total, increment = 1 << 33, (4 * step + sigma) % (1 << 50)
+        accumulated = []
+        for _ in range(2048):
+            accumulated.append(total >> 34)
+            total = (total + increment) % (1 << 50)
+            increment = (increment + 2 * sigma) % (1 << 50)
+
+        exact &= ramp == rule
+        wide &= rule == long_form == accumulated
+        real = np.array([(m * step + m * m * sigma / 4) / 2 ** 32 for m in range(2048)]) % 65536
+        worst = max(worst, float(np.max(np.abs((np.array(ramp) - real + 32768) % 65536 - 32768))))
+    check(exact and wide and worst <= 0.5 + 1e-6,
+          f"release 2.2 ramp equals ((m*A + 2^31 + floor(m*m*sigma/4)) mod 2^48) >> 32, the 50-bit form and its "
+          f"two accumulators on every bin, and m*A/2^32 + m*m*sigma/2^34 within {worst:.4f} units")
+
+
+class NumberedReceiver(Receiver):
+    """Release 2.2 with the slope rule of release 1.1, which compares the run numbers only."""
+
+    def measures(self, record):
+        return self.follows(record.number)
+
+
+def link_run(receiver_class, events):
+    """Symbols started in turn at their receiver start samples under a real clock.
+
+    Events are (kind, state), kind P or D and state kept, dropped, abandoned or idle
+    (rx_enable 0). Data symbols are never kept, so their samples are zeros. Returns the record
+    of every started symbol, None where idle.
+    """
+    source = tx.Source(LINK_SEED)
+    receiver = receiver_class("2.2")
+    guards = packer.Guards()
+    position = number = 0
+    records = []
+    for kind, state in events:
+        receiver.write(CONTROL, int(state != "idle"))
+        if kind == "P":
+            ports = tx.clocked_preamble(MULTIPATH, position, LINK_OFFSET, source)
+            length = tx.PREAMBLE_SPACING
+            number = 0
+        else:
+            position += guards.before(number)
+            ports = [np.zeros(tx.DATA_POINTS, dtype=np.int64)] * 2
+            length = tx.DATA_POINTS
+            number += 1
+        records.append(receiver.receive(kind == "P", *ports, dropped=state == "dropped",
+                                        abandoned=state == "abandoned"))
+        # the next afe_first cuts an abandoned symbol short
+        position += length // 2 if state == "abandoned" else length
+    return records
+
+
+def slope_link():
+    true_slope = 16 * LINK_OFFSET * 2 ** 32
+    tolerance = 3 * slope_deviation(MULTIPATH, tx.CARRIER_AMPLITUDE, LINK_OFFSET)
+    patterns = {
+        "P0 P1": ([("P", "kept"), ("P", "kept")], [False, True], [None, 1]),
+        "P0 P1x P2 P3": ([("P", "kept"), ("P", "dropped"), ("P", "kept"), ("P", "kept")],
+                         [False, True, False, True], [None, None, 0, 1]),
+        "P0 P1a P2 P3": ([("P", "kept"), ("P", "abandoned"), ("P", "kept"), ("P", "kept")],
+                         [False, True, False, True], [None, None, 0, 1]),
+        "X Dx P0x P1": ([("P", "kept"), ("D", "dropped"), ("P", "dropped"), ("P", "kept")],
+                        [False, False, False, False], [None, None, None, 0]),
+        "X Da P0 P1": ([("P", "kept"), ("D", "abandoned"), ("P", "kept"), ("P", "kept")],
+                       [False, False, False, True], [None, None, None, 1]),
+        "P0 Di P1": ([("P", "kept"), ("D", "idle"), ("P", "kept")], [False, None, False], [None, None, 0]),
+    }
+
+    def verdict(receiver_class):
+        good = True
+        figures = []
+        for name, (events, links, slopes) in patterns.items():
+            records = link_run(receiver_class, events)
+            flags = [None if record is None else record.linked for record in records]
+            ratios = [None if record is None else record.sigma / true_slope for record in records]
+            for slope, ratio in zip(slopes, ratios):
+                if slope == 0:
+                    good &= ratio == 0
+                elif slope == 1:
+                    good &= abs(ratio - 1) <= tolerance
+            good &= flags == links
+            figures.append(f"{name} {ratios[-1]:.4f}")
+        return good, figures
+
+    good, figures = verdict(Receiver)
+    bad, numbered = verdict(NumberedReceiver)
+    check(good and not bad,
+          f"release 2.2 slope link at 20 ppm, sigma over the true slope after the last preamble: "
+          f"{', '.join(figures)} (X ends the run before, x dropped, a abandoned, i not started, tolerance "
+          f"{100 * tolerance:.1f}%); "
+          f"release 1.1's number rule gives {', '.join(numbered)}")
+
+
 def frame_errors(seed):
     """Worst port of each data symbol on the self-test frame, release 1.1 at reset."""
     errors, _ = phase_errors(guards_frame(tx.CARRIER_AMPLITUDE, seed=seed), ports="01", release="1.1")
@@ -547,6 +695,8 @@ def main():
     guard_timing()
     sco_tracking()
     preamble_drop()
+    stretch_timing()
+    slope_link()
     normalized_loop()
     listed = f", {len(misses)} listed misses" if misses else ""
     print((f"{len(failures)} failures" if failures else "all checks passed") + listed)

@@ -10,10 +10,11 @@ from .fixed import REF
 PREAMBLE_SPACING = 512
 DATA_POINTS = 4096
 CARRIER_AMPLITUDE = 10.0
+FINE_SAMPLES = 64
 
 
 class Channel:
-    """Real multipath taps, (delay in samples, gain)."""
+    """Multipath taps (delay in transmitter samples, gain). A complex gain turns every carrier by its phase."""
 
     def __init__(self, taps):
         self.taps = taps
@@ -139,3 +140,40 @@ def data_start(guards, number):
 
 def data_drift(offset, start):
     return start * offset
+
+
+# Real sampling clock
+
+def carrier_sums(start, points, offset, carriers, spectra):
+    """Re of sum over k of c[k] * exp(2*pi*j*k*u/points) for each spectrum c, at the receiver samples of a symbol.
+
+    Receiver sample n of a symbol whose first sample is receiver sample `start`, counted from
+    the first sample of the frame's first preamble, is the transmitted waveform at
+    (start + n)(1 + offset), so u = n + (start + n) * offset samples after the symbol's
+    nominal start, and the offset stretches every symbol as well as moving it. Sample
+    n = a*FINE_SAMPLES + b takes the product of a coarse and a fine phasor per carrier, which
+    keeps the sum exact with far fewer exponentials.
+    """
+    rate = 1.0 + offset
+    fine = np.arange(FINE_SAMPLES) * rate
+    coarse = np.arange(points // FINE_SAMPLES) * FINE_SAMPLES * rate + start * offset
+    fine_phasors = np.exp(2j * np.pi * np.outer(fine, carriers) / points)
+    coarse_phasors = np.exp(2j * np.pi * np.outer(carriers, coarse) / points)
+    return [(fine_phasors @ (spectrum[:, None] * coarse_phasors)).real.T.reshape(-1) for spectrum in spectra]
+
+
+def clocked_preamble(channels, start, offset, source, noise=0.3, amplitude=CARRIER_AMPLITUDE):
+    """The preamble of `preamble` taken with a receiver clock `offset` off, from receiver sample `start`."""
+    k = np.arange(1, 256)
+    chirp = amplitude * np.exp(2j * np.pi * REF[1:] / 65536.0)
+    spectra = [chirp * channel.response(k / 512.0) for channel in channels]
+    signals = carrier_sums(start, 512, offset, k, spectra)
+    return [quantize(signal, source.normal(512, noise), clip=False) for signal in signals]
+
+
+def clocked_data_symbol(channels, points, start, offset, source, noise=0.3, amplitude=CARRIER_AMPLITUDE):
+    """The data symbol of `data_symbol` taken with a receiver clock `offset` off, from receiver sample `start`."""
+    m = np.arange(1, 2048)
+    spectra = [amplitude * points * channel.response(m / 4096.0) for channel in channels]
+    signals = carrier_sums(start, 4096, offset, m, spectra)
+    return [quantize(signal, source.normal(4096, noise), clip=False) for signal in signals]
