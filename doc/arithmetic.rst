@@ -465,31 +465,55 @@ is output as 0, and its entry is never updated.
 SCO tracker
 -----------
 
-A sampling-clock offset delta makes a symbol that starts t samples after the
-preamble arrive ``t * delta`` samples late. A delay of tau samples turns carrier m
-of a 4,096-point symbol by ``16 * m * tau`` phase units and carrier k of a
-preamble by ``128 * k * tau``, so the error grows linearly with both the carrier
-index and the time since the preamble. The tracker keeps one slope sigma, in
-2^-32 phase units per data carrier per sample, and the equalizer subtracts
-``m * t * sigma / 2^32`` from bin m of a data symbol with elapsed value t (see
-Symbols). A clock offset delta gives ``sigma = 16 * delta * 2^32``, which is
-1,374,390 at 20 ppm.
+With a sampling-clock offset delta, receiver sample n of a symbol whose first
+sample is receiver sample S holds the transmitted waveform at ``(S + n) * (1 +
+delta)`` sample periods. Every sample moves, so the DFT turns each bin by the offset
+at the time where that bin's energy sits in the window. A data symbol fills its
+window evenly, and bin m of a 4,096-point symbol turns by ``16 * m * delta * (S +
+2047.5)`` phase units. The preamble's chirp sweeps its carriers through the window,
+two samples per carrier (the group delay of REF), so carrier k of a 512-point
+preamble sits near sample ``512 - 2k`` and turns by ``128 * k * delta * (S + 512 -
+2k)``. The table holds the phases of the last kept preamble, with carrier k at data
+bin m = 8k. A data symbol that starts t0 samples after that preamble therefore needs
+the ramp ``16 * m * delta * (t0 + 1535.5 + m/4)``, which grows with the carrier index,
+with the square of the carrier index and with the time since the preamble.
+
+The tracker keeps one slope sigma, in 2^-32 phase units per data carrier per sample,
+and the equalizer subtracts ``m * (t + m/4) * sigma / 2^32`` from bin m of a data
+symbol with elapsed value t, where t is t0 + 1,536 (see Elapsed count and
+Equalizer). A clock offset delta gives ``sigma = 16 * delta * 2^32``, which is
+1,374,390 at 20 ppm. Releases up to 2.1 count t0 + 0 and leave out the m/4 term,
+which is right only for a clock offset modelled as a delay of each symbol's start.
+
+The stretch also spreads each carrier of a data symbol into its neighbours, about
+17 dB below the carrier at bin 2,000 and 40 ppm, and no ramp can remove that. The
+accuracy of the ramp is therefore measured against the exact DFT of the samples
+received, with the channel and the true offset at the symbol's centre divided out
+(see Test stimulus).
 
 The preambles set the slope. A preamble with number 0 sets sigma to 0 as the
-back end starts it. A preamble with number p >= 1 whose predecessor in processing order was the
-preamble with number p - 1 measures the slope from the phase change between the
-two, summed over both ports::
+back end starts it. A preamble measures the slope only against the symbol started
+just before it, and only when that symbol was a preamble that the back end estimated
+just before it. The packer knows this at each ``afe_first``: the preamble is linked
+when the previous started symbol was a preamble that took a buffer at its own
+``afe_first`` and that this ``afe_first`` does not abandon. An ``afe_first`` while
+rx_enable is 0 starts nothing, but its symbol still lies between the two, so it
+breaks the link as well. A linked preamble
+measures the slope from the phase change between the two, summed over both ports::
 
     D     = sum over ports, k = 1..255, of k * wrap16(phi[k] - phi_old[k])
     sigma = sat32((D * SCO_GAIN) >>> 16)                at the preamble's end
 
 Any other preamble leaves sigma unchanged. This happens when the previous
-preamble of the run was dropped. For example, when preamble 1 of a run is dropped,
-preamble 2 follows preamble 0 and leaves sigma at 0, and preamble 3 measures it
-against preamble 2. Preambles 0 and 2 are 1,024 samples apart, so comparing them
-with the gain below would give twice the slope. A dropped preamble never reaches
-the tracker, so when preamble 0 itself is dropped, sigma keeps the value of the
-previous frame.
+preamble of the run was dropped or abandoned, when a data symbol was started
+between the two, and for the first preamble after a compute reset. For example,
+when preamble 1 of a run is dropped, preamble 2 follows preamble 0 and leaves sigma
+at 0, and preamble 3 measures it against preamble 2. Preambles 0 and 2 are 1,024
+samples apart, so comparing them with the gain below would give twice the slope.
+Likewise, when a data symbol and the next run's preamble 0 are dropped, that run's
+preamble 1 leaves sigma as it was, although the back end took a preamble of the
+earlier run just before it. A dropped preamble never reaches the tracker, so when
+preamble 0 itself is dropped, sigma keeps the value of the previous frame.
 
 The model's self-test runs both patterns at 20 ppm. Preambles 0, 2 and 3 with
 preamble 1 dropped give 0.994 of the true slope, and preambles 0 and 2 give 0. A
@@ -579,32 +603,33 @@ proportional loop the ramp is release 1.0's, and C is kept only so that a switch
 between the loops in mid-frame finds it right.
 
 With the table's share taken out of the ramp, etheta on an LMS symbol is the error
-against the table as the preamble wrote it, and T is about ``1.3324 * t * e`` for a
-slope error e. One LMS symbol therefore removes the share
-``k = 1.3324 * SCO_TRACK_SHARE / 2^16`` of the error, whatever t is. The reset value
-0xC000 gives k = 0.999, so one LMS symbol measures the remaining slope error and
-takes it out. The largest value, 0xFFFF, gives k = 1.332. The error left after a
-step is ``(1 - k)`` times the error before it plus the noise of the measurement, so
-the loop converges for every k between 0 and 2, and no value of the 16-bit field can
-make it diverge, however many LMS symbols a frame has.
+against the table as the preamble wrote it. A slope error e turns bin m by ``m * (t +
+m/4) * e / 2^32``, so T is about ``(1.3324 * t + 511) * e``, where 511 is twice the sum
+of m^3/4 divided by 2^32. One LMS symbol therefore removes the share ``k = (1.3324 +
+511/t) * SCO_TRACK_SHARE / 2^16`` of the error, which depends on t only through the
+small second term. The reset value 0xC000 gives k = 1.10 on data symbol 0 and 1.04
+on symbol 1 with the reset guards, so one LMS symbol measures the remaining slope
+error and takes it out. t is at least 2,048, so the largest value, 0xFFFF, gives k at
+most 1.58. The error left after a step is ``(1 - k)`` times the error before it plus
+the noise of the measurement, so the loop converges for every k between 0 and 2, and
+no value of the 16-bit field can make it diverge, however many LMS symbols a frame
+has.
 
 The noise of one step is the noise of the table's phases, which does not shrink with
 t, divided by t. The last LMS symbol therefore sets the accuracy of the frame. With
-the reset LMS_CONFIG that is data symbol 1, at t = 7,196 with the reset guards,
-fourteen times further from the preamble than the 512 samples over which release
-1.0's preamble pair measured the slope. By data symbol 19 (t = 91,132) the phase
-that the table's noise leaves on a bin has grown 12.7 times, where a slope error of
-one preamble pair grows 178 times. With only two LMS symbols, about ``(1 - k)^2`` of
+the reset LMS_CONFIG that is data symbol 1, at t = 8,732 with the reset guards,
+17 times the 512 samples over which a preamble pair measures the slope. By data
+symbol 19 (t = 92,668) the phase that the table's noise leaves on a bin has grown
+10.6 times, where a slope error of one preamble pair grows 181 times. With only two LMS symbols, about ``(1 - k)^2`` of
 the preamble's error is left as well, so the accuracy holds for shares near 0xC000
 and not at the ends of the range (doc/interface.rst gives the values).
 
 For example, take a frame with a single preamble at 40 ppm, so that sigma is 0 and
-the true slope is 2,748,779. Data symbol 0 (t = 2,344) turns bin 2,000 by about 16
-degrees, its T of about 8.6e9 moves sigma to within 0.1% of the slope, and the table
-takes a quarter of the symbol's error, so C becomes about 2.1e9. Data symbol 1 then
-subtracts 1.6e9 from its ramp slope, sees the remaining error against the
-preamble's table, and takes that out too. Without the term in the ramp, the payload
-symbols of this frame would each carry 3.5 degrees of table error.
+the true slope is 2,748,779. Data symbol 0 (t = 3,880) turns bin 2,000 by about 31
+degrees. Its T moves sigma to within about a tenth of the slope, and the table takes
+a quarter of the symbol's error into C. Data symbol 1 subtracts three quarters of C
+from its ramp slope, sees the remaining error against the preamble's table, and takes
+most of that out too.
 
 The model's self-test sends its frame (eight preambles, 20 QPSK data symbols, reset
 guards, 40 ppm, preambles at the data amplitude, registers at reset) for noise seeds
@@ -623,21 +648,25 @@ its table entry (Lc, phic)::
 
     A       = (t * sigma) mod 2^48                      sigma as at the symbol's start
                                                         (less 3C/4 under the normalized loop)
-    ramp[m] = ((m * A + 2^31) mod 2^48) >> 32
+    ramp[m] = ((m * A + 2^31 + floor(m * m * sigma / 4)) mod 2^48) >> 32
     V       = L + 1024*E - Lc - 2048
     te      = (theta - phic - ramp[m]) mod 65536
 
-t is unsigned (see Symbols) and sigma is sign-extended, so A holds the low 48 bits of the two's complement product. ramp[m] is bits
-[47:32] of ``m * A + 2^31``, which is ``m * t * sigma / 2^32`` rounded half up
-modulo a turn. A 48-bit accumulator that starts at 2^31 and adds A once per bin
-gives the ramp of every bin in order. When z is set for the bin or Lc is the zero
-code, the bin leaves as I = Q = 0, the entry is not updated and etheta is 0.
+t is unsigned (see Symbols) and sigma is sign-extended, so A holds the low 48 bits of
+the two's complement product, and the floor rounds towards minus infinity. ramp[m] is
+``m * (t + m/4) * sigma / 2^32`` rounded half up modulo a turn. The equalizer keeps it
+exact with two 50-bit accumulators that wrap. R starts at 2^33 and E at ``4 * A +
+sigma``, and once per bin R takes ``R + E`` and E takes ``E + 2 * sigma``. R then holds
+``4 * m * A + 2^33 + m * m * sigma`` for bin m, and ramp[m] is its bits [49:34]. When z
+is set for the bin or Lc is the zero code, the bin leaves as I = Q = 0, the entry is
+not updated and etheta is 0. Releases up to 2.1 leave out the m * m term and use a
+48-bit accumulator of A alone.
 
 As an example, take sigma = 1,374,390 (20 ppm) and data symbol 1 after a run of
-kept preambles with the reset guards, so t = 7,196. Then A = 9,890,110,440, and
-ramp[1] = 2, ramp[1000] = 2,303 and ramp[2047] = 4,714, against an exact
-``16 * 2047 * 7196 * 20e-6`` = 4,713.7. With sigma = -1,374,390, A is
-0xFFFD_B280_E418 and ramp[2047] = 60,822, which is -4,714 modulo a turn.
+kept preambles with the reset guards, so t = 8,732. Then A = 12,001,173,480, and
+ramp[1] = 3, ramp[1000] = 2,874 and ramp[2047] = 6,055, against an exact
+``16 * 2047 * (8732 + 2047/4) * 20e-6`` = 6,055.0. With sigma = -1,374,390, A is
+0xFFFD_34AC_A018 and ramp[2047] = 59,481, which is -6,055 modulo a turn.
 
 Log offsets
 ~~~~~~~~~~~
@@ -854,7 +883,7 @@ that same cycle.
    * - Started symbol
      - Update
    * - Preamble, kept or number 0
-     - ``elapsed = 512``
+     - ``elapsed = 2048``
    * - Preamble, dropped, number >= 1
      - ``elapsed = (elapsed + 512) mod 2^24``
    * - Data symbol, number n
@@ -867,13 +896,16 @@ counts as kept when it takes a buffer at its ``afe_first``, even if the next
 ``afe_first`` abandons it later. An abandoned data symbol moves the count by
 4,096 all the same.
 
-Since the preambles of a run are sent back to back, t is the number of sample
-periods from the start of the last kept preamble of the run (or of its first
-preamble, when all were dropped) to the symbol's first sample. This is the
-preamble whose phases are in the table. With the reset guards (1,832, then 756
-for symbols 1 and 2, then 556), a run of kept preambles followed by data symbols
-0 to 3 gives t = 2,344, 7,196, 12,048 and 16,700. A dropped data symbol between
-them changes no value, because its number and its 4,096 samples still count.
+Since the preambles of a run are sent back to back, t is 1,536 more than the number
+of sample periods from the start of the last kept preamble of the run (or of its
+first preamble, when all were dropped) to the symbol's first sample. This is the
+preamble whose phases are in the table, and the 1,536 samples with the ramp's m/4
+term move the reference from that preamble's carriers to the data symbol's centre
+(see SCO tracker). With the reset guards (1,832, then 756 for symbols 1 and 2, then
+556), a run of kept preambles followed by data symbols 0 to 3 gives t = 3,880, 8,732,
+13,584 and 18,236. A dropped data symbol between them changes no value, because its
+number and its 4,096 samples still count. Releases up to 2.1 set the count to 512 at
+a kept preamble or one with number 0.
 
 The model's self-test sends a frame at 40 ppm with these guards, eight preambles
 and 20 QPSK symbols. Its preambles are three times as strong as the data

@@ -353,9 +353,11 @@ The register file is in the compute domain. Offsets are byte addresses.
      - RO, W1C [0]
      - 0x00000000
      - [0] overflow, sticky. [1] table_valid. [2] FFT busy, or a full buffer
-       waiting for it. [3] back end busy, until the last bin of its symbol has
-       left and its tracking step has ended. Writing 1 to [0] clears overflow
-       and DROP_COUNT.
+       waiting for it, including the cycle in which the engine takes it. [3] back
+       end busy, from the cycle in which the engine finishes a symbol until the
+       last bin of that symbol has left and its tracking step has ended. A symbol
+       thus shows bit 2 or bit 3 in every cycle from the end of its filling until
+       it is done. Writing 1 to [0] clears overflow and DROP_COUNT.
    * - 0x010
      - DROP_COUNT
      - RO
@@ -537,12 +539,23 @@ A transfer whose data phase is cut by the reset gets no response. If its request
 already reached the compute side, which takes about three ``clk`` cycles after the
 slave has sent it, the access completes there and a write takes effect. Otherwise
 the transfer is lost. Software that resets the fabric alone should therefore read
-back, or write again, a register it was writing at the time. The compute side sees
-the fabric reset through a synchronizer, drops its acknowledge and takes no new
-request while the reset lasts, and the fabric side sends no new request until an old
-acknowledge has cleared. No stale acknowledgment can complete a later transfer. A
-transfer in the first ``hclk`` cycle after ``ahb_hresetn`` rises is captured and
-served.
+back, or write again, a register it was writing at the time.
+
+The two halves of the bridge then clear the handshake before the next transfer. The
+fabric side raises its reset flag to the compute side in the first cycle of the reset
+and holds it until it sees the compute side's acknowledge, and at least until the
+fourth ``hclk`` edge after the last cycle with ``ahb_hresetn`` low. The compute side
+sees the flag through a synchronizer and takes no new request while it is up. It
+finishes an access that it had already accepted, without returning its read data,
+then raises its acknowledge and holds it until the flag drops. After a compute reset
+it answers only once its own reset flag has cleared. The fabric side sends its next
+request once the flag is down and the acknowledge has fallen again, so no
+acknowledgment from before the reset can complete a later transfer. A transfer in the
+first ``hclk`` cycle after ``ahb_hresetn`` rises is captured and served, about five
+``hclk`` cycles later than usual with ``clk`` at 800 ps and up to ten later with
+``clk`` at two thirds of the ``hclk`` period, and later still when an access was in
+flight. This holds while the ``clk`` period is at most two thirds of the ``hclk``
+period.
 
 Where requests meet
 -------------------

@@ -400,22 +400,30 @@ SCO tracker
 A sampling-clock offset turns the carriers of each data symbol by a phase that grows
 with the carrier index and with the time since the preamble. The tracker keeps one
 slope sigma per sample. A run of back-to-back preambles measures it from the phase
-change between consecutive preambles, weighted by carrier index and scaled by
-SCO_GAIN (6180 at reset, for 512-sample preambles sent back to back). The time
-comes from the packer, which counts the samples of every symbol it starts, kept or
-dropped, and adds the guard lengths that GUARD_START and GUARD_PAYLOAD give, since
-the guards never reach the sample port. Each data symbol carries its count t in its
-descriptor. The equalizer subtracts the ramp ``m * t * sigma`` from bin m with a
-48-bit accumulator, and after each LMS symbol the phase errors refine sigma through
-the tracking loop.
+change between each preamble and the one started just before it, weighted by carrier
+index and scaled by SCO_GAIN (6180 at reset, for 512-sample preambles sent back to
+back). The time comes from the packer, which counts the samples of every symbol it
+starts, kept or dropped, and adds the guard lengths that GUARD_START and
+GUARD_PAYLOAD give, since the guards never reach the sample port. Each data symbol
+carries its count t in its descriptor. The receiver's clock stretches every symbol,
+so a data bin carries the offset at the data symbol's centre and a preamble carrier
+the offset where the chirp holds it in the preamble. The equalizer therefore
+subtracts the ramp ``m * (t + m/4) * sigma`` from bin m with two 50-bit
+accumulators, where t starts at 2,048 after the preamble, and after each LMS symbol
+the phase errors refine sigma through the tracking loop (doc/arithmetic.rst, SCO
+tracker).
 
 The highest constellation of a tone-mapped payload is 1,024-QAM. Its corner point
 lies 1.9 degrees from its neighbour, and a turn of 1.85 degrees puts it on a
 decision boundary, so the phase error that the SCO ramp leaves must stay at most 0.5
 degrees, which uses about a quarter of that margin. The figure applies to the mean
 over bins 1,800 to 2,047 of each port, in each of the 20 data symbols that follow
-the preambles with the reset guards (the last starts at t = 91,132), at 40 ppm and
-with the preambles as strong as the data carriers, as a frame sends them.
+the preambles with the reset guards (the last has t = 92,668), at 40 ppm and with
+the preambles as strong as the data carriers, as a frame sends them. The stretched
+data symbol spreads each carrier into its neighbours, about 17 dB below the carrier
+at bin 2,000 and 40 ppm, which no ramp can remove, so the phase error of a bin is
+measured against the exact DFT of the samples received, with the channel and the
+true offset at the symbol's centre divided out.
 
 Release 1.0 did not meet this. One preamble pair on the model's test channel measures
 sigma to about 0.21 ppm (one standard deviation, whatever the offset), which turns bin
@@ -498,7 +506,9 @@ compute side. Address, write data, the write flag and read data are held stable
 while they cross. Only the request and acknowledge go through synchronizers. The
 compute side raises a reset flag in reset and keeps it up until the fabric side has
 acknowledged it, which lets the slave see even a one-cycle compute reset. The
-compute side sees the fabric reset through another synchronizer. The register file
+fabric side likewise raises a flag in a fabric reset and keeps it up until the
+compute side has finished any access in flight and acknowledged the flag, so no
+acknowledgment from before a fabric reset can complete a later transfer. The register file
 answers a register access in the next cycle and passes a table read to the channel
 table, which serves it in the first cycle that neither the estimator nor the
 equalizer uses the macros. Configuration registers are taken by the back end at the
@@ -1849,3 +1859,56 @@ Release 2.1 is held to the level's limits and to these figures.
      - release 2.0's, unchanged
 
 Every other target of release 2.0 holds as the speed grade states it.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with four design faults repaired. It keeps everything that
+release 2.1 keeps of release 2.0, and release 2.1's targets, and runs at 800 ps under the
+limits of the level ``jilin_irx_1g25``. The registers, their addresses and reset values
+are unchanged, and so are both latencies in cycles.
+
+* The SCO ramp follows a real sampling clock. The elapsed count starts at 2,048 at a kept
+  preamble, and the equalizer adds the ramp's ``m * m * sigma / 4`` term with a second
+  accumulator (doc/arithmetic.rst, SCO tracker and Equalizer).
+* The register bridge clears its handshake after a fabric reset, so no acknowledgment
+  from before the reset can complete a later transfer (doc/interface.rst, Fabric reset).
+* A preamble measures the slope only when the symbol started just before it was a
+  preamble that reached the back end. The packer records this link with each preamble,
+  and it replaces the comparison of run numbers (doc/arithmetic.rst, SCO tracker).
+* STATUS bits 2 and 3 cover the cycle in which the engine takes a full buffer and the
+  cycle in which it hands a symbol to the back end (doc/interface.rst, STATUS).
+
+The change adds 52 registers to the equalizer (the wider ramp accumulator and its step),
+one to the packer and one for each buffer and stage that carries the link, and two to
+the fabric half of the bridge, and removes the tracker's 12-bit copy of the previous
+preamble number. It is laid out anew by release 2.1's rules, spare cells and leakage
+recovery included, since it touches the equalizer, the packer, the tracker and the
+bridge in many places. It is built by ``make repair-NAME`` (``repair.mk``), which runs
+the speed grade's target ``g25-NAME`` with release 2.1's settings in ``build/repair``. The
+sources are release 2.1's patched copy with the patches of ``repair/`` on its RTL and
+testbench, and the testbench reads release 2.2's cases in ``tests/cases/release_2_2``,
+whose stimulus has a real sampling clock. The sign-off configuration is
+``signoff/jilin_irx_1g25_repair.toml``, under its own name for the reasons given for
+release 2.1, and its ``[frozen]`` table starts from release 2.1's final layout.
+
+Accuracy under a real clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every sample moved by the clock, the ramp of release 2.1 is wrong by a fixed
+``16 * m * 1,792 * delta`` phase units plus the chirp's own term, and its normalized loop
+reads that fixed error as slope, so the error grows with every symbol (13 degrees in
+data symbol 0 and 148 in symbol 19 at 40 ppm). Release 2.2's ramp removes both terms.
+With the slope set to the true offset, the model's frame then stays within 0.44 degrees
+in every symbol.
+
+The slope itself is not accurate enough for 0.5 degrees at the last symbol. One
+preamble pair at the data amplitude measures it to about 0.54% (one standard
+deviation), and the LMS symbols, which refine it, now also see the stretched data
+symbol's own leakage between carriers, which depends on the data and acts as noise.
+The channel's delay also moves where a preamble carrier's energy sits, by the
+channel's mean delay, and the fixed 2,048 cannot follow it. The release therefore
+misses the specification's 0.5 degrees on the real-clock frame of
+``tests/cases/release_2_2/sco_qam1024``; the figure is listed under Targets below and in
+``signoff/pending``. A tighter slope would need a fit over the whole preamble run or the
+decided points, which is a change of the tracker's method, not a repair.
