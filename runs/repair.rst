@@ -1,0 +1,117 @@
+Release 2.2: four design faults of release 2.1
+==============================================
+
+Release 2.2 is release 2.1 with four faults of its RTL repaired (doc/specification.rst,
+Release 2.2). The RTL and testbench changes are ``repair/repair.patch`` on release 2.1's
+patched copy, the model gained the rules as release ``2.2``, and the cases of
+``tests/cases/release_2_2`` come from a stimulus with a real sampling clock. The layout is
+one new run, R1, by release 2.1's rules and settings at eight threads. Slacks are at SS in
+``func`` with 5% OCV and hold at FF, from sign-off unless a line says otherwise.
+
+The faults
+----------
+
+**Stale acknowledge after a fabric reset.** The compute half of the bridge set its
+acknowledge on finishing an access to the current level of the synchronized fabric reset,
+so a reset that came and went while an access waited left no trace, and the fabric half
+took any acknowledge while its request was high. A transfer sent right after the reset
+then took the cut access's acknowledge and read data. The fabric half now holds its reset
+flag until the compute half, having finished any access, acknowledges the flag, and at
+least until the fourth ``hclk`` edge after the reset. Without that wait the compute half
+can drop an acknowledge of a transfer that completed just before the reset and raise it
+again as the answer to the flag, which a probe bench showed as stale data at 0.8, 1.6 and
+2.0 ns. Two registers were added. The bench's ``fabric_cut`` cuts register reads and
+writes and table reads in every ``hclk`` cycle of their data phase at eight ``clk``
+periods from 0.8 to 2.0 ns; on release 2.1's RTL it failed from 0.8 ns on::
+
+    clk 0.800 ns, table read cut 1 cycles into its data phase, clk lag 0.06: read of 0014
+      after release answered after 4 wait cycles, where its own access takes 6
+    clk 1.200 ns, register read cut 1 cycles into its data phase, clk lag 0.56: LMS_CONFIG
+      read in the first cycle after release returned 00000e4f (ERROR 0), holds 00a53c01
+
+**Slope measured across preamble runs.** The tracker compared the run numbers of the two
+preambles that the back end took in a row, and the numbers restart with every run, so
+preamble 0 of an earlier run passed for the predecessor of preamble 1. The packer now
+records with each preamble whether the symbol started just before it was a preamble that
+kept its buffer and was not abandoned, and an ``afe_first`` while rx_enable is 0 breaks
+that link too; the tracker measures only on a linked preamble. The tracker's 12-bit copy
+of the previous number went, and one bit per buffer and stage carries the link. On
+``run_gap`` release 2.1's RTL read::
+
+    run_gap: SCO_SLOPE after preamble 1 (symbol 6) reads 01ab7d7a, but symbol 5 before it
+      was dropped, so the slope must stay 00000000
+
+**STATUS gaps.** The buffer's waiting state ends at the edge where the engine takes it,
+and the engine's busy rises an edge later, so STATUS[2] read 0 for one cycle. The same
+happened between the engine's done pulse and the back end taking the symbol, where bits
+2 and 3 both read 0 for one cycle. The FFT bit now includes the start cycle and the back
+end's busy the done cycle. The bench's ``status_handoff`` reads STATUS at every ``clk``
+cycle across the hand-offs of a preamble, a data symbol and a preamble; on release 2.1's
+RTL::
+
+    STATUS[2] reads 0 for 1 cycles between reads of 1, ending about -10343 cycles after the
+      data symbol's first bin (read 21 of repeat 5)
+    STATUS[3:2] reads 0 for 1 cycles between reads of 1, ending about -9651 cycles after
+      the data symbol's first bin (read 48 of repeat 22)
+
+**SCO ramp under a real clock.** The ramp took the offset as a delay of each symbol's
+start, and so did the model and the case generator. The model's stimulus now places every
+sample at ``(S + n)(1 + delta)``. The first attempts ran on the frame of the accuracy case
+(eight preambles and 20 data symbols, 8 LSB, the two channels of the case, 0.3 LSB of
+noise) for four seeds at each sign of 40 ppm, with the figure measured against the exact
+DFT of the samples received, the channel and the true offset at the symbol's centre
+divided out. The worst mean phase error over bins 1,800 to 2,047, in mdeg:
+
+=============================================================  ================  ================  ================  ==========================
+Rule (model, registers at reset)                               Data symbol 0     Data symbol 1     Data symbol 19    Wrong points of 8,928
+=============================================================  ================  ================  ================  ==========================
+Release 2.1                                                    13,253 - 13,626   25,926 - 27,004   145,922 - 152,485 8,882 - 8,904
+t from the preamble's centre (count 2,304)                     1,014 - 1,625     321 - 1,057       3,350 - 8,758     4,625 - 6,775
+Release 2.2: count 2,048 and the m*m*sigma/4 term              116 - 562         66 - 553          1,174 - 4,593     3,920 - 5,413
+Release 2.2 with sigma forced to the true slope                169 - 436 over every symbol                             3,458 - 3,732
+=============================================================  ================  ================  ================  ==========================
+
+The second row counts t between the centres of the preamble and the data symbol. What it
+leaves grows with the sign of the offset, and a double-precision check showed why: the
+chirp holds carrier k near sample ``512 - 2k`` of the preamble, so a stretched preamble
+carries each carrier's offset there rather than at its centre, 1.3 degrees on average over
+carriers 225 to 255 at 40 ppm. The third row models that and is the release's rule; with
+the true slope it leaves at most 0.44 degrees. What remains is the slope itself: one
+preamble pair at the data amplitude measures it to about 0.54%, and the two LMS symbols,
+which take out the rest, see each stretched data symbol's leakage between carriers, which
+depends on the data. On the committed case (seed 131) the preambles gave a slope 0.9%
+high, and the LMS left it 0.67% low. The channel's mean delay (about 19 and 24 samples)
+also moves where a preamble carrier sits, which the fixed 2,048 does not follow. The
+release therefore lists the figure as a miss; a fit over the preamble run or over the
+decided points was not tried.
+
+The RTL change and its synthesis
+--------------------------------
+
+On the patched sources the bench passed all twelve runs with release 2.2's cases, sign-off's
+function checks passed (bench 16 of 16, coverage 98.88% of lines and 98.48% of branches,
+mutants 30 of 30 and 20 of 20), the four-state reset check passed on the RTL and the
+synthesized netlist, and an SRAM read reached its write-back in 13 cycles. Synthesis at
+800 ps with the speed grade's script (``make repair-synth``):
+
+===========================  ===============  ===============
+Figure                       Release 2.1      Release 2.2
+===========================  ===============  ===============
+Cells                        56,172           56,665
+Registers                    10,427           10,476
+Cell area (um2)              24,586.6         24,621.2
+Estimated miss of 800 ps     40 ps            61 ps
+Starting utilization         47.77%           47.84%, spares counted
+===========================  ===============  ===============
+
+Release 2.1's figures are those of its own build in the same session, which equal its
+release run's.
+
+Run R1
+------
+
+``make repair-gds`` on five cores at eight threads, 20 minutes from synthesis to GDS.
+Placement's repair ended at +20.4 ps, the routed database held +9.3 ps of setup and +9.9
+ps of hold before the timing ECO, which had nothing to mend, and the leakage stage took
+the standard cells' leakage at SS from 0.480 to 0.365 mW. The router and the antenna
+check reported no violation.
