@@ -115,3 +115,52 @@ Placement's repair ended at +20.4 ps, the routed database held +9.3 ps of setup 
 ps of hold before the timing ECO, which had nothing to mend, and the leakage stage took
 the standard cells' leakage at SS from 0.480 to 0.365 mW. The router and the antenna
 check reported no violation.
+
+The whole sign-off run of R1's layout (``signoff run signoff/jilin_irx_1g25_repair.toml
+--record -j 10``, about 45 minutes) passed 28 checks and failed only ``goals``, on three
+figures that ``signoff/pending`` lists::
+
+    PASS  slack        36 of 36 items passed, 427 s
+    PASS  frozen       4 of 4 items passed, 478 s
+    PASS  rtl          7 of 7 items passed, 1640 s
+    PASS  gatesim      24 of 24 items passed, 2508 s
+    FAIL  goals        5 of 8 items passed, 0 s
+            fail power_mw: 106.62 (at most 106.25)
+            fail bench_max_sco_error_mdeg: 4199 (at most 500) [open: ...]
+            fail bench_max_sco_wrong_points: 5392 (at most 0) [open: ...]
+
+The power row was listed after this run, so its verdict read SIGNOFF FAIL; with the row
+the same figures give SIGNOFF OPEN. ``--record`` wrote release 2.2's 17 rows into
+``runs/signoff.csv``. The project's own checks on the same build passed: four-state
+reset on the RTL, the synthesized and the final netlist, the final netlist's equivalence
+with the RTL, the SLVT share (5.43%, 3,549 of 65,366 cells), leakage at SS (0.365 mW),
+the spares and floorplan (43 clusters, 989 cells), scan shift on all eight chains, the
+GDS's layers, and 13 cycles from SRAM read to write-back. The starting utilization is
+47.84%.
+
+=============================  =====================  =====================
+Figure                         Release 2.1 (V4)       Release 2.2 (R1)
+=============================  =====================  =====================
+Setup at SS                    +11.0 ps               +13.3 ps
+Hold at FF                     +9.6 ps                +9.7 ps
+Shift                          +370.4 ps              +386.3 ps
+Power at TT, workload          105.99 mW              106.62 mW
+Clock power                    1.72 mW                2.21 mW
+Leakage at TT                  1.344 mW               1.346 mW
+Static drop, VDD and VSS       1.50% and 1.66%        1.34% and 1.59%
+=============================  =====================  =====================
+
+Power
+-----
+
+Power at TT rose by 0.63 mW and misses release 2.1's goal of 106.25 mW by 0.37 mW.
+Sign-off's power check on release 2.1's layout in the same session (``--only power``)
+read 105.99 mW, as its release run did, so the two breakdowns compare directly: clock
+power rose by 0.49 mW, the other standard cells by 0.14 mW, and the macros by 0.01 mW.
+Run R1's tree builder made 665 clock buffers, 520 of them at the leaves, where release
+2.1's made 560 and 427, for 10,451 sinks of ``clk`` against 10,404; the buffers on
+``clk`` in the power report went from 578 to 679. The latency rose by 10 ps, and the
+skew stayed under 9 ps. The other 0.14 mW holds the repaired logic (the equalizer's two
+50-bit accumulators run on every bin) and the workload's new samples, which come from
+the real-clock stimulus; they were not separated. No layout with other tree settings was
+run, so the cause of the larger tree at the leaves is not known beyond the moved sinks.
