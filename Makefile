@@ -263,7 +263,7 @@ SIGNOFF_CPUS = 0-4 5-9 10-14
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-signoff: eco-source
+signoff: eco-source recovery-source repair-source
 	+$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-layout-1 signoff-layout-2 \
 	  signoff-layout-3
 	+$(MAKE) --no-print-directory -k -j3 --output-sync=target SIGNOFF_JOBS=5 \
@@ -294,11 +294,12 @@ signoff-1-0: gds
 
 # CI: the five releases' checks side by side, each release's in order in a make of its
 # own (-j1: the flow's stages and the checks on the placed DEF rely on that order). The
-# patched sources that releases 1.1, 2.0 and 2.1 share are made first. The layout, synthesis
+# patched sources are made first, since each release's copy starts from the one before
+# it and two makes side by side would build the same copy at once. The layout, synthesis
 # and equivalence tools keep their pinned cores and thread count, so that their results
 # are those of a run alone; each release writes its own folders, and the stamps are safe
 # under -j.
-ci: eco-source
+ci: eco-source recovery-source repair-source
 	+$(MAKE) --no-print-directory -k -j5 --output-sync=target ci-in-order-ci-1-0 ci-in-order-eco-ci \
 	  ci-in-order-g25-ci ci-in-order-recovery-ci ci-in-order-repair-ci
 
