@@ -26,9 +26,11 @@ PNR_EXE = /usr/local/bin/laypnr
 PNR_TOOL = $(PIN) $(PNR_EXE) -exit
 
 # flow/clock_tree.tcl builds the trees ahead of the flow's clock tree step. laypnr's
-# -keep_tree has that step keep them, and the builder's own options stand in a hook here.
+# -keep_tree has that step keep them, and the builder's own options stand in a hook here
+# (CLOCK_TREE_OPTIONS_FILE, which a release may name anew).
+CLOCK_TREE_OPTIONS_FILE ?= tools/clock_tree_options.tcl
 PNR_FLOW_SETTINGS = CTS_ARGS="-keep_tree -apply_ndr none" \
-  CLOCK_TREE_OPTIONS=$(CURDIR)/tools/clock_tree_options.tcl
+  CLOCK_TREE_OPTIONS=$(CURDIR)/$(CLOCK_TREE_OPTIONS_FILE)
 
 # The hand-off's timing models are written with the timer's options in a hook here.
 PNR_MODEL_OPTIONS = tools/timing_model_options.tcl
