@@ -90,7 +90,7 @@ $(FLOW_DIR)/scan.stamp: $(STAMP_DIR)/place.sha256
 
 $(STAMP_DIR)/cts.sha256: FORCE
 	+@$(CONTENT_STAMP) -s '$(subst $(CURDIR)/,,$(PNR_FLOW_SETTINGS))' $@ flow/clock_tree.tcl \
-	  flow/cts.tcl flow/report_clock.tcl tools/clock_tree_options.tcl $(SDC)
+	  flow/cts.tcl flow/report_clock.tcl $(CLOCK_TREE_OPTIONS_FILE) $(SDC)
 
 $(FLOW_DIR)/cts.stamp: $(STAMP_DIR)/cts.sha256
 	mkdir -p $(FLOW_RESULTS)

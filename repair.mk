@@ -29,9 +29,10 @@ $(REPAIR_APPLIED): $(RECOVERY_APPLIED) $(REPAIR_STAMP_DIR)/source.sha256
 
 repair-source: $(REPAIR_APPLIED)
 
-# Release 2.1's targets with release 2.2's sources, design file, sign-off configuration
-# and picture
-REPAIR = $(RECOVERY) G25_DIR=$(REPAIR_DIR) G25_SOURCE=$(REPAIR_SRC) G25_SOURCE_APPLIED=$(REPAIR_APPLIED) \
+# Release 2.1's targets with release 2.2's sources, design file, sign-off configuration,
+# picture and clock tree options (the tree built for skew and slew alone, not for the data
+# paths: tools/clock_tree_options_repair.tcl)
+REPAIR = $(RECOVERY) CLOCK_TREE_OPTIONS_FILE=tools/clock_tree_options_repair.tcl G25_DIR=$(REPAIR_DIR) G25_SOURCE=$(REPAIR_SRC) G25_SOURCE_APPLIED=$(REPAIR_APPLIED) \
   G25_DESIGN=repair/jilin_irx_1g25_repair.json G25_SIGNOFF=signoff/jilin_irx_1g25_repair.toml \
   G25_BENCH_OUT=build/signoff/ci_bench_repair G25_PICTURE=runs/layout_2_2.png
 

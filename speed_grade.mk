@@ -103,7 +103,7 @@ g25-place: g25-floorplan $(G25_FLOW_DIR)/scan.stamp
 
 $(G25_STAMP_DIR)/cts.sha256: FORCE
 	+@$(CONTENT_STAMP) -s '$(subst $(CURDIR)/,,$(PNR_FLOW_SETTINGS))' $@ flow/clock_tree.tcl \
-	  flow/cts.tcl flow/report_clock.tcl tools/clock_tree_options.tcl $(G25_SDC)
+	  flow/cts.tcl flow/report_clock.tcl $(CLOCK_TREE_OPTIONS_FILE) $(G25_SDC)
 
 $(G25_FLOW_DIR)/cts.stamp: $(G25_STAMP_DIR)/cts.sha256
 	mkdir -p $(G25_RESULTS)
