@@ -62,14 +62,14 @@ noise) for four seeds at each sign of 40 ppm, with the figure measured against t
 DFT of the samples received, the channel and the true offset at the symbol's centre
 divided out. The worst mean phase error over bins 1,800 to 2,047, in mdeg:
 
-=============================================================  ================  ================  ================  ==========================
-Rule (model, registers at reset)                               Data symbol 0     Data symbol 1     Data symbol 19    Wrong points of 8,928
-=============================================================  ================  ================  ================  ==========================
-Release 2.1                                                    13,253 - 13,626   25,926 - 27,004   145,922 - 152,485 8,882 - 8,904
-t from the preamble's centre (count 2,304)                     1,014 - 1,625     321 - 1,057       3,350 - 8,758     4,625 - 6,775
-Release 2.2: count 2,048 and the m*m*sigma/4 term              116 - 562         66 - 553          1,174 - 4,593     3,920 - 5,413
-Release 2.2 with sigma forced to the true slope                169 - 436 over every symbol                             3,458 - 3,732
-=============================================================  ================  ================  ================  ==========================
+=============================================================  =================  =================  ==================  ==========================
+Rule (model, registers at reset)                               Data symbol 0      Data symbol 1      Data symbol 19      Wrong points of 8,928
+=============================================================  =================  =================  ==================  ==========================
+Release 2.1                                                    13,253 - 13,626    25,926 - 27,004    145,922 - 152,485   8,882 - 8,904
+t from the preamble's centre (count 2,304)                     1,014 - 1,625      321 - 1,057        3,350 - 8,758       4,625 - 6,775
+Release 2.2: count 2,048 and the m*m*sigma/4 term              116 - 562          66 - 553           1,174 - 4,593       3,920 - 5,413
+Release 2.2 with sigma forced to the true slope                169 - 436          169 - 436          169 - 436           3,458 - 3,732
+=============================================================  =================  =================  ==================  ==========================
 
 The second row counts t between the centres of the preamble and the data symbol. What it
 leaves grows with the sign of the offset, and a double-precision check showed why: the
@@ -164,3 +164,55 @@ skew stayed under 9 ps. The other 0.14 mW holds the repaired logic (the equalize
 50-bit accumulators run on every bin) and the workload's new samples, which come from
 the real-clock stimulus; they were not separated. No layout with other tree settings was
 run, so the cause of the larger tree at the leaves is not known beyond the moved sinks.
+
+Run R2
+------
+
+The clock tree builder's log of run R1 said that it had balanced a tree "with skew on
+purpose", and its fanout table held many leaves of 15 to 17 sinks and 59 buffers driving
+one to four pins, with paths 8 to 10 deep, where release 2.1's tree had leaves of 24 to
+28 sinks and paths 6 to 9 deep. The tree was built again from the same placements of
+run R1 and of release 2.1's run V4, once with the data-path mode and once without it
+(``-no_timing``), and the clock group of the timer's power report at TT with every clock
+toggling each cycle was read after each:
+
+==============================  =============  =============  =============  =============
+Tree                            V4, timing     V4, no timing  R1, timing     R1, no timing
+==============================  =============  =============  =============  =============
+Buffers on ``clk``              560            626            665            611
+Leaf buffers                    427            473            520            472
+Clock group, full activity      9.56 mW        9.22 mW        10.13 mW       9.48 mW
+Setup slack after the tree      +13.0 ps       +13.9 ps       +13.8 ps       +13.3 ps
+==============================  =============  =============  =============  =============
+
+The data-path mode thus cost clock power on both placements for under a picosecond of
+setup slack, and on release 2.2's placement 0.65 mW. Run R2 is run R1 with the tree
+built without it (``tools/clock_tree_options_repair.tcl``); synthesis and placement are
+run R1's. It routed with no router or antenna violation. Its whole sign-off run
+(``signoff run signoff/jilin_irx_1g25_repair.toml --record -j 10``, at ``5da0ee9``) gave
+SIGNOFF OPEN: 28 checks passed and ``goals`` failed only on the two listed SCO figures
+(4,199 mdeg and 5,392 points, as in run R1, since the function is the same). Its figures
+replace run R1's under release 2.2's name in ``runs/signoff.csv``:
+
+=============================  =====================  =====================
+Figure                         Run R1                 Run R2
+=============================  =====================  =====================
+Setup at SS                    +13.3 ps               +24.4 ps
+Hold at FF                     +9.7 ps                +10.1 ps
+Shift                          +386.3 ps              +406.8 ps
+Power at TT, workload          106.62 mW              106.00 mW
+Clock power                    2.21 mW                1.59 mW
+Leakage at TT                  1.346 mW               1.347 mW
+Static drop, worst rail        1.59%                  1.58%
+=============================  =====================  =====================
+
+The power goal of 106.25 mW is met, and its row left ``signoff/pending``. The project's
+own checks on the same build passed (four-state reset on RTL, netlist and layout, the
+final netlist's equivalence with the RTL, SLVT share 5.61% with 3,683 of 65,628 cells,
+standard-cell leakage at SS 0.370 mW, floorplan and spares, scan shift on every chain,
+13 cycles from SRAM read to write-back, the GDS's layers) but the starting utilization,
+which is listed. ``make repair-check-handoff`` built and checked the views of run R2:
+every check passed, the models agree with the block in all 32 port groups within
+0.6 ps, and the insertion delay of ``clk`` at the registers is 235.3 to 265.4 ps at SS
+(mean 249.1) and 144.3 to 168.7 ps at FF (mean 156.4).
+

@@ -41,6 +41,7 @@ V2     leakage stage      +9.8       not read    +9.1       not read       not r
 V3     GDS                +6.2       0           +10.1      3              0         not read    ``recovery.rst``, spare flops on gated branches
 V4     GDS                +11.0      0           +9.6       3              0         26,444      ``recovery.rst``, V3 from an empty build
 R1     GDS                +13.3      0           +9.7       1              0         26,475      ``repair.rst``, release 2.2's repairs
+R2     GDS                +24.4      0           +10.1      not read       0         not read    ``repair.rst``, R1 with the tree built for skew alone
 =====  =================  =========  ==========  =========  =============  ========  ==========  ========================================
 
 Runs E1 to E6 are the SCO tracking ECO of release 1.1 on run 15's final database. Their

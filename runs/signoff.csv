@@ -52,19 +52,19 @@ jilin_irx_1g25_repair,bench_sco_error_mdeg,4199
 jilin_irx_1g25_repair,bench_sco_wrong_points,5392
 jilin_irx_1g25_repair,bench_symbol_latency_cycles,6246
 jilin_irx_1g25_repair,bench_symbol_output_cycles,2048
-jilin_irx_1g25_repair,cell_area_um2,9701.75
+jilin_irx_1g25_repair,cell_area_um2,9717.31
 jilin_irx_1g25_repair,core_area_um2,61595.2
 jilin_irx_1g25_repair,die_area_um2,62672
 jilin_irx_1g25_repair,excepted_endpoints,320
 jilin_irx_1g25_repair,exceptions,6
-jilin_irx_1g25_repair,hold_slack_ns,0.009745
+jilin_irx_1g25_repair,hold_slack_ns,0.010084
 jilin_irx_1g25_repair,max_delays_ns,0.8
 jilin_irx_1g25_repair,period_ns,0.8
-jilin_irx_1g25_repair,power_mw,106.619
-jilin_irx_1g25_repair,setup_slack_ns,0.013322
+jilin_irx_1g25_repair,power_mw,106.001
+jilin_irx_1g25_repair,setup_slack_ns,0.024374
 jilin_irx_1g25_repair,synth_cells,56655
 jilin_irx_1g25_repair,timed_endpoints,45604
-jilin_irx_1g25_repair,wire_length_um,558769
+jilin_irx_1g25_repair,wire_length_um,561457
 jilin_irx_sco,bench_sco_error_mdeg,333
 jilin_irx_sco,bench_sco_wrong_points,0
 jilin_irx_sco,bench_symbol_latency_cycles,6246
