@@ -1884,7 +1884,9 @@ one to the packer and one for each buffer and stage that carries the link, and t
 the fabric half of the bridge, and removes the tracker's 12-bit copy of the previous
 preamble number. It is laid out anew by release 2.1's rules, spare cells and leakage
 recovery included, since it touches the equalizer, the packer, the tracker and the
-bridge in many places. It is built by ``make repair-NAME`` (``repair.mk``), which runs
+bridge in many places. Its clock tree is built for skew and slew alone, without the tree
+builder's data-path mode, which on its placement cost 0.6 mW of clock power for no
+needed slack (``runs/repair.rst``, run R2). It is built by ``make repair-NAME`` (``repair.mk``), which runs
 the speed grade's target ``g25-NAME`` with release 2.1's settings in ``build/repair``. The
 sources are release 2.1's patched copy with the patches of ``repair/`` on its RTL and
 testbench, and the testbench reads release 2.2's cases in ``tests/cases/release_2_2``,
