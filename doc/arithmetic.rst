@@ -633,7 +633,8 @@ most of that out too.
 
 The model's self-test sends its frame (eight preambles, 20 QPSK data symbols, reset
 guards, 40 ppm, preambles at the data amplitude, registers at reset) for noise seeds
-21 to 28. The normalized loop holds the mean phase error over bins 1,800 to 2,047 of
+21 to 28, under release 1.1's rules and with the offset as a delay of each symbol's
+start. The normalized loop holds the mean phase error over bins 1,800 to 2,047 of
 both ports at most 0.28 degrees in every symbol, where release 1.0's reset gain left
 up to 4.24 degrees. On the frame of the ``guards`` case (draws 107 to 112) it holds
 0.41 degrees. With LMS on every symbol of a 45-symbol frame, 0x4000, 0xC000 and
@@ -908,7 +909,8 @@ number and its 4,096 samples still count. Releases up to 2.1 set the count to 51
 a kept preamble or one with number 0.
 
 The model's self-test sends a frame at 40 ppm with these guards, eight preambles
-and 20 QPSK symbols. Its preambles are three times as strong as the data
+and 20 QPSK symbols, under release 1.0's count and ramp and with the offset as a
+delay of each symbol's start. Its preambles are three times as strong as the data
 carriers, so that one pair measures the slope to 0.18% (one standard deviation).
 The mean phase error of port 0 over bins 1,800 to 2,047 stays below 0.3 degrees
 in every symbol, against a bound of 3.8 degrees that allows three standard
@@ -923,12 +925,14 @@ model, so that the cases look like real traffic. Every port sees the same
 transmitted carriers through its own channel of a few real taps, and the
 carriers of a preamble and of a data symbol have one amplitude (10 LSB), so
 that equalized QPSK lands near (+-362, +-362). Each symbol is placed at its true
-start time. A clock offset delta is applied as a timing drift of
-``(i - last) * 512 * delta`` samples on preamble i of a run and ``t * delta``
+start time. In release 1.1's cases, a clock offset delta is applied as a timing
+drift of ``(i - last) * 512 * delta`` samples on preamble i of a run and ``t * delta``
 samples on data symbol n, where t is the elapsed value of the Symbols section
 computed with the frame's own guards (the reset values unless the case writes
 GUARD_START and GUARD_PAYLOAD). Each carrier is turned by its share of that
-drift. Gaussian noise of 0.3 LSB is added before rounding, and no sample clips
-except in the ``fullscale`` case. The random numbers come from Python's own
+drift. Release 2.2's cases use a real clock instead, with receiver sample n of a
+symbol that starts at receiver sample S taken at (S + n)(1 + delta). Gaussian noise
+of 0.3 LSB is added before rounding, and no sample clips except in the ``fullscale``
+case. The random numbers come from Python's own
 generator with fixed seeds, so the cases do not depend on the NumPy version.
 The format of the cases is described in tests/cases/README.rst.
