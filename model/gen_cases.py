@@ -20,7 +20,7 @@ from .receiver import (DROP_COUNT, EXPONENT, GUARD_PAYLOAD, GUARD_START, LMS_CON
                        SYMBOL_COUNT, Receiver)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-RELEASE_FOLDERS = {"1.1": "release_1_1", "2.2": "release_2_2"}
+RELEASE_FOLDERS = {"1.1": "release_1_1", "2.2": "release_2_2", "2.3": "release_2_3"}
 
 CHANNEL_A = [tx.Channel([(0, 0.85), (2, 0.3), (5, -0.12)]),
              tx.Channel([(0, 0.7), (1, -0.25), (4, 0.18), (9, 0.06)])]
@@ -65,6 +65,7 @@ class Case:
     snapshots: list = field(default_factory=list)
     qam_symbols: list = field(default_factory=list)
     real_clock: bool = False
+    slopes: bool = False
 
 
 class Frame:
@@ -317,6 +318,25 @@ def run_gap():
     return case
 
 
+def slope_run():
+    # LMS is off, so each frame's data symbols keep the slope of its preamble run. The first
+    # run has five linked pairs. The second frame's preamble 1 is dropped while a data
+    # symbol holds a buffer, so its preamble 2 starts a new run and preambles 3 and 4 give
+    # the mean of one and of two pairs.
+    case = Case(writes=[(LMS_CONFIG, NO_LMS)], real_clock=True, slopes=True)
+    source = tx.Source(112)
+    frame = Frame(case, source, CHANNEL_A, 40e-6)
+    frame.preambles(6)
+    frame.data()
+    frame.data()
+
+    frame = Frame(case, source, CHANNEL_B, -30e-6)
+    frame.preambles(5, dropped=(1,))
+    for _ in range(3):
+        frame.data()
+    return case
+
+
 SYMBOL_CASES = {
     "workload": workload,
     "overflow": overflow,
@@ -335,6 +355,9 @@ RELEASE_1_1_CASES = {**SYMBOL_CASES, "sco_qam1024": sco_qam1024}
 # Release 2.2 plays the same list under a real sampling clock, with its own accuracy frame
 RELEASE_2_2_CASES = {**{name: functools.partial(builder, real_clock=True) for name, builder in SYMBOL_CASES.items()},
                      "sco_qam1024": clocked_qam1024, "run_gap": run_gap}
+
+# Release 2.3 adds the runs of linked preambles
+RELEASE_2_3_CASES = {**RELEASE_2_2_CASES, "slope_run": slope_run}
 
 # Release 1.1 plays guards_normal with the proportional loop selected, so that one case
 # runs release 1.0's tracking step on the new RTL and gives release 1.0's bins, and
@@ -467,10 +490,12 @@ def write_symbol_case(folder, case, release="1.0"):
     for offset, value in case.writes:
         receiver.write(offset, value)
 
-    samples, bins, rows = [], [], []
+    samples, bins, rows, slopes = [], [], [], []
     for index, symbol in enumerate(case.symbols):
         samples += sample_lines(symbol)
         record = receiver.receive(symbol.preamble, *symbol.ports, dropped=symbol.dropped)
+        if symbol.preamble and not symbol.dropped:
+            slopes.append(f"{receiver.read(SCO_SLOPE):08x}")
         first = len(bins) if record.bins else -1
         bins += [f"{word:016x}" for word in record.bins]
         kind = "P" if symbol.preamble else "D"
@@ -491,6 +516,8 @@ def write_symbol_case(folder, case, release="1.0"):
         write_lines(folder / "qam.hex", qam_lines(case))
     if case.qam_symbols and case.real_clock:
         write_lines(folder / "qam_reference.hex", reference_lines(case))
+    if case.slopes:
+        write_lines(folder / "slopes.hex", slopes)
     return receiver
 
 
@@ -500,7 +527,12 @@ def qam_decisions(values):
 
 def qam_figures(case, release="1.1", reference=sent_points):
     """Worst mean phase error on the 1,024-QAM bins in millidegrees, with its symbol and port, and the
-    points whose decision differs from the reference's."""
+    wrong points.
+
+    Against the points sent, a point is wrong when its decision differs from the point sent.
+    Against the received bins, the decision is taken on got * sent / reference, which divides
+    out the symbol's own leakage and noise and leaves the receiver's own error.
+    """
     receiver = Receiver(release)
     for offset, value in case.writes:
         receiver.write(offset, value)
@@ -517,18 +549,89 @@ def qam_figures(case, release="1.1", reference=sent_points):
             expected = reference(symbol, port)
             error = round(1000 * abs(float(np.angle(got * np.conj(expected), deg=True).mean())))
             worst = max(worst, (error, record.number, port))
-            real = qam_decisions(got.real) != qam_decisions(expected.real)
-            imag = qam_decisions(got.imag) != qam_decisions(expected.imag)
+            sent = sent_points(symbol, port)
+            if reference is not sent_points:
+                got = got * sent / np.where(expected == 0, 1e-9, expected)
+            real = qam_decisions(got.real) != qam_decisions(sent.real)
+            imag = qam_decisions(got.imag) != qam_decisions(sent.imag)
             wrong += int(np.sum(real | imag))
             count += len(expected)
     return worst, wrong, count
+
+
+# Draws of the accuracy frame beyond the case's own: (seed, offset)
+ACCURACY_DRAWS = [(CLOCKED_QAM_SEED, 40e-6)] + [(200 + i, 40e-6 if i % 3 == 0 else -40e-6) for i in range(7)] + \
+    [(300 + i, 40e-6 if i % 2 else -40e-6) for i in range(8)]
+
+
+def draw_figures(seed, offset):
+    """Releases 2.2 and 2.3 on one draw of the real-clock accuracy frame: the slope after the
+    LMS symbols against the true one, the worst mean phase error and the wrong points."""
+    case = clocked_qam1024(seed, offset)
+    row = []
+    for release in ("2.2", "2.3"):
+        receiver = Receiver(release)
+        for symbol in case.symbols[:case.qam_symbols[0]]:
+            receiver.receive(symbol.preamble, *symbol.ports, dropped=symbol.dropped)
+        slope = 100 * (receiver.sigma / (16 * offset * 2 ** 32) - 1)
+        (error, number, port), wrong, _ = qam_figures(case, release, received_points)
+        row += [slope, error, wrong]
+    return row
+
+
+def draw_limits(seed, offset):
+    """What the frame itself allows, in floating point: the slope error of the last preamble
+    pair, of the mean of the run's pairs and of a least-squares line through the eight
+    preambles, from the exact DFT of their samples, and that of data symbol 1 (an LMS
+    symbol) from its exact DFT with the channel, the points sent and the true offset known.
+    Each is a share of the true slope."""
+    case = clocked_qam1024(seed, offset)
+    k = np.arange(1, 256)
+    phases = np.array([[np.angle(np.fft.fft(np.asarray(port, dtype=float))[1:256]) for port in symbol.ports]
+                       for symbol in case.symbols[:8]])
+    steps = np.angle(np.exp(1j * np.diff(phases, axis=0)))
+    true = 2 * np.pi * offset * 2 * np.sum(k * k)
+
+    def share(drift):
+        return float(np.sum(drift * k) / true - 1)
+
+    pair = share(steps[-1])
+    mean = share(steps.sum(axis=0) / len(steps))
+    index = np.arange(len(phases)) - (len(phases) - 1) / 2
+    line = share(np.tensordot(index, np.concatenate([np.zeros((1, 2, 255)), np.cumsum(steps, axis=0)]), 1)
+                 / np.sum(index * index))
+
+    symbol = case.symbols[9]
+    m = np.arange(1, 2048)
+    elapsed = symbol.start - case.symbols[7].start + packer.CENTRE_ELAPSED - packer.SHORT_POINTS
+    measured = weight = 0.0
+    for port in range(2):
+        spectrum = np.fft.fft(np.asarray(symbol.ports[port], dtype=float))[1:2048]
+        centre = symbol.start + (tx.DATA_POINTS - 1) / 2
+        ideal = symbol.points * case.symbols[9].frame.channels[port].response(m / tx.DATA_POINTS) * \
+            np.exp(2j * np.pi * m * offset * centre / tx.DATA_POINTS)
+        measured += np.sum(m * np.angle(spectrum / ideal))
+        weight += np.sum(m * m * 2 * np.pi * offset * elapsed / tx.DATA_POINTS)
+    return [pair, mean, line, float(measured / weight)]
+
+
+def draw_lines():
+    lines = ["seed  offset   release 2.2 slope, mdeg, wrong   release 2.3 slope, mdeg, wrong"
+             "   exact DFT: pair, run mean, line, data symbol 1"]
+    for seed, offset in ACCURACY_DRAWS:
+        a, b, c, d, e, f = draw_figures(seed, offset)
+        limits = " ".join(f"{100 * value:+7.3f}%" for value in draw_limits(seed, offset))
+        lines.append(f"{seed:4d} {offset * 1e6:+4.0f} ppm  {a:+8.3f}% {b:6d} {c:6d}         {d:+8.3f}% {e:6d} {f:6d}"
+                     f"         {limits}")
+    return lines
 
 
 def release_figures(name):
     """The 1,024-QAM figures of a case in every release that has it, as printed lines."""
     lines = []
     for release, cases, reference in (("1.1", RELEASE_1_1_CASES, sent_points),
-                                      ("2.2", RELEASE_2_2_CASES, received_points)):
+                                      ("2.2", RELEASE_2_2_CASES, received_points),
+                                      ("2.3", RELEASE_2_3_CASES, received_points)):
         case = cases[name]() if name in cases else None
         if case is None or not case.qam_symbols:
             continue
@@ -555,6 +658,12 @@ def generate(root, names=None):
         case = builder()
         case.writes += RELEASE_1_1_WRITES.get(name, [])
         write_symbol_case(root / RELEASE_FOLDERS["2.2"] / name, case, "2.2")
+    for name, builder in RELEASE_2_3_CASES.items():
+        if names and name not in names:
+            continue
+        case = builder()
+        case.writes += RELEASE_1_1_WRITES.get(name, [])
+        write_symbol_case(root / RELEASE_FOLDERS["2.3"] / name, case, "2.3")
     for name, (points, (real, imag)) in fft_inputs().items():
         if names and name not in names:
             continue
@@ -592,8 +701,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
-    parser.add_argument("--figures", metavar="CASE", choices=sorted(RELEASE_1_1_CASES | RELEASE_2_2_CASES),
-                        help="print the 1,024-QAM figures of a case in releases 1.1 and 2.2")
+    parser.add_argument("--figures", metavar="CASE", choices=sorted(RELEASE_1_1_CASES | RELEASE_2_3_CASES),
+                        help="print the 1,024-QAM figures of a case in releases 1.1, 2.2 and 2.3")
+    parser.add_argument("--draws", action="store_true",
+                        help="print releases 2.2 and 2.3 on sixteen draws of the real-clock accuracy frame")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
@@ -602,6 +713,11 @@ def main():
         if not lines:
             parser.error(f"{args.figures} has no 1,024-QAM symbols")
         for line in lines:
+            print(line)
+        return 0
+
+    if args.draws:
+        for line in draw_lines():
             print(line)
         return 0
 

@@ -31,10 +31,13 @@ RESET_VALUES = {CONTROL: 0x00000001, LMS_CONFIG: 0x00620201, SCO_GAIN: 6180, SCO
 WRITE_MASKS = {CONTROL: 0x1, LMS_CONFIG: 0x00FFFF01, SCO_GAIN: 0xFFFF, SCO_TRACK_GAIN: 0xFFFF,
                GUARD_START: 0x1FFF1FFF, GUARD_PAYLOAD: 0x000F1FFF}
 
-# Release 1.1 tracking share, release 2.2 clock stretch and slope link
-RELEASES = ("1.0", "1.1", "2.2")
-SHARE_RELEASES = ("1.1", "2.2")
+# Release 1.1 tracking share, release 2.2 clock stretch and slope link, release 2.3 slope
+# from the whole preamble run and a smaller LMS step at reset
+RELEASES = ("1.0", "1.1", "2.2", "2.3")
+SHARE_RELEASES = ("1.1", "2.2", "2.3")
+STRETCH_RELEASES = ("2.2", "2.3")
 SHARE_RESET = 0xC000
+RUN_LMS_CONFIG_RESET = 0x00650201
 
 
 @dataclass
@@ -46,6 +49,7 @@ class Config:
     sco_gain: int
     sco_track_gain: int
     sco_track_share: int = 0
+    share_selected: bool = False
 
 
 @dataclass
@@ -77,13 +81,16 @@ class Receiver:
             raise ValueError(f"unknown release {release}")
         self.release = release
         self.share_loop = release in SHARE_RELEASES
-        self.stretch = release == "2.2"
+        self.stretch = release in STRETCH_RELEASES
+        self.run_slope = release == "2.3"
         self.elapsed_start = packer.CENTRE_ELAPSED if self.stretch else packer.SHORT_POINTS
         self.reset_values = dict(RESET_VALUES)
         self.write_masks = dict(WRITE_MASKS)
         if self.share_loop:
             self.reset_values[SCO_TRACK_SHARE] = SHARE_RESET
             self.write_masks[SCO_TRACK_SHARE] = 0xFFFF
+        if self.run_slope:
+            self.reset_values[LMS_CONFIG] = RUN_LMS_CONFIG_RESET
         self.registers = dict(self.reset_values)
         self.table_level = np.zeros((2, 2048), dtype=np.int64)
         self.table_phase = np.zeros((2, 2048), dtype=np.int64)
@@ -95,6 +102,8 @@ class Receiver:
         self.table_valid = False
         self.sigma = 0
         self.compensation = 0
+        self.run_sum = 0
+        self.run_pairs = 0
         self.data_number = 0
         self.preamble_number = 0
         self.elapsed = 0
@@ -130,6 +139,9 @@ class Receiver:
 
     def config(self):
         lms = self.registers[LMS_CONFIG]
+        share = self.registers.get(SCO_TRACK_SHARE, 0)
+        if self.run_slope:
+            share >>= sco.share_shift(self.run_pairs)
         return Config(
             constellation=lms & 1,
             lms_symbols=(lms >> 8) & 0xFF,
@@ -137,7 +149,8 @@ class Receiver:
             mu_max=(lms >> 20) & 0xF,
             sco_gain=self.registers[SCO_GAIN],
             sco_track_gain=self.registers[SCO_TRACK_GAIN],
-            sco_track_share=self.registers.get(SCO_TRACK_SHARE, 0),
+            sco_track_share=share,
+            share_selected=bool(self.registers.get(SCO_TRACK_SHARE, 0)),
         )
 
     def guards(self):
@@ -227,7 +240,11 @@ class Receiver:
             unwrapped = estimator.unwrap(phase)
             self.table_level[port], self.table_phase[port] = estimator.interpolate(magnitude, unwrapped)
 
-        if measures:
+        if self.run_slope:
+            self.run_sum, self.run_pairs = sco.run_update(self.run_sum, self.run_pairs, total, measures)
+            if measures:
+                self.sigma = sco.run_slope(self.run_sum, self.run_pairs, config.sco_gain)
+        elif measures:
             self.sigma = sco.preamble_slope(total, config.sco_gain)
         self.table_valid = True
         self.preamble_count = (self.preamble_count + 1) & 0xFFFF
@@ -237,9 +254,11 @@ class Receiver:
         number = record.number
         lms = number < config.lms_symbols or config.lms_symbols == 255
         step = min(config.mu_start + number, config.mu_max)
-        # The normalized loop runs only with both fields set, so a gain of 0 still holds sigma
+        # The normalized loop runs only with both fields set, so a gain of 0 still holds sigma.
+        # Release 2.3 selects it by the registers and may scale its share down to 0.
         normalized = config.sco_track_share if config.sco_track_gain else 0
-        offset = sco.ramp_offset(self.compensation) if normalized else 0
+        selected = bool(config.share_selected and config.sco_track_gain) if self.run_slope else bool(normalized)
+        offset = sco.ramp_offset(self.compensation) if selected else 0
         ramp = sco.ramp(self.sigma, record.elapsed, 2048, offset, self.stretch)
 
         results = []
@@ -258,7 +277,7 @@ class Receiver:
             if self.share_loop:
                 self.sigma, self.compensation = sco.normalized_step(
                     self.sigma, self.compensation, total, record.elapsed, step, normalized)
-            if not normalized:
+            if not selected:
                 self.sigma = sco.tracking_step(self.sigma, total, config.sco_track_gain)
 
         record.bins = symbol_words(results[0], results[1], number)

@@ -5,6 +5,7 @@ import numpy as np
 from .fixed import wrap_signed
 
 RAMP_MASK = (1 << 48) - 1
+RUN_PAIRS_MAX = 255
 
 
 def sat32(value):
@@ -56,3 +57,27 @@ def normalized_step(sigma, compensation, total, elapsed, step, normalized):
 def ramp_offset(compensation):
     """Share of the ramp slope that the table has already taken, 3/4 of C."""
     return (3 * compensation) >> 2
+
+
+def run_update(run_sum, pairs, total, linked):
+    """Release 2.3 sum of the slope sums D over the linked preambles of a run, and their count.
+
+    An unlinked preamble starts a new run. The count stops at 255, and the next linked
+    preamble starts the sum again from its own D.
+    """
+    if not linked:
+        return 0, 0
+    if pairs == RUN_PAIRS_MAX:
+        run_sum, pairs = 0, 0
+    return wrap_signed(run_sum + total, 40), pairs + 1
+
+
+def run_slope(run_sum, pairs, gain):
+    """sigma from the run's sum: sign(S) * min(floor(floor(|S| * gain / 2^16) / P), 2^32), saturated."""
+    magnitude = min(((abs(run_sum) * gain) >> 16) // pairs, 1 << 32)
+    return sat32(-magnitude if run_sum < 0 else magnitude)
+
+
+def share_shift(pairs):
+    """Right shift of SCO_TRACK_SHARE after a run of P linked preambles: 2 * ceil(log2(P + 1))."""
+    return 2 * pairs.bit_length()
