@@ -248,22 +248,23 @@ signoff-bench:
 signoff-early: placed-def
 	signoff run signoff/jilin_irx.toml --early $(PLACED_DEF)
 
-# Whole sign-off of the five releases: each layout, its sign-off run and the project's own
-# checks on it. Release 1.0's layout with release 1.1's ECO on it, release 2.0's layout and
-# release 2.1's then 2.2's are built side by side, each in a folder of its own, with the
+# Whole sign-off of the six releases: each layout, its sign-off run and the project's own
+# checks on it. Release 1.0's layout with release 1.1's ECO on it, release 2.0's then 2.3's
+# layout, and release 2.1's then 2.2's are built side by side, each in a folder of its own, with the
 # tools at the thread count of a run alone and on cores of its own (SIGNOFF_CPUS), since the
 # layout tool's results depend on the thread count and not on the cores. The sign-off runs
 # then go side by side on SIGNOFF_JOBS cores each: release 1.0's, then release 1.1's
 # (eco.mk); release 2.0's (speed_grade.mk), whose frozen start is release 1.1's final DEF;
 # release 2.1's (recovery.mk), whose frozen start is release 2.0's final DEF, then release
-# 2.2's (repair.mk), whose frozen start is release 2.1's. Each frozen start is thus built
+# 2.2's (repair.mk), whose frozen start is release 2.1's. Release 2.3's (accuracy.mk), whose
+# frozen start is release 2.1's too, follows release 2.0's. Each frozen start is thus built
 # before any sign-off run. A listed miss of one release does not stop the next.
 # Each make below runs -j1, as the flow's stages rely on their order.
 SIGNOFF_CPUS = 0-4 5-9 10-14
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-signoff: eco-source recovery-source repair-source
+signoff: eco-source recovery-source repair-source accuracy-source
 	+$(MAKE) --no-print-directory -k -j3 --output-sync=target signoff-layout-1 signoff-layout-2 \
 	  signoff-layout-3
 	+$(MAKE) --no-print-directory -k -j3 --output-sync=target SIGNOFF_JOBS=5 \
@@ -273,7 +274,7 @@ signoff-layout-1:
 	+$(MAKE) --no-print-directory -j1 CPUS=$(word 1,$(SIGNOFF_CPUS)) gds eco-gds
 
 signoff-layout-2:
-	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-gds
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-gds accuracy-gds
 
 signoff-layout-3:
 	+$(MAKE) --no-print-directory -j1 CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-gds repair-gds
@@ -282,7 +283,7 @@ signoff-runs-1:
 	+$(MAKE) --no-print-directory -j1 CPUS=$(word 1,$(SIGNOFF_CPUS)) signoff-1-0 eco-signoff
 
 signoff-runs-2:
-	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-signoff
+	+$(MAKE) --no-print-directory -j1 CPUS=$(word 2,$(SIGNOFF_CPUS)) g25-signoff accuracy-signoff
 
 signoff-runs-3:
 	+$(MAKE) --no-print-directory -j1 CPUS=$(word 3,$(SIGNOFF_CPUS)) recovery-signoff repair-signoff
@@ -292,16 +293,16 @@ signoff-1-0: gds
 	$(MAKE) --no-print-directory check-reset-final check-vt-share-final check-scan-final \
 	  check-latency check-utilization
 
-# CI: the five releases' checks side by side, each release's in order in a make of its
+# CI: the six releases' checks side by side, each release's in order in a make of its
 # own (-j1: the flow's stages and the checks on the placed DEF rely on that order). The
 # patched sources are made first, since each release's copy starts from the one before
 # it and two makes side by side would build the same copy at once. The layout, synthesis
 # and equivalence tools keep their pinned cores and thread count, so that their results
 # are those of a run alone; each release writes its own folders, and the stamps are safe
 # under -j.
-ci: eco-source recovery-source repair-source
-	+$(MAKE) --no-print-directory -k -j5 --output-sync=target ci-in-order-ci-1-0 ci-in-order-eco-ci \
-	  ci-in-order-g25-ci ci-in-order-recovery-ci ci-in-order-repair-ci
+ci: eco-source recovery-source repair-source accuracy-source
+	+$(MAKE) --no-print-directory -k -j6 --output-sync=target ci-in-order-ci-1-0 ci-in-order-eco-ci \
+	  ci-in-order-g25-ci ci-in-order-recovery-ci ci-in-order-repair-ci ci-in-order-accuracy-ci
 
 ci-in-order-%:
 	+$(MAKE) --no-print-directory -k -j1 $*
@@ -321,4 +322,5 @@ include eco.mk
 include speed_grade.mk
 include recovery.mk
 include repair.mk
+include accuracy.mk
 include handoff.mk
