@@ -499,10 +499,23 @@ when the previous started symbol was a preamble that took a buffer at its own
 ``afe_first`` and that this ``afe_first`` does not abandon. An ``afe_first`` while
 rx_enable is 0 starts nothing, but its symbol still lies between the two, so it
 breaks the link as well. A linked preamble
-measures the slope from the phase change between the two, summed over both ports::
+measures the phase change D between the two, summed over both ports, and sets sigma
+to the mean over the linked pairs of its run so far::
 
     D     = sum over ports, k = 1..255, of k * wrap16(phi[k] - phi_old[k])
-    sigma = sat32((D * SCO_GAIN) >>> 16)                at the preamble's end
+    S     = wrap40(S + D)
+    P     = P + 1
+    sigma = sat32(sign(S) * min(floor(floor(|S| * SCO_GAIN / 2^16) / P), 2^32))
+                                                        at the preamble's end
+
+S and P are cleared by every preamble that is not linked and by a compute reset, and
+a linked preamble that finds P = 255 starts both again from its own D. The phase
+changes of a run's pairs add up to the change from its first preamble to its last,
+so the mean of P pairs has the noise of two preambles spread over P times the time,
+P times less than one pair. After eight preambles sent back to back (P = 7) at the
+data amplitude it measures the slope to about 0.09% (rms) where one pair gives 0.6%
+(doc/specification.rst, Release 2.3). The quotient rounds towards zero. Releases up to 2.2 take
+sigma from the last pair alone, ``sat32((D * SCO_GAIN) >>> 16)``.
 
 Any other preamble leaves sigma unchanged. This happens when the previous
 preamble of the run was dropped or abandoned, when a data symbol was started
@@ -568,9 +581,17 @@ sampled at the symbol's start. Otherwise the proportional loop runs, and
 SCO_TRACK_GAIN = 0 then holds sigma as it does in release 1.0. At the end of every
 LMS symbol, with t its elapsed value::
 
-    Q     = min(floor(|T| * SCO_TRACK_SHARE / 2^16) / t, 2^32)   (integer division)
+    Q     = min(floor(|T| * share / 2^16) / t, 2^32)             (integer division)
     sigma = sat32(sigma + Q)  when T >= 0
     sigma = sat32(sigma - Q)  when T < 0
+
+The share is ``SCO_TRACK_SHARE >> (2 * ceil(log2(P + 1)))``, with P the number of
+linked pairs of the last preamble run. A frame with a single preamble (P = 0) uses the
+register as it stands, one pair divides it by 4, and a run of eight preambles (P = 7)
+by 64. The run's mean gets better as P grows, while an LMS symbol under a real clock
+measures the slope no better than about 0.5% (doc/specification.rst, Release 2.3), so the
+share weighs each LMS symbol against the run by their noise. Releases up to 2.2 use
+SCO_TRACK_SHARE unshifted.
 
 Q rounds towards zero, so a positive and a negative T of one size move sigma by the
 same amount. A symbol with t = 0 leaves sigma alone. t reaches 0 only when the
@@ -607,9 +628,9 @@ against the table as the preamble wrote it. A slope error e turns bin m by ``m *
 m/4) * e / 2^32``, so T is about ``(1.3324 * t + 511) * e``, where 511 is twice the sum
 of m^3/4 divided by 2^32. One LMS symbol therefore removes the share ``k = (1.3324 +
 511/t) * SCO_TRACK_SHARE / 2^16`` of the error, which depends on t only through the
-small second term. The reset value 0xC000 gives k = 1.10 on data symbol 0 and 1.04
-on symbol 1 with the reset guards, so one LMS symbol measures the remaining slope
-error and takes it out. t is at least 2,048, so the largest value, 0xFFFF, gives k at
+small second term. With a share of 0xC000 (the reset value after a single preamble),
+k is 1.10 on data symbol 0 and 1.04 on symbol 1 with the reset guards, so one LMS
+symbol measures the remaining slope error and takes it out. t is at least 2,048, so the largest value, 0xFFFF, gives k at
 most 1.58. The error left after a step is ``(1 - k)`` times the error before it plus
 the noise of the measurement, so the loop converges for every k between 0 and 2, and
 no value of the 16-bit field can make it diverge, however many LMS symbols a frame
@@ -713,6 +734,12 @@ Then, with the step ``s = min(MU_START + n, MU_MAX)``::
 
 and the updated word is written back. Each entry is read and written once per
 symbol, so the update of one bin never affects another bin of the same symbol.
+
+Under a real clock etheta also carries the stretched symbol's own leakage from its
+neighbours, which depends on the data and reaches about 6 degrees rms at bin 2,000 and
+40 ppm, and the entry keeps 2^-s of it for the rest of the frame. The reset MU_START of
+5 (2 up to release 2.2) keeps that near 0.2 degrees rms on data symbol 0 and half of it
+on symbol 1, about what the preamble itself leaves in the table.
 Other data symbols (tone-mapped payload) are equalized with the table held and do
 not change sigma.
 

@@ -366,7 +366,7 @@ The register file is in the compute domain. Offsets are byte addresses.
    * - 0x014
      - LMS_CONFIG
      - RW
-     - 0x00620201
+     - 0x00650201
      - [0] constellation (0 BPSK, 1 QPSK). [15:8] LMS_SYMBOLS, 255 for all data
        symbol of the frame. [19:16] MU_START. [23:20] MU_MAX.
    * - 0x018
@@ -419,11 +419,14 @@ The register file is in the compute domain. Offsets are byte addresses.
      - SCO_TRACK_SHARE
      - RW
      - 0x0000C000
-     - [15:0] unsigned share of the normalized tracking loop (release 1.1).
-       0 selects the proportional loop of SCO_TRACK_GAIN.
+     - [15:0] unsigned share of the normalized tracking loop (release 1.1),
+       shifted right by 2 * ceil(log2(P + 1)) after a run of P linked preamble
+       pairs (release 2.3). 0 selects the proportional loop of SCO_TRACK_GAIN.
 
 At reset LMS_CONFIG selects QPSK, LMS on data symbols 0 and 1 after each preamble,
-MU_START = 2 and MU_MAX = 6. SCO_GAIN = 6180 suits 512-sample preambles sent back to
+MU_START = 5 and MU_MAX = 6. Release 2.3 raised MU_START from 2, since under a real
+sampling clock each LMS symbol also writes its own leakage between carriers into the
+table (doc/arithmetic.rst, LMS update). SCO_GAIN = 6180 suits 512-sample preambles sent back to
 back, whatever the guards. The guard registers hold sample counts at 100 MS/s. At
 reset, data symbol 0 follows the last preamble after a guard of 1,832 samples,
 symbols 1 and 2 follow after 756 and every later symbol after 556. A write to them
@@ -434,10 +437,13 @@ gives the arithmetic of these fields.
 After each LMS symbol the tracking loop corrects sigma from the phase errors of that
 symbol (doc/arithmetic.rst, SCO tracker). Release 1.1 adds the normalized loop, which
 runs whenever SCO_TRACK_SHARE and SCO_TRACK_GAIN are both not 0, and so from reset.
-Each LMS symbol then removes the share ``1.3324 * SCO_TRACK_SHARE / 2^16`` of the
-remaining slope error, whatever its elapsed value, and the ramp takes out what the LMS
-has written into the table. The reset value 0xC000 removes all of it (0.999) and holds
-the specification's 0.5 degrees for 1,024-QAM without any setting by software. Every
+Each LMS symbol then removes the share ``1.3324 * share / 2^16`` of the remaining
+slope error, whatever its elapsed value, and the ramp takes out what the LMS has
+written into the table. After a frame's run of P linked preamble pairs the share is
+SCO_TRACK_SHARE shifted right by ``2 * ceil(log2(P + 1))``, since the preamble run then
+measures the slope better than an LMS symbol does (doc/arithmetic.rst, SCO tracker).
+After a single preamble the reset value 0xC000 removes all of the error (0.999), and
+after eight preambles it removes 2% of it on each LMS symbol. Every
 value of the field keeps the loop stable with LMS on any number of data symbols. The
 largest, 0xFFFF, overshoots by a third on each step and still settles. With LMS on the
 frame-control symbols only, the accuracy needs a share near the reset value, because

@@ -402,7 +402,7 @@ with the carrier index and with the time since the preamble. The tracker keeps o
 slope sigma per sample. A run of back-to-back preambles measures it from the phase
 change between each preamble and the one started just before it, weighted by carrier
 index and scaled by SCO_GAIN (6180 at reset, for 512-sample preambles sent back to
-back). The time comes from the packer, which counts the samples of every symbol it
+back), and from release 2.3 takes the mean over the run's pairs. The time comes from the packer, which counts the samples of every symbol it
 starts, kept or dropped, and adds the guard lengths that GUARD_START and
 GUARD_PAYLOAD give, since the guards never reach the sample port. Each data symbol
 carries its count t in its descriptor. The receiver's clock stretches every symbol,
@@ -1914,3 +1914,82 @@ misses the specification's 0.5 degrees on the real-clock frame of
 ``tests/cases/release_2_2/sco_qam1024``; the figure is listed under Targets below and in
 ``signoff/pending``. A tighter slope would need a fit over the whole preamble run or the
 decided points, which is a change of the tracker's method, not a repair.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the SCO tracker's slope and the LMS step made fit for a
+real sampling clock. It keeps everything that release 2.2 keeps, and its targets, and
+runs at 800 ps under the limits of the level ``jilin_irx_1g25``. The registers and their
+addresses are unchanged, one reset value changes (LMS_CONFIG, MU_START 5 in place of 2),
+and both latencies in cycles stay as they were.
+
+* A linked preamble sets sigma to the mean over the linked pairs of its run, the sum S
+  of their phase changes divided by their number P, in place of the last pair alone.
+  The tracker keeps summing T over the run and divides with the divider of the
+  normalized loop (doc/arithmetic.rst, SCO tracker).
+* The normalized loop takes SCO_TRACK_SHARE shifted right by ``2 * ceil(log2(P + 1))``,
+  which weighs each LMS symbol against the run's mean by their noise.
+* MU_START resets to 5, so an LMS symbol writes a 32nd and the next a 64th of its own
+  leakage between carriers into the table (doc/arithmetic.rst, LMS update).
+
+The change adds 13 registers to the tracker (the pair count and the share's shift). It
+is laid out anew by release 2.2's rules, spare cells, leakage recovery and clock tree
+options included, by ``make accuracy-NAME`` (``accuracy.mk``), which runs the speed
+grade's target ``g25-NAME`` with release 2.2's settings in ``build/accuracy``. The sources
+are release 2.2's patched copy with ``accuracy/accuracy.patch`` on its RTL and testbench,
+and the testbench reads release 2.3's cases in ``tests/cases/release_2_3``, which add
+``slope_run``. The sign-off configuration is ``signoff/jilin_irx_1g25_accuracy.toml``,
+whose ``[frozen]`` table starts from release 2.1's final layout as release 2.2's does.
+
+Accuracy under a real clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slope error of 0.08% turns bins 1,800 to 2,047 of data symbol 19 (t = 92,668) by 0.5
+degrees at 40 ppm, so the slope must end within about 0.03% (one standard deviation)
+for the limit to hold in every frame. The frame of the accuracy case holds eight
+preambles at the data amplitude and two QPSK LMS symbols, and the payload is
+tone-mapped, so the table and the slope are held on it (R3 in doc/design_review.rst).
+From the exact DFT of the samples, in floating point and with the channel known, 16
+draws of that frame measure the slope to these errors (rms, share of the true slope,
+``python3 -m model.gen_cases --draws``):
+
+=======================================================  ==========
+Measurement                                              Error, rms
+=======================================================  ==========
+Last preamble pair (release 2.2)                         0.61%
+Mean of the run's seven pairs (release 2.3)              0.093%
+Least-squares line through the eight preambles           0.072%
+Data symbol 1, the stretched symbol's leakage as noise   0.49%
+=======================================================  ==========
+
+The preambles' figures are those of the stimulus's noise, since the model's integer
+arithmetic gives the same, and the LMS symbols see their own leakage between carriers,
+which depends on the data and which no ramp removes. No weighting of these measurements
+reaches 0.03%, so on this frame the 0.5 degrees holds in most draws and not in all.
+Release 2.3 takes the run's mean, weighs the LMS symbols down, and keeps their leakage
+out of the table:
+
+=====================================  ======================  ======================
+Figure over the 16 draws               Release 2.2             Release 2.3
+=====================================  ======================  ======================
+Slope after data symbol 1, rms error   0.67% (mean -0.50%)     0.096% (mean -0.02%)
+Worst mean phase error, largest        8.34 degrees            1.41 degrees
+Draws over 0.5 degrees                 13 of 16                5 of 16
+1,024-QAM points wrong, per frame      1,938 to 6,487          10 to 210
+The case's own frame (seed 131)        4,199 mdeg, 4,554       184 mdeg, 21
+=====================================  ======================  ======================
+
+A point counts as wrong when the decision on the output point times the point sent
+divided by the reference bin differs from the point sent, so that the symbol's own
+leakage and noise are divided out. The points that stay wrong lie near the top of the
+band. With the true slope and no LMS update the table alone leaves 26 to 82 of them per
+frame, because the stretched preamble's leakage near the band edge, where the chirp's
+image is only a few carriers away, turns its carriers 240 to 255 by up to 2.5 degrees,
+with the sign of the offset (2.35 degrees at carrier 255 at +40 ppm and -0.80 at -40 ppm
+without noise or channel). Neither target can therefore be met in every frame from the
+preambles and two LMS symbols. That needs measurements that the tracker does not take,
+such as decided payload points, which need the tone map, or a correction of the
+stretched symbols' leakage in the preamble and the LMS symbols. Both change the
+tracker's inputs and method. The open figures are listed in the README's targets and in
+``signoff/pending``.
