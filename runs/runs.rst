@@ -42,6 +42,7 @@ V3     GDS                +6.2       0           +10.1      3              0    
 V4     GDS                +11.0      0           +9.6       3              0         26,444      ``recovery.rst``, V3 from an empty build
 R1     GDS                +13.3      0           +9.7       1              0         26,475      ``repair.rst``, release 2.2's repairs
 R2     GDS                +24.4      0           +10.1      not read       0         not read    ``repair.rst``, R1 with the tree built for skew alone
+A1     GDS                +15.3      0           +7.5       not read       0         not read    ``accuracy.rst``, release 2.3's tracker
 =====  =================  =========  ==========  =========  =============  ========  ==========  ========================================
 
 Runs E1 to E6 are the SCO tracking ECO of release 1.1 on run 15's final database. Their
@@ -62,6 +63,9 @@ from whole runs; those of V2 and V3 the flow's own after the leakage stage (V2 r
 after the ECO stage), on extracted wires. V4 is release 2.1's layout, and release 2.1's
 release run rebuilt it from an empty build folder with the same figures and picture
 (``release_2_1.rst``).
+
+Runs R1 and R2 are release 2.2 and run A1 release 2.3, each a new layout by release 2.1's
+rules with the slacks of a whole sign-off run.
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave

@@ -31,6 +31,23 @@ jilin_irx_1g25,setup_slack_ns,0.020439
 jilin_irx_1g25,synth_cells,56701
 jilin_irx_1g25,timed_endpoints,45598
 jilin_irx_1g25,wire_length_um,545492
+jilin_irx_1g25_accuracy,bench_sco_error_mdeg,184
+jilin_irx_1g25_accuracy,bench_sco_wrong_points,21
+jilin_irx_1g25_accuracy,bench_symbol_latency_cycles,6246
+jilin_irx_1g25_accuracy,bench_symbol_output_cycles,2048
+jilin_irx_1g25_accuracy,cell_area_um2,9669.03
+jilin_irx_1g25_accuracy,core_area_um2,61595.2
+jilin_irx_1g25_accuracy,die_area_um2,62672
+jilin_irx_1g25_accuracy,excepted_endpoints,320
+jilin_irx_1g25_accuracy,exceptions,6
+jilin_irx_1g25_accuracy,hold_slack_ns,0.007547
+jilin_irx_1g25_accuracy,max_delays_ns,0.8
+jilin_irx_1g25_accuracy,period_ns,0.8
+jilin_irx_1g25_accuracy,power_mw,106.035
+jilin_irx_1g25_accuracy,setup_slack_ns,0.015277
+jilin_irx_1g25_accuracy,synth_cells,56529
+jilin_irx_1g25_accuracy,timed_endpoints,45656
+jilin_irx_1g25_accuracy,wire_length_um,547649
 jilin_irx_1g25_recovery,bench_sco_error_mdeg,333
 jilin_irx_1g25_recovery,bench_sco_wrong_points,0
 jilin_irx_1g25_recovery,bench_symbol_latency_cycles,6246
