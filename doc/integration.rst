@@ -519,3 +519,49 @@ The spare cells add no pin: the abstract and the pin order file come out byte fo
 the same as release 2.0's, both built from the layouts of the same ``make signoff``.
 Release 2.0's views stay buildable: ``make g25-check-handoff`` built and checked them
 again from the same ``make signoff``'s layout of release 2.0, and every check passed.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the SCO tracker mended for a real sampling clock
+(doc/specification.rst, Release 2.3), laid out anew by the same rules. A chip floorplan
+made for release 2.1 takes it in the same place, with the same ports, pins, pin order and
+outline. Release 2.2 changed nothing that this document describes but the function, and
+has no section of its own. The figures below are those of run A1
+(``runs/accuracy.rst``).
+
+Software
+~~~~~~~~
+
+LMS_CONFIG resets to 0x00650201, with MU_START 5 in place of 2, and SCO_TRACK_SHARE is
+shifted right by ``2 * ceil(log2(P + 1))`` after a preamble run of P linked pairs
+(doc/interface.rst). Software that writes LMS_CONFIG gets the step it writes, and one
+that relies on the reset value gets the smaller step. SCO_SLOPE after a run of
+preambles reads the mean over the run's pairs. VERSION still reads 0x00020000, so
+software cannot tell release 2.3 from release 2.2 by a register. It can by the reset
+value of LMS_CONFIG, read before any write.
+
+Clocks and views
+~~~~~~~~~~~~~~~~
+
+The budgets and periods are release 2.1's. These are the insertion delays from the clock
+pin without derates, on the final netlist and parasitics, as ``make
+accuracy-check-handoff`` prints them:
+
+=====  ======  ===================  ==========  ===================
+Clock  Corner  Registers, min-max   Mean        SRAM clock pins
+=====  ======  ===================  ==========  ===================
+clk    SS      242.9 to 279.6 ps    264.0 ps    203.1 to 228.3 ps
+clk    FF      145.4 to 173.9 ps    162.2 ps    125.0 to 136.8 ps
+hclk   SS      97.9 to 105.4 ps     101.8 ps    none
+hclk   FF      60.2 to 66.2 ps      63.5 ps     none
+=====  ======  ===================  ==========  ===================
+
+The chains hold 1,495 flops each on ``clk`` (chains 0 to 6) and 110 on ``hclk``. Run
+``make accuracy-gds`` and then ``make accuracy-handoff`` for the views, under the same
+file names in ``build/accuracy/handoff/``. ``make accuracy-check-handoff`` passed every
+check and refusal on run A1. The models agree with the block in all 32 port groups
+within 1.4 ps (scan inputs' setup at SS). The tightest port group in setup is the bins'
+input at SS, with 29.9 ps of slack, and in hold the AHB-Lite inputs at FF, with 9.0 ps.
+Power at TT on the workload is 106.03 mW, leakage 1.348 mW, and the static drop 1.34% on
+VDD and 1.59% on VSS.
