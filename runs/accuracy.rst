@@ -118,6 +118,18 @@ Coverage, lines and branches   98.88% and 98.48%      98.88% and 98.50%
 Mutants                        30 of 30, 20 of 20     30 of 30, 20 of 20
 =============================  =====================  =====================
 
+A second whole run at commit ``c122ec1``, with that row in ``signoff/pending``, gave the
+same figures and::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN jilin_irx_1g25_accuracy (not signed off): 29 passed; open: goals;
+      not applicable: antenna, rebuilt, levels, faults
+
+Sign-off's equivalence check passed in both runs with a note that 12 of 33,251 compare
+points, bits of the tracker's multiplier (``u_sco_tracker.product_low``), rest on 20,000
+random cycles and not on a proof. The project's own equivalence of the final netlist with
+the RTL proved the whole design (EQUIVALENT, with the checker's certificate).
+
 The project's own checks on the same build passed (four-state reset on RTL, netlist and
 layout, the final netlist's equivalence with the RTL, SLVT share 6.14% with 4,002 of
 65,191 cells, standard-cell leakage at SS 0.372 mW, floorplan and spares, scan shift on
