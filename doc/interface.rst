@@ -443,7 +443,7 @@ written into the table. After a frame's run of P linked preamble pairs the share
 SCO_TRACK_SHARE shifted right by ``2 * ceil(log2(P + 1))``, since the preamble run then
 measures the slope better than an LMS symbol does (doc/arithmetic.rst, SCO tracker).
 After a single preamble the reset value 0xC000 removes all of the error (0.999), and
-after eight preambles it removes 2% of it on each LMS symbol. Every
+after eight preambles about 1.6% of it on each LMS symbol. Every
 value of the field keeps the loop stable with LMS on any number of data symbols. The
 largest, 0xFFFF, overshoots by a third on each step and still settles. With LMS on the
 frame-control symbols only, the accuracy needs a share near the reset value, because
