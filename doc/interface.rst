@@ -443,13 +443,15 @@ written into the table. After a frame's run of P linked preamble pairs the share
 SCO_TRACK_SHARE shifted right by ``2 * ceil(log2(P + 1))``, since the preamble run then
 measures the slope better than an LMS symbol does (doc/arithmetic.rst, SCO tracker).
 After a single preamble the reset value 0xC000 removes all of the error (0.999), and
-after eight preambles about 1.6% of it on each LMS symbol. Every
-value of the field keeps the loop stable with LMS on any number of data symbols. The
-largest, 0xFFFF, overshoots by a third on each step and still settles. With LMS on the
-frame-control symbols only, the accuracy needs a share near the reset value, because
-two steps leave about ``(1 - k)^2`` of the preamble's error. Software should keep the
-reset value or stay within 0x9C00 to 0xE400, where a preamble error of three standard
-deviations still ends within 0.3 degrees.
+after eight preambles about 1.6% of it on each LMS symbol. Every value of the field
+keeps the loop stable with LMS on any number of data symbols. The largest, 0xFFFF,
+overshoots by a third on each step and still settles. Under release 1.1's rules (the
+last pair alone and the share unshifted), with the offset as a delay of each symbol's
+start and LMS on the frame-control symbols only, the accuracy needed a share near the
+reset value, because two steps leave about ``(1 - k)^2`` of the preamble's error, and a
+share within 0x9C00 to 0xE400 kept a preamble error of three standard deviations within
+0.3 degrees. Release 2.3's shift scales whatever share software writes by the same
+factor.
 
 With SCO_TRACK_SHARE = 0, release 1.0's proportional loop runs, whose share grows with
 the symbol's elapsed value t. It diverges once SCO_TRACK_GAIN times t passes 6.4e9 on
