@@ -65,7 +65,9 @@ release run rebuilt it from an empty build folder with the same figures and pict
 (``release_2_1.rst``).
 
 Runs R1 and R2 are release 2.2 and run A1 release 2.3, each a new layout by release 2.1's
-rules with the slacks of a whole sign-off run.
+rules with the slacks of a whole sign-off run. ``make signoff`` on a clean clone of ``392310c`` rebuilt
+R2 and A1 from an empty build folder with the same figures, and A1's DEF byte for byte
+(``release_2_3.rst``).
 
 Synthesis runs are in ``synthesis.rst``. The layouts of runs 7 and 13 also went through the whole sign-off
 run: run 7 failed on drop, a port buffer and the scan ports' limits (``signoff_run1.rst``), and run 13 gave
