@@ -560,17 +560,19 @@ twice the sum of m^2 for m = 0 to 2,047, divided by 2^32. One LMS symbol therefo
 removes the share ``k = 1.3324 * t * SCO_TRACK_GAIN / 2^32`` of the error. The share
 grows with t, so the loop overshoots once k passes 1 and diverges once it passes 2,
 which is where ``SCO_TRACK_GAIN * t`` passes 6.4e9. At the reset gain that lies
-beyond any t of the 24-bit count. At 0xFFFF with the reset guards, k is 0.048 on
-data symbol 0 and 0.146 on symbol 1, and the table entries take up a quarter of the
-error of symbol 0, which symbol 1 then no longer sees. That leaves 0.825 of the
-preamble's error after the two symbols. A loop that settled on symbol 0 would need a
-gain of 1.4 million, far outside the 16-bit register.
+beyond any t of the 24-bit count. At 0xFFFF with the reset guards and the count of
+releases up to 2.1 (t = 2,344 and 7,196), k is 0.048 on data symbol 0 and 0.146 on
+symbol 1. With MU_START 2, the reset value up to release 2.2, the table entries take
+up a quarter of the error of symbol 0, which symbol 1 then no longer sees, and 0.825
+of the preamble's error is left after the two symbols. With release 2.3's reset value
+of 5 they take a 32nd, and the same reckoning gives 0.815. A loop that settled on
+symbol 0 would need a gain of 1.4 million, far outside the 16-bit register.
 
 The model's self-test sends its guards frame (see Elapsed count) with the preambles
-at the data amplitude. With LMS on data symbols 0 and 1, 0xFFFF leaves 0.824 of the
-slope error and the reset gain 0.999. With LMS on all symbols of a 40-symbol frame,
-whose last symbol starts at t = 184,172, 0xFFFF ends at 102 degrees against 6.5
-degrees untracked, and the reset gain at 5.0 degrees.
+at the data amplitude, under release 1.0's rules. With LMS on data symbols 0 and 1,
+0xFFFF leaves 0.824 of the slope error and the reset gain 0.999. With LMS on all
+symbols of a 40-symbol frame, whose last symbol starts at t = 184,172, 0xFFFF ends at
+102 degrees against 6.5 degrees untracked, and the reset gain at 5.0 degrees.
 
 Normalized loop (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -648,9 +650,10 @@ and not at the ends of the range (doc/interface.rst gives the values).
 For example, take a frame with a single preamble at 40 ppm, so that sigma is 0 and
 the true slope is 2,748,779. Data symbol 0 (t = 3,880) turns bin 2,000 by about 31
 degrees. Its T moves sigma to within about a tenth of the slope, and the table takes
-a quarter of the symbol's error into C. Data symbol 1 subtracts three quarters of C
-from its ramp slope, sees the remaining error against the preamble's table, and takes
-most of that out too.
+a quarter of the symbol's error into C with MU_START 2 (a 32nd with release 2.3's
+reset value of 5). Data symbol 1 subtracts three quarters of C from its ramp slope,
+sees the remaining error against the preamble's table, and takes most of that out
+too.
 
 The model's self-test sends its frame (eight preambles, 20 QPSK data symbols, reset
 guards, 40 ppm, preambles at the data amplitude, registers at reset) for noise seeds

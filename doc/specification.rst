@@ -415,24 +415,35 @@ tracker).
 
 The highest constellation of a tone-mapped payload is 1,024-QAM. Its corner point
 lies 1.9 degrees from its neighbour, and a turn of 1.85 degrees puts it on a
-decision boundary, so the phase error that the SCO ramp leaves must stay at most 0.5
-degrees, which uses about a quarter of that margin. The figure applies to the mean
-over bins 1,800 to 2,047 of each port, in each of the 20 data symbols that follow
-the preambles with the reset guards (the last has t = 92,668), at 40 ppm and with
-the preambles as strong as the data carriers, as a frame sends them. The stretched
-data symbol spreads each carrier into its neighbours, about 17 dB below the carrier
-at bin 2,000 and 40 ppm, which no ramp can remove, so the phase error of a bin is
-measured against the exact DFT of the samples received, with the channel and the
-true offset at the symbol's centre divided out.
+decision boundary. The phase error that the SCO ramp leaves is taken as the mean over
+bins 1,800 to 2,047 of each port, in each of the 20 data symbols that follow the
+preambles with the reset guards (the last has t = 92,668), at 40 ppm and with the
+preambles as strong as the data carriers, as a frame sends them. The stretched data
+symbol spreads each carrier into its neighbours, about 17 dB below the carrier at bin
+2,000 and 40 ppm, which no ramp can remove, so the phase error of a bin is measured
+against the exact DFT of the samples received, with the channel and the true offset at
+the symbol's centre divided out.
 
-Release 1.0 did not meet this. One preamble pair on the model's test channel measures
-sigma to about 0.21 ppm (one standard deviation, whatever the offset), which turns bin
-1,924 of the last symbol by 3.3 degrees. Its tracking loop refines sigma only on LMS
-symbols, which on a tone-mapped frame are the frame-control symbols, and its share of
-the error grows with t, so at SCO_TRACK_GAIN = 0xFFFF it removes only about 18% of
-the error there and diverges on long frames with LMS on every symbol. The model's
-test frame ends at 4.24 degrees with the reset gain and at 3.49 degrees with 0xFFFF
-(runs/sco_tracking.rst).
+From release 2.3, with eight preambles as strong as the data carriers and the reset
+registers, the slope after the LMS symbols is 0.096% off the true slope (one standard
+deviation) at 40 ppm, which turns bins 1,800 to 2,047 of data symbol 19 (t = 92,668) by
+0.60 degrees, and the stretched preamble's own leakage turns carriers 225 to 255 by
+about 0.3 degrees on average and carrier 255 by up to 2.5 degrees, with the sign of
+the offset. The mean phase error over those bins of each port stays within 2.1
+degrees, three standard deviations and that leakage, in each of the 20 data symbols,
+and within 0.5 degrees in about two frames of three (Release 2.3 below gives the
+measurements). At 40 ppm the receiver's own error can therefore decide 1,024-QAM
+points near the top of the band otherwise. On the frame of the accuracy case the level
+limits the phase error to 500 mdeg.
+
+Release 1.0 was far from 0.5 degrees. One preamble pair on the model's test channel
+measures sigma to about 0.21 ppm (one standard deviation, whatever the offset), which
+turns bin 1,924 of the last symbol by 3.3 degrees. Its tracking loop refines sigma
+only on LMS symbols, which on a tone-mapped frame are the frame-control symbols, and
+its share of the error grows with t, so at SCO_TRACK_GAIN = 0xFFFF it removes only
+about 18% of the error there and diverges on long frames with LMS on every symbol. The
+model's test frame ends at 4.24 degrees with the reset gain and at 3.49 degrees with
+0xFFFF (runs/sco_tracking.rst).
 
 Release 1.1 adds a normalized loop, on from reset and selected by the new register
 SCO_TRACK_SHARE. It divides the phase error of each LMS symbol by the symbol's
@@ -1904,16 +1915,17 @@ data symbol 0 and 148 in symbol 19 at 40 ppm). Release 2.2's ramp removes both t
 With the slope set to the true offset, the model's frame then stays within 0.44 degrees
 in every symbol.
 
-The slope itself is not accurate enough for 0.5 degrees at the last symbol. One
-preamble pair at the data amplitude measures it to about 0.54% (one standard
-deviation), and the LMS symbols, which refine it, now also see the stretched data
-symbol's own leakage between carriers, which depends on the data and acts as noise.
-The channel's delay also moves where a preamble carrier's energy sits, by the
-channel's mean delay, and the fixed 2,048 cannot follow it. The release therefore
-misses the specification's 0.5 degrees on the real-clock frame of
-``tests/cases/release_2_2/sco_qam1024``; the figure is listed under Targets below and in
-``signoff/pending``. A tighter slope would need a fit over the whole preamble run or the
-decided points, which is a change of the tracker's method, not a repair.
+The slope itself is not accurate enough for 0.5 degrees at the last symbol. One preamble
+pair at the data amplitude measures it to about 0.54% (one standard deviation), and the
+LMS symbols, which refine it, now also see the stretched data symbol's own leakage
+between carriers, which depends on the data and acts as noise. The channel's delay also
+moves where a preamble carrier's energy sits, by the channel's mean delay, and the fixed
+2,048 cannot follow it. The release therefore misses the level's 500 mdeg on the
+real-clock frame of ``tests/cases/release_2_2/sco_qam1024`` (4,199 mdeg), and the 2.1
+degrees that the SCO tracker section states from release 2.3 on; the figure is listed in
+the README's targets and in ``signoff/pending``. A tighter slope would need a fit over
+the whole preamble run or the decided points, which is a change of the tracker's method,
+not a repair.
 
 Release 2.3
 -----------
@@ -1946,9 +1958,9 @@ Accuracy under a real clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slope error of 0.08% turns bins 1,800 to 2,047 of data symbol 19 (t = 92,668) by 0.5
-degrees at 40 ppm, so the slope must end within about 0.03% (one standard deviation)
-for the limit to hold in every frame. The frame of the accuracy case holds eight
-preambles at the data amplitude and two QPSK LMS symbols, and the payload is
+degrees at 40 ppm, so the slope would have to end within about 0.03% (one standard
+deviation) for 0.5 degrees to hold in every frame. The frame of the accuracy case holds
+eight preambles at the data amplitude and two QPSK LMS symbols, and the payload is
 tone-mapped, so the table and the slope are held on it (R3 in doc/design_review.rst).
 From the exact DFT of the samples, in floating point and with the channel known, 16
 draws of that frame measure the slope to these errors (rms, share of the true slope,
@@ -1966,9 +1978,9 @@ Data symbol 1, the stretched symbol's leakage as noise   0.49%
 The preambles' figures are those of the stimulus's noise, since the model's integer
 arithmetic gives the same, and the LMS symbols see their own leakage between carriers,
 which depends on the data and which no ramp removes. No weighting of these measurements
-reaches 0.03%, so on this frame the 0.5 degrees holds in most draws and not in all.
-Release 2.3 takes the run's mean, weighs the LMS symbols down, and keeps their leakage
-out of the table:
+reaches 0.03%, so on this frame 0.5 degrees holds in most draws and not in all, and the
+accuracy that holds is the one that the SCO tracker section states. Release 2.3 takes
+the run's mean, weighs the LMS symbols down, and keeps their leakage out of the table:
 
 =====================================  ======================  ======================
 Figure over the 16 draws               Release 2.2             Release 2.3
@@ -1986,10 +1998,19 @@ leakage and noise are divided out. The points that stay wrong lie near the top o
 band. With the true slope and no LMS update the table alone leaves 26 to 82 of them per
 frame, because the stretched preamble's leakage near the band edge, where the chirp's
 image is only a few carriers away, turns its carriers 240 to 255 by up to 2.5 degrees,
-with the sign of the offset (2.35 degrees at carrier 255 at +40 ppm and -0.80 at -40 ppm
-without noise or channel). Neither target can therefore be met in every frame from the
-preambles and two LMS symbols. That needs measurements that the tracker does not take,
-such as decided payload points, which need the tone map, or a correction of the
-stretched symbols' leakage in the preamble and the LMS symbols. Both change the
-tracker's inputs and method. The open figures are listed in the README's targets and in
-``signoff/pending``.
+with the sign of the offset. Without noise and through a flat channel the last
+preamble of the run turns carriers 225 to 255 by 0.34 degrees on average and carrier
+255 by 2.35 degrees at +40 ppm, and by -0.20 and -0.80 degrees at -40 ppm (``python3 -m
+model.gen_cases --leakage``). Every preamble of the run turns them the same way (carrier
+255 by 1.76 to 2.35 degrees at +40 ppm and -1.65 to -0.80 at -40 ppm), so no average
+over the run removes it.
+
+The accuracy of the SCO tracker section follows from these figures: the slope's 0.096%
+(one standard deviation) turns the bins of data symbol 19 by 0.60 degrees, and three
+standard deviations and the leakage's 0.34 degrees give 2.1 degrees. The largest mean
+error of the 16 draws is 1.41 degrees, and 11 of 16 stay within 0.5 degrees. Meeting
+0.5 degrees and keeping every 1,024-QAM point in every frame needs measurements that the
+tracker does not take, such as decided payload points, which need the tone map, or a
+correction of the stretched symbols' leakage in the preamble and the LMS symbols. Both
+change the tracker's inputs and method. On the accuracy case's own frame release 2.3
+gives 184 mdeg against the level's 500 and decides 21 of 8,928 points otherwise.

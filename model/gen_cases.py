@@ -626,6 +626,29 @@ def draw_lines():
     return lines
 
 
+def leakage_lines():
+    """The turn that the stretched preamble's own leakage gives each carrier of the table.
+
+    Eight preambles sent back to back at the data amplitude, through a flat channel, without
+    noise or rounding: the exact DFT in floating point of each, against the true offset where
+    the chirp holds carrier k (sample 512 - 2k of the preamble). Carrier k is table entry k,
+    which serves data bins 8k to 8k + 7.
+    """
+    k = np.arange(1, 256)
+    chirp = tx.CARRIER_AMPLITUDE * np.exp(2j * np.pi * tx.REF[1:] / 65536.0)
+    lines = ["offset   preamble   turn, degrees: carriers 225..255   240..255   1..224 largest   carrier 255"]
+    for offset in (40e-6, -40e-6):
+        for index in range(8):
+            start = index * tx.PREAMBLE_SPACING
+            signal = tx.carrier_sums(start, 512, offset, k, [chirp])[0]
+            measured = np.fft.fft(signal)[1:256] / chirp
+            expected = 2 * np.pi * k * offset * (start + 512 - 2 * k) / 512
+            turn = np.degrees(np.angle(measured * np.exp(-1j * expected)))
+            lines.append(f"{offset * 1e6:+4.0f} ppm  {index:8d}   {turn[224:].mean():+30.3f}   "
+                         f"{turn[239:].mean():+8.3f}   {np.abs(turn[:224]).max():14.3f}   {turn[254]:+11.2f}")
+    return lines
+
+
 def release_figures(name):
     """The 1,024-QAM figures of a case in every release that has it, as printed lines."""
     lines = []
@@ -705,6 +728,8 @@ def main():
                         help="print the 1,024-QAM figures of a case in releases 1.1, 2.2 and 2.3")
     parser.add_argument("--draws", action="store_true",
                         help="print releases 2.2 and 2.3 on sixteen draws of the real-clock accuracy frame")
+    parser.add_argument("--leakage", action="store_true",
+                        help="print the turn of the table's top carriers from the stretched preamble's leakage")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
@@ -718,6 +743,11 @@ def main():
 
     if args.draws:
         for line in draw_lines():
+            print(line)
+        return 0
+
+    if args.leakage:
+        for line in leakage_lines():
             print(line)
         return 0
 
