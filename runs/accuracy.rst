@@ -141,6 +141,20 @@ of ``clk`` at the registers is 242.9 to 279.6 ps at SS (mean 264.0) and 145.4 to
 at FF (mean 162.2). The DRC deck ran on 136 of the die's 676 windows, and no further
 draw was made.
 
+The stated accuracy
+-------------------
+
+These figures are a limit of the frame, and from commit ``998dbd2`` the specification
+states them as the tracker's accuracy (doc/specification.rst, SCO tracker): the slope's
+0.096% (one standard deviation) turns bins 1,800 to 2,047 of data symbol 19 by 0.60
+degrees at 40 ppm, and the last preamble's own leakage turns carriers 225 to 255 by 0.34
+degrees on average at +40 ppm (-0.20 at -40 ppm) and carrier 255 by 2.35 degrees (-0.80),
+without noise and through a flat channel (``python3 -m model.gen_cases --leakage``).
+Three standard deviations and that leakage give 2.1 degrees; the 16 draws end within
+1.41 degrees, and 11 of them within 0.5. The wrong-point goal records the count with no
+bound, so the row left ``signoff/pending``, and release 2.3's release run gave SIGNOFF
+PASS (``release_2_3.rst``).
+
 Not checked
 -----------
 

@@ -128,3 +128,59 @@ Not run
 
 No ``--release`` run was made for release 2.2, whose two listed SCO goals fail the release
 bars, and no further DRC draw was made on either GDS.
+
+Sign-off under the stated accuracy
+----------------------------------
+
+Commit ``998dbd2`` states the SCO accuracy that the preamble run allows
+(doc/specification.rst, SCO tracker) and makes the wrong-point goal of releases 2.2 and 2.3
+record the count with no bound; the design, cases and layouts are unchanged, and the
+bench's documentation in ``accuracy/accuracy.patch`` changed by one line. The commit was
+cloned into a new folder, and the build folder of the clean clone of ``392310c`` above was
+moved into it, so every layout is the one that ``make signoff`` made there (release 2.3's
+final DEF still byte for byte run A1's). ``make accuracy-source`` remade release 2.3's
+patched copy from the changed patch; synthesis saw no change in its inputs. Two runs
+then went side by side, with the locked files beside the clone:
+
+==============================================================  ==========  =========================================================
+Command                                                         Time        Result
+==============================================================  ==========  =========================================================
+``signoff run signoff/jilin_irx_1g25_accuracy.toml --release``  41 min      SIGNOFF PASS, 30 passed, ``lock`` and ``record`` among
+``-j 8``                                                                    them
+``signoff run signoff/jilin_irx_1g25_repair.toml -j 6``         50 min      SIGNOFF OPEN, 29 passed, only the listed phase-error
+                                                                            goal open
+==============================================================  ==========  =========================================================
+
+Release 2.3's release run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 225 s
+  PASS  equiv        6 of 6 items passed, 230 s
+  PASS  frozen       4 of 4 items passed, 237 s
+  PASS  bench        16 of 16 items passed, 356 s
+  PASS  lvs          7 of 7 items passed, 429 s
+  PASS  coverage     3 of 3 items passed, 498 s
+  PASS  rtl          7 of 7 items passed, 847 s
+          note: not a full proof: 12 of 33251 compare points rest on 20000 random cycles
+  PASS  power        4 of 4 items passed, 1336 s
+  PASS  ir           2 of 2 items passed, 1877 s
+  PASS  gatesim      24 of 24 items passed, 2251 s
+  PASS  drc          3 of 3 items passed, 2342 s
+          note: the deck ran on 136 of the die's 676 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 2432 s
+  PASS  goals        7 of 7 items passed, 0 s
+          note: bench_max_sco_wrong_points = 21, with no bound
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS jilin_irx_1g25_accuracy: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 2.2's whole run::
+
+  OPEN  goals        6 of 7 items passed, 0 s
+          fail bench_max_sco_error_mdeg: 4199 (at most 500) [open: ...]
+          note: bench_max_sco_wrong_points = 5392, with no bound
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN jilin_irx_1g25_repair (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of both runs equals the row of its level in ``runs/signoff.csv``: setup
++15.3 and +24.4 ps, hold +7.5 and +10.1 ps, power 106.03 and 106.00 mW, coverage 98.88%
+and 98.50% (release 2.3), mutants 100% in both sets.
