@@ -30,3 +30,30 @@ windows were checked, and no judged rule was broken in any of them. Each draw al
 sign-off does not judge. Seed 3 shows 135 distinct windows because two of its windows hold
 so few small shapes that the script places them in the same grid cell, so the total may be
 one short. The other 402 windows, the notch's among them, were not checked.
+
+Release 2.3
+-----------
+
+Release 2.3's final DEF and GDS (run A1, as the clean build of ``392310c`` made them byte
+for byte) went through three more draws beside its release run's own, on a clean clone of
+``998dbd2`` whose build folder is that clean build::
+
+  signoff run signoff/jilin_irx_1g25_accuracy.toml --only drc --seed N -j 3 --out build/signoff/drc_2_3_seedN
+
+for N = 1, 2 and 3, side by side, beside the last minutes of release 2.2's whole run and
+a CI run. Each took
+35 minutes and gave SIGNOFF PARTIAL with its one check passed. ``scripts/drc_windows.py
+250.668 250.02`` on the four out folders:
+
+======================  =====  ========  =====================  ==================
+Draw                    Drawn  Distinct  Not drawn before       Judged violations
+======================  =====  ========  =====================  ==================
+Default (release run)   136    136       136                    0
+Seed 1                  136    136       64                     0
+Seed 2                  136    136       35                     0
+Seed 3                  136    135       29                     0
+All four                544              264 of 676             0
+======================  =====  ========  =====================  ==================
+
+Each draw also listed 231,446 to 239,180 markers of the 15 rules that stock blocks break
+too, which sign-off does not judge. The other 412 windows were not checked.
