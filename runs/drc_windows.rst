@@ -35,15 +35,15 @@ Release 2.3
 -----------
 
 Release 2.3's final DEF and GDS (run A1, as the clean build of ``392310c`` made them byte
-for byte) went through three more draws beside its release run's own, on a clean clone of
+for byte) went through six more draws beside its release run's own, on a clean clone of
 ``998dbd2`` whose build folder is that clean build::
 
   signoff run signoff/jilin_irx_1g25_accuracy.toml --only drc --seed N -j 3 --out build/signoff/drc_2_3_seedN
 
-for N = 1, 2 and 3, side by side, beside the last minutes of release 2.2's whole run and
-a CI run. Each took
-35 minutes and gave SIGNOFF PARTIAL with its one check passed. ``scripts/drc_windows.py
-250.668 250.02`` on the four out folders:
+for N = 1, 2 and 3 side by side, beside the last minutes of release 2.2's whole run and
+a CI run (35 minutes each), then N = 4, 5 and 6 side by side at ``-j 4`` (21 minutes
+each). Each gave SIGNOFF PARTIAL with its one check passed. ``scripts/drc_windows.py
+250.668 250.02`` on the seven out folders:
 
 ======================  =====  ========  =====================  ==================
 Draw                    Drawn  Distinct  Not drawn before       Judged violations
@@ -52,8 +52,12 @@ Default (release run)   136    136       136                    0
 Seed 1                  136    136       64                     0
 Seed 2                  136    136       35                     0
 Seed 3                  136    135       29                     0
-All four                544              264 of 676             0
+Seed 4                  136    136       17                     0
+Seed 5                  136    135       19                     0
+Seed 6                  136    135       10                     0
+All seven               952              310 of 676             0
 ======================  =====  ========  =====================  ==================
 
-Each draw also listed 231,446 to 239,180 markers of the 15 rules that stock blocks break
-too, which sign-off does not judge. The other 412 windows were not checked.
+Each draw also listed 231,446 to 239,180 markers of the 14 or 15 rules that stock blocks
+break too, which sign-off does not judge. The draws favour the same windows, so the last
+seeds added few. The other 366 windows, the notch's among them, were not checked.

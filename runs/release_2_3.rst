@@ -184,3 +184,7 @@ Release 2.2's whole run::
 Every figure of both runs equals the row of its level in ``runs/signoff.csv``: setup
 +15.3 and +24.4 ps, hold +7.5 and +10.1 ps, power 106.03 and 106.00 mW, coverage 98.88%
 and 98.50% (release 2.3), mutants 100% in both sets.
+
+Sign-off's DRC deck then drew six more sets of windows on release 2.3's GDS in the same
+clone (seeds 1 to 6): 310 of the 676 windows in all, no judged violation
+(``drc_windows.rst``).
